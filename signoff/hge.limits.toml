@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is 50,000 placed cells; synthesis settings move the count by half
+# the statement of work estimates 50,000 placed cells; at two lanes, the count
+# that one sample per 8 cycles needs, synthesis gives about 109,000
 cells = 100000
 
 [limits]
@@ -111,3 +112,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: die 276.048 x 140.400 um, 2:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 38757.0
+max = 38757.3

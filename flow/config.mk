@@ -59,13 +59,14 @@ export HGE_CLOCK_GATE = ICGx2_ASAP7_75t_L
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# Outline frozen with the RTL; its derivation from the synthesized area at
+# 54% utilization and 2:1 is in the specification, section 7.1
+export DIE_AREA          = 0 0 276.048 140.400
+export CORE_AREA         = 2.16 2.16 273.888 138.240
 export HGE_UTILIZATION   = 54
-export HGE_ASPECT        = 0.5
-export HGE_CORE_MARGIN   = 2.16
 export HGE_CHANNEL_WIDTH = 45
 export HGE_MIN_STRIP     = 14
 
-export PRE_FLOORPLAN_TCL  = $(HGE_FLOW)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(HGE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08

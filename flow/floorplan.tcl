@@ -15,6 +15,31 @@ set core_height [expr {$core_top - $core_low}]
 set min_strip   $::env(HGE_MIN_STRIP)
 set channel     $::env(HGE_CHANNEL_WIDTH)
 
+# ---------------------------------------------------------------------------
+# Feed-through buffers
+# ---------------------------------------------------------------------------
+
+# ABC leaves a BUFx2 wherever one of its outputs equals another signal,
+# mostly a register's data taken straight from another register. One that
+# drives a single cell pin and no port does nothing that a wire does not;
+# placement buffers by distance where it needs to. Fanout buffers stay.
+set feed_through {}
+set buffer_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+  incr buffer_count
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} continue
+  if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+  if {[llength [$output getITerms]] != 2} continue
+  lappend feed_through [$inst getName]
+}
+puts "Feed-through buffers: [llength $feed_through] of $buffer_count BUFx2 removed"
+if {[llength $feed_through]} {
+  remove_buffers {*}$feed_through
+}
+
 # Macro corners on a 0.432 um grid keep the M4 pins on track and the
 # edges on the site grid
 set ::macro_grid 0.432

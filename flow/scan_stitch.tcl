@@ -204,8 +204,10 @@ proc port_net {name} {
   return $net
 }
 
-# The net behind an input port's buffer, where placement has put one
+# The net behind an input port's buffer. Placement buffers only the ports
+# that the RTL reads, so the scan inputs get theirs here, at the pin.
 proc input_net {name} {
+  set block [ord::get_db_block]
   set net   [port_net $name]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -213,12 +215,27 @@ proc input_net {name} {
     if {[string match BUF* [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create [ord::get_db_block] "${name}_buffered"]
+        $output connect [odb::dbNet_create $block "${name}_buffered"]
       }
       return [$output getNet]
     }
   }
-  return $net
+  regsub -all {[][]} $name _ base
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "input_${base}"]
+  set pin    [[$block findBTerm $name] getBBox]
+  set core   [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${base}_buffered"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # ---------------------------------------------------------------------------

@@ -38,6 +38,16 @@ set core_height [expr {$core_top - $core_low}]
 # Settings
 # ---------------------------------------------------------------------------
 
+# Frozen outline of the specification, section 7.1
+set die_width  [expr {[microns [$die xMax]] - [microns [$die xMin]]}]
+set die_height [expr {[microns [$die yMax]] - [microns [$die yMin]]}]
+if {abs($die_width - 276.048) > 0.0005 || abs($die_height - 140.400) > 0.0005} {
+  fail [format "die %.3f x %.3f um is not the frozen 276.048 x 140.400 um" $die_width $die_height]
+}
+if {abs($core_width - 271.728) > 0.0005 || abs($core_height - 136.080) > 0.0005} {
+  fail [format "core %.3f x %.3f um is not the frozen 271.728 x 136.080 um" $core_width $core_height]
+}
+
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not M7"
 }

@@ -52,18 +52,21 @@ RTL_FILES  := $(ROOT)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard
 SETTINGS   := $(DONT_USE) $(NUM_CORES) $(ORFS_ARGS)
 
 SYNTH_HASH     := $(call hash,$(RTL_FILES) $(ROOT)/constraints/hge_func.sdc $(CONFIG) $(ROOT)/flow/synth.tcl,$(SETTINGS))
-FLOORPLAN_HASH := $(call hash,$(addprefix $(ROOT)/flow/,core_size.tcl floorplan.tcl pins.tcl pdn.tcl scan_replace.tcl),$(SYNTH_HASH))
+FLOORPLAN_HASH := $(call hash,$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl scan_replace.tcl),$(SYNTH_HASH))
 GPL_HASH       := $(call hash,$(ROOT)/flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
 PLACE_HASH     := $(call hash,$(CONFIG),$(GPL_HASH))
 REPAIR_HASH    := $(call hash,$(ROOT)/flow/place_repair.tcl,$(PLACE_HASH))
 CTS_HASH       := $(call hash,$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl),$(REPAIR_HASH) $(CTS_CORES))
 # Before global routing the scan chains are reordered by clock branch and
 # hold is repaired with a 5 ps margin and at most 3% of cells in buffers;
-# global routing itself repairs nothing, and the rest waits for the routed ECO
+# after it, setup is repaired on global-route parasitics, bounded in
+# iterations, and the rest waits for the routed ECO
 ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_grt.tcl \
+                  POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/post_grt.tcl \
                   HGE_RESTITCH_REPORT=$(REPORTS)/5_1_scan_chains.txt \
                   HGE_HOLD_MARGIN=5 HGE_HOLD_BUFFER_PERCENT=3
-ROUTE_HASH     := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
+GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
+ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
 
@@ -73,6 +76,7 @@ GPL_STAMP       := $(STAMPS)/gpl-$(GPL_HASH)
 PLACE_STAMP     := $(STAMPS)/place-$(PLACE_HASH)
 REPAIR_STAMP    := $(STAMPS)/repair-$(REPAIR_HASH)
 CTS_STAMP       := $(STAMPS)/cts-$(CTS_HASH)
+GRT_STAMP       := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
@@ -153,11 +157,18 @@ $(CTS_STAMP): | $(REPAIR_STAMP)
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-4_1_cts do-4_cts
 	$(call stamp,cts,$(CTS_HASH))
 
+.PHONY: grt
+grt: $(GRT_STAMP)
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_ARGS) do-5_1_grt
+	$(call stamp,grt,$(GRT_HASH))
+
 .PHONY: route
 route: $(ROUTE_STAMP)
 
-$(ROUTE_STAMP): | $(CTS_STAMP)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_ARGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stamp,route,$(ROUTE_HASH))
 
 .PHONY: final
@@ -169,7 +180,9 @@ final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	$(ECO_MARGINS) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(foreach step,extract repair report,\
+	  $(ECO_MARGINS) HGE_ECO_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(step) &&) true
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call stamp,eco,$(ECO_HASH))
 
@@ -209,6 +222,17 @@ slack-groups:
 	HGE_STAGE=$(SLACK_STAGE) HGE_PARASITICS=$(SLACK_PARASITICS) \
 	HGE_REPORT=$(REPORTS)/$(SLACK_STAGE)_slack_groups.txt \
 	  $(call run,scripts/slack_groups.tcl,$(SLACK_STAGE)_slack_groups)
+
+# Clock arrivals of a stage by branch, gate and SRAM, per scene.
+# HGE_SPEF_SLOW and HGE_SPEF_FAST, if set, replace the estimate
+CLOCK_STAGE       ?= 4_cts
+CLOCK_PARASITICS  ?= placement
+
+.PHONY: clock-report
+clock-report:
+	HGE_STAGE=$(CLOCK_STAGE) HGE_PARASITICS=$(CLOCK_PARASITICS) \
+	HGE_REPORT=$(REPORTS)/$(CLOCK_STAGE)_clock_tree.txt \
+	  $(call run,scripts/clock_report.tcl,$(CLOCK_STAGE)_clock_tree)
 
 .PHONY: ci
 ci:

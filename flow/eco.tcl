@@ -3,29 +3,35 @@
 # Timing ECO on the routed database with extracted parasitics
 # ============================================================================
 
+# extract_parasitics drops the detailed router's patches from the database
+# it runs on, so each extraction runs in a session of its own and the
+# repair session reads the routed database and the written parasitics.
+# HGE_ECO_STEP is extract (5_3_fillcell to 5_4_before.spef), repair (to
+# 5_4_eco.odb) or report (5_4_eco.odb to 5_4_eco.spef).
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set step $::env(HGE_ECO_STEP)
+if {$step eq "report"} {
+  load_design 5_4_eco.odb 5_1_grt.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+}
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # scan_en is held constant in both sign-off modes, so its paths to the scan
 # enables of flops and clock gates carry no hold relation
 set_false_path -hold -from [get_ports scan_en]
+# A scan input is selected only in shift, timed by sign-off at 10 ns
+set_false_path -setup -to [get_pins -hierarchical */SI]
 
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set setup_margin $::env(HGE_ECO_SETUP_MARGIN)
 set hold_margin  $::env(HGE_ECO_HOLD_MARGIN)
 
-# ---------------------------------------------------------------------------
-# Extracted slack
-# ---------------------------------------------------------------------------
-
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_corners {spef} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
@@ -35,34 +41,42 @@ proc slack_summary {label} {
   puts "eco $label:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout
-  return [list $setup $hold]
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
 
-# extract_parasitics drops the detailed router's patches, so the database
-# is written before any extraction. A repair round keeps that weakness on
-# the nets that it does not route again
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract $spef
-lassign [slack_summary "before"] setup hold
+if {$step eq "extract" || $step eq "report"} {
+  set spef [expr {$step eq "extract" ? "5_4_before.spef" : "5_4_eco.spef"}]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$spef
+  read_corners $::env(RESULTS_DIR)/$spef
+  slack_summary [expr {$step eq "extract" ? "before" : "after"}]
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+read_corners $::env(RESULTS_DIR)/5_4_before.spef
+lassign [slack_summary "before repair"] setup hold
 
 if {$::env(HGE_ECO_MODE) eq "report"} {
   puts "eco: report only, nothing repaired"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin} {
   puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
-
-# ---------------------------------------------------------------------------
-# Edits
-# ---------------------------------------------------------------------------
 
 # Each instance's master and place before the edits
 set block [ord::get_db_block]
@@ -74,9 +88,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Nets on new, resized or moved instances lose their wires
@@ -106,14 +132,28 @@ global_route -end_incremental
 # Routing and fill
 # ---------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# The router runs to its own end, and the round fails unless it leaves no
+# violation
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no violation report"
+}
+set violations 0
+set report [open $drc_report]
+while {[gets $report line] >= 0} {
+  if {[string match "*violation type*" $line]} { incr violations }
+}
+close $report
+puts "eco: $violations router violations after repair"
+if {$violations} {
+  error "eco: $violations router violations left; see $drc_report"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-extract $spef
-slack_summary "after"

@@ -1,145 +1,9 @@
 # ============================================================================
 # post_cts.tcl
-# SRAM clocks, propagated constraints and timing repair
+# Propagated constraints, SRAM clock lead and repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------------------
-# SRAM clock pins
-# ---------------------------------------------------------------------------
-
-# An SRAM on a unit's branch joins the register leaf of that branch nearest
-# to its clock pin, so that it is clocked with its flops. The sort banks hang
-# on the root clock, whose own register leaves are few, scattered and
-# delayed to match the gated branches (one was 200 ps of wire away); they
-# join the root's buffer tree where the clock paths of the flops that drive
-# them leave it, normally the input of their unit's clock gate.
-proc tree_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} { return [$net getName] }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} { return [$net getName] }
-    set net [single_input_net $inst]
-  }
-  return ""
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-proc single_input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-proc is_flop {inst} {
-  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-}
-
-# Flops within a few gates behind an SRAM's input pins
-proc launch_flops {sram} {
-  set flops {}
-  set frontier {}
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL"} { lappend frontier $net }
-  }
-  set seen {}
-  for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      if {[is_flop $inst]} {
-        dict set flops [$inst getName] $inst
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
-      }
-    }
-    set frontier $next
-  }
-  return [dict values $flops]
-}
-
-# Where a flop's clock path leaves the buffer tree of root
-proc tree_entry {flop root} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[tree_root $net] eq $root} { return $net }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} { return NULL }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      set net [single_input_net $inst]
-    }
-  }
-  return NULL
-}
-
-proc nearest_leaf {sram root} {
-  set rect [[$sram findITerm clk] getBBox]
-  set pin_x [expr {([$rect xMin] + [$rect xMax]) / 2}]
-  set pin_y [expr {([$rect yMin] + [$rect yMax]) / 2}]
-  set best_net      NULL
-  set best_distance 1e18
-  foreach candidate [[ord::get_db_block] getInsts] {
-    if {![is_flop $candidate]} continue
-    set leaf [[$candidate findITerm CLK] getNet]
-    lassign [$candidate getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance && [tree_root $leaf] eq $root} {
-      set best_distance $distance
-      set best_net      $leaf
-    }
-  }
-  return $best_net
-}
-
-foreach entry $::sram_clock_pins {
-  lassign $entry name root_name
-  set sram [$block findInst $name]
-  set root [$block findNet $root_name]
-  if {[net_driver $root] eq "NULL"} {
-    set votes {}
-    foreach flop [launch_flops $sram] {
-      set net [tree_entry $flop $root_name]
-      if {$net eq "NULL"} continue
-      dict incr votes [$net getName]
-    }
-    set best_net   $root
-    set best_votes 0
-    dict for {net_name count} $votes {
-      if {$count > $best_votes} {
-        set best_votes $count
-        set best_net   [$block findNet $net_name]
-      }
-    }
-    set how "tree entry of $best_votes launching flops"
-  } else {
-    set best_net [nearest_leaf $sram $root_name]
-    if {$best_net eq "NULL"} { set best_net $root }
-    set how "nearest leaf of its branch"
-  }
-  [$sram findITerm clk] connect $best_net
-  puts "SRAM $name clocked from [$best_net getName] ($how)"
-}
 
 # ---------------------------------------------------------------------------
 # Constraints with the built tree
@@ -154,22 +18,124 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes only in scan shift, whose 10 ns period sign-off times in
 # its shift mode; at the 889 ps clock its paths are kept for hold alone
 set_false_path -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 estimate_parasitics -placement
+
+puts "after the tree"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Design rules first: the gate clones share each enable net, whose fanout
+# grew by the number of clones
+repair_design_helper
 
-# No repair here. With the gated branches' skew, setup repair on placement
-# estimates ran past 90 minutes without converging (TNS between -4 and
-# -12 ns after 700 passes; -max_passes did not bound it). Hold is repaired
-# before global routing and setup on the routed database (eco.tcl).
+# ---------------------------------------------------------------------------
+# SRAM clock lead
+# ---------------------------------------------------------------------------
+
+# The tree balances each SRAM to the registers, but an SRAM input needs
+# 50 ps of hold, more than a register's clock to output at FF. Each SRAM
+# clock is taken from further up its branch, one balancing buffer at a time,
+# until hold at its inputs is met without delay cells, as long as its input
+# setup keeps a margin.
+set sram_hold_target  10.0
+set sram_setup_margin 60.0
+
+proc sram_slacks {sram} {
+  set hold  1e9
+  set setup 1e9
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "clk"} continue
+    set pin [sta::find_pin "[$sram getName]/$name"]
+    if {$pin eq "NULL" || $pin eq ""} { error "SRAM pin [$sram getName]/$name not found" }
+    set hold  [expr {min($hold,  [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+proc sram_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The pin that moves up: the clone gate's clock when the SRAM has a gate of
+# its own, else the SRAM's clock pin
+proc sram_moving_pin {sram} {
+  set pin    [$sram findITerm clk]
+  set driver [sram_driver [$pin getNet]]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [llength [[$pin getNet] getITerms]] == 2} {
+      return [$inst findITerm CLK]
+    }
+  }
+  return $pin
+}
+
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set pin  [sram_moving_pin $sram]
+  set name [$sram getName]
+  lassign [sram_slacks $sram] hold setup
+  set start_hold $hold
+  set steps 0
+  while {$hold < $sram_hold_target && $setup > $sram_setup_margin} {
+    set driver [sram_driver [$pin getNet]]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+    set upper [[$buffer findITerm A] getNet]
+    set lower [$pin getNet]
+    $pin disconnect
+    $pin connect $upper
+    estimate_parasitics -placement
+    lassign [sram_slacks $sram] new_hold new_setup
+    if {$new_setup < $sram_setup_margin} {
+      $pin disconnect
+      $pin connect $lower
+      estimate_parasitics -placement
+      break
+    }
+    set hold  $new_hold
+    set setup $new_setup
+    incr steps
+  }
+  puts [format "SRAM %s: clock up %d buffers, input hold %.1f -> %.1f ps, input setup %.1f ps" \
+    $name $steps $start_hold $hold $setup]
+}
+
+
+# Setup repair bounded in iterations. Before the tree was rebuilt it ran
+# past 90 minutes without converging; what is left goes to the repair at
+# global route and the routed ECO.
+set repair_iterations 400
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp \
+  -max_iterations $repair_iterations -verbose
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+
+puts "after repair"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout

@@ -3,11 +3,18 @@
 # Scan order and hold repair before global routing
 # ============================================================================
 
+# Scan order by the built tree's arrivals
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # scan_en is held constant in both sign-off modes, so its paths to the scan
 # enables of flops and clock gates carry no hold relation
 set_false_path -hold -from [get_ports scan_en]
+# A scan input is selected only in shift, whose 10 ns period sign-off times
+# in its shift mode; at the 889 ps clock its paths are kept for hold alone,
+# so that hold buffers on a hop are not undone as setup misses
+set_false_path -setup -to [get_pins -hierarchical */SI]
 
 # Hold at SS and FF with a small margin, bounded in buffers; what is left
 # goes to the routed ECO

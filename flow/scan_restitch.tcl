@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Chains stitched by placement alone join neighbours from different clock
-# branches, whose latencies differ by up to 150 ps, so a shift hop can miss
+# branches, whose arrivals differ by up to 110 ps, so a shift hop can miss
 # hold by as much. Each chain keeps its flops, its first and its last; the
-# flops between are ordered by clock depth, deepest first, then by leaf net
-# and their old order, so that a hop stays on one leaf or steps to an
-# earlier clock.
+# flops between are ordered by clock arrival in 10 ps steps, latest first,
+# then by leaf net and their old order, so that a hop stays on one leaf or
+# steps to an earlier clock.
 
 set ::restitch_block  [ord::get_db_block]
 set ::restitch_passed [dict create]
@@ -57,25 +57,11 @@ proc restitch_loads {net} {
   return $found
 }
 
-# Clock cells between a flop and its clock port
-proc restitch_depth {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set depth 0
-  while {$net ne "NULL" && $depth < 64} {
-    set driver [restitch_driver $net]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    incr depth
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set net [[$cell findITerm CLK] getNet]
-    } else {
-      set net NULL
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-      }
-    }
-  }
-  return $depth
+# Late clock arrival at a flop, in 10 ps steps
+proc restitch_arrival_step {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} { error "scan restitch: no clock pin on [$inst getName]" }
+  return [expr {int(floor([get_property $pin arrival_max_rise] / 10.0))}]
 }
 
 proc restitch_chain {chain} {
@@ -97,7 +83,7 @@ proc restitch_chain {chain} {
   }
   if {[llength $order] < 3} { return $order }
 
-  # Middle flops by depth, leaf and old place
+  # Middle flops by arrival, leaf and old place
   set keyed {}
   set leaf_rank [dict create]
   set index 0
@@ -105,7 +91,7 @@ proc restitch_chain {chain} {
     set inst [$block findInst $name]
     set leaf [[[$inst findITerm CLK] getNet] getName]
     if {![dict exists $leaf_rank $leaf]} { dict set leaf_rank $leaf $index }
-    lappend keyed [list [restitch_depth $inst] [dict get $leaf_rank $leaf] $index $name]
+    lappend keyed [list [restitch_arrival_step $inst] [dict get $leaf_rank $leaf] $index $name]
     incr index
   }
   set keyed [lsort -integer -index 2 $keyed]

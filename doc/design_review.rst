@@ -260,8 +260,11 @@ the following table.
      - high
      - They join the root's buffer tree where the clock paths of their
        launching flops leave it. Lane SRAMs stay on the nearest leaf of their
-       branch, since an earlier clock there costs write setup.
-     - clock tree log (run record R08); sign-off hold in both modes
+       branch, since an earlier clock there costs write setup. From run R11
+       on, the SRAM clock pins are sinks of the tree, each lane SRAM behind
+       a gate clone of its own, and each SRAM clock is moved up the trunk
+       after the tree while its input setup allows (row SP-21).
+     - clock tree log (run records R08 and R11); sign-off hold in both modes
    * - SP-14
      - Scan chains stitched by placement hop between clock branches whose
        latencies differ by up to 150 ps, so 1,888 shift hops missed hold.
@@ -319,3 +322,60 @@ the following table.
      - The interface specification, section 4.3, states the exception. No
        bench run checks it.
      - none; listed as a weakness of the bench
+   * - SP-19
+     - In idle every unit gate is closed. At R10's tree the ungated part of
+       ``clk`` reached 12 gate clock pins (the unit gates and three fine
+       gates of the root) besides its 41 ungated registers and the sort
+       banks. The tree script now clocks each fine gate beside its unit gate
+       and clones every gate per cluster of its sinks. Applied to a copy of
+       R10's placed database, it moves 426 fine gates and adds 451 clones,
+       so 889 gate clock pins hang on the ungated tree, 11 of them for a
+       single sink. Their pins alone are 2.0 pF (2.27 fF each in the kit's
+       typical Liberty), about 1.1 mW at 0.7 V and 1.125 GHz before the
+       tree's wires and buffers and the closed gates' own internal power.
+       R09's routed idle was 1.64 mW against a limit of 7.9 mW (15% of
+       52.5 mW), and at quarter load this part of the tree now runs in every
+       cycle, not only while its unit runs.
+     - medium
+     - Open. The clock trunk of the power budget (specification, section
+       8.3) now reaches every gate, not only the unit gates. The power
+       ratios of run R11's routed database settle it. Should idle or quarter
+       load go over its limit, the unit gate has to stay ahead of its merged
+       gates.
+     - own power check (idle and quarter load against full load) on run
+       R11's routed database; not yet run
+   * - SP-20
+     - Each fine gate's enable now passes an AND2 with its unit gate's
+       enable, and its latch closes on the unit gate's own clock instead of
+       the unit gate's output, which came a gate delay later. The
+       AR request group's enable (row SP-15), which comes from
+       ``axi_arready`` and missed setup by 30 to 52 ps, and the output
+       group's enables from ``ftr_ready`` take that AND2 inside their port
+       budgets. At R10's tree the worse of the two enables driven from ports
+       was at -92.7 ps. The AND2 stays where its fine gate stood before the gate
+       moved to its cluster, and each unit enable now drives every merged
+       gate and clone of its unit (321 loads for ``fill_clock_on`` on R10's
+       placed database with the tree script applied).
+     - medium
+     - Open. The tree and the setup groups of run R11 (gate enable from a
+       flop and from a port) show whether clocking the gates at their
+       clusters pays for the AND2. The enables driven from ports are
+       settled by the RTL change of row SP-15.
+     - run R11 (``make slack-groups`` at the tree); sign-off setup at SS
+   * - SP-21
+     - The SRAM clock lead moves an SRAM's clock, or the clock of its gate
+       clone, one buffer earlier while hold at the SRAM's inputs is under
+       10 ps, and it reads only those inputs. The same lead comes off hold at
+       the registers that take the SRAM's read data (tag compare, line data,
+       issue stage from the sort banks) and off setup at the clone's enable,
+       and the moved pin loads the net above it, which delays that net's
+       other sinks. With R09's worst SRAM input hold of -68.8 ps at FF, a
+       lead near 80 ps takes 80 of the 196 ps of SRAM clock to output at the
+       10% early derate, so no failure is expected. The loop never moves a
+       clock later, so an SRAM that the tree clocks early keeps its input
+       setup loss.
+     - low
+     - None in the design at the expected lead. The tree log of run R11
+       prints each SRAM's steps and slacks.
+     - run R11 (SRAM lines of the tree log); sign-off hold at FF and setup
+       at SS in both modes

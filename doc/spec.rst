@@ -38,8 +38,12 @@ Throughput at full hit rate        one sample per 8 ``clk`` cycles (1.125 G samp
 Hit latency                        15 ``clk`` cycles planned, 16 at most
 Batch                              256 samples, 64 coarse voxels
 Table                              2\ :sup:`18` entries of 16 bits per level
-Cells                              about 50,000 placed cells plus six SRAM macros
-Core                               about 230 x 115 um, 54% starting utilization
+Cells                              108,665 after synthesis at ``LANES`` = 2 (run record R07), plus
+                                   six SRAM macros. The statement of work estimated 50,000 placed
+                                   cells, and two lanes are the fewest that give one sample per 8
+                                   cycles.
+Outline                            die 276.048 x 140.400 um, core 271.728 x 136.080 um, fixed at
+                                   RTL freeze (run record R07), 54.2% starting utilization
 Signal layers                      M1 to M7, with M8 and M9 for the supply grid only
 =================================  ===============================================================
 
@@ -400,32 +404,47 @@ not enabled.
 7. Floorplan
 ============
 
-7.1 Core size
--------------
+7.1 Outline
+-----------
 
-The core is sized from the synthesized cell area after scan replacement plus
-the macro area, at 54% utilization and an aspect ratio of 2:1. About 14,000
-flops and 9,300 um\ :sup:`2` of cells are expected. The area is
-(9,300 + 4,915) / 0.54 = 26,324 um\ :sup:`2`, which at 2:1 gives a core of
-229.4 x 114.7 um, rounded to **230 x 115 um**. That core holds
-14,215 / 26,450 = 53.7% of cells and macros, and the tap cells (one every
-25 um in each of 426 rows) add about 0.5%. The outline is fixed at RTL freeze
-from the first synthesis.
+The outline was fixed at RTL freeze (run record R07, commit ``b2bdd2a``) and
+is held as committed numbers in the flow settings. Its figures are given in
+the following table.
 
-The first synthesis (run record R02) gave 16,674 flops, 440 integrated clock
-gates and 14,898 um\ :sup:`2` of standard cells after placement, against
-the plan's 14,000 flops and 9,300 um\ :sup:`2`. The outline was sized from
-that figure, which gives a core of 268.70 x 133.92 um at 55.1% starting
-utilization with taps. At RTL freeze (run record R07) the synthesis gives
-108,665 cells and 16,702 flops, and the outline is fixed at a die of
-276.048 x 140.400 um (38,757.1 um\ :sup:`2`) and a core of
-271.728 x 136.080 um (36,976.7 um\ :sup:`2`), with a starting utilization of
-54.2% with taps. Flat synthesis keeps hierarchical names on registers
-only, so the flops per unit are recorded in the following table and the cell
-area for the block alone. The binner's lists are 5,760 flops because the tail
-pointers are shared by both banks. The table is that of the first synthesis;
-the pointer-write change after freeze (design review row SP-17) adds 18
-flops to the binner.
+=====================  ==================================================
+Figure                 Value
+=====================  ==================================================
+Die                    276.048 x 140.400 um (38,757.1 um\ :sup:`2`)
+Core                   271.728 x 136.080 um (36,976.7 um\ :sup:`2`)
+Core margin            2.16 um on each side
+Starting utilization   54.2% with taps (run record R07)
+=====================  ==================================================
+
+The numbers were derived once, from the synthesis of the frozen RTL at
+``LANES`` = 2 (108,665 cells and 16,702 flops). The core area is the
+synthesized cell area, with each flop counted at the size of the scan flop
+that replaces it, plus the 4,915 um\ :sup:`2` of macros, divided by 0.54.
+At an aspect ratio of 2:1 the width is the square root of twice that area,
+rounded to a multiple of 0.432 um, and the height is the area divided by the
+width, rounded to a multiple of 2.16 um, so that a macro flush with any edge
+sits on the site grid and keeps its M4 pins on track. This gave a core of
+629 x 0.432 = 271.728 um by 63 x 2.16 = 136.080 um, and the die adds the
+2.16 um margin on each side.
+
+The floorplan check fails when the die or the core differs from these
+figures, and sign-off holds the die area between 38,757.0 and
+38,757.3 um\ :sup:`2`. A later synthesis therefore changes the utilization,
+not the outline.
+
+The plan expected about 14,000 flops and 9,300 um\ :sup:`2` of cells, which
+at 54% and 2:1 gives a core near 230 x 115 um. The first synthesis (run
+record R02) gave 16,674 flops, 440 integrated clock gates and
+14,898 um\ :sup:`2` of standard cells after placement. Flat synthesis keeps
+hierarchical names on registers only, so the flops per unit are recorded in
+the following table and the cell area for the block alone. The binner's lists
+are 5,760 flops because the tail pointers are shared by both banks. The table
+is that of the first synthesis. The pointer-write change after freeze (design
+review row SP-17) adds 18 flops to the binner.
 
 ============================  ======  ===============================================
 Unit                          Flops   Content
@@ -457,18 +476,18 @@ Column from west           Content
 =========================  ====================================================================
 West edge                  Sort banks flush with the west edge in the north-west and south-west
                            corners, pins facing east. ``smp_`` pins and input registers in the
-                           31 um gap between them.
+                           52 um gap between them.
 Binner                     Lists, batch control, release and issue.
 Lane front ends            Lane 0 in the north half, lane 1 in the south half (scale, tag check,
                            refill). Tag SRAMs flush north (lane 0) and south (lane 1), pins
                            facing west. AXI AR logic under the north edge. Register file and
                            bridge above the ``cfg_`` pins on the south edge.
 Line SRAM of lane 1        Flush south, pins facing east. Lane 0 traffic passes through the
-                           31 um above it, and lane 1 traffic crosses it on M5 to M7.
+                           52 um above it, and lane 1 traffic crosses it on M5 to M7.
 Back-end channel           45 um wide. Both lanes' queues, fill slots, line reads and
                            interpolators, with AXI R data arriving from the ``axi_`` pins above.
 Line SRAM of lane 0        Flush north, pins facing west into the channel. Lane results pass
-                           through the 31 um below it.
+                           through the 52 um below it.
 East edge                  Output FIFOs, beat assembly and skid, ``ftr_`` pins.
 =========================  ====================================================================
 
@@ -507,19 +526,56 @@ own drop above M8 is counted at the chip level.
 8.2 Clock tree and gating
 -------------------------
 
-``clk`` enters at the middle of the south edge. The tree is built with clock
-wires estimated on M5 and strong buffers. The SRAM clock pins are taken off
-before the tree is built and joined to it afterwards. A lane SRAM joins the
-register leaf of its own branch nearest to its clock pin, so that it is
-clocked with its flops. The sort banks hang on the root clock, whose own
-register leaves are few and delayed to match the gated branches; they join
-the root's buffer tree where the clock paths of the flops that drive them
-leave it, at the input of their unit's clock gate. ``cfg_clk`` has its own
-small tree. After the tree each scan chain keeps its ends and orders its
-flops by clock depth, deepest first, so that a shift hop stays on one leaf or
-steps to an earlier clock.
+``clk`` enters at the middle of the south edge. The tree is built on the two
+clock roots alone, with clock wires estimated on M5 and BUFx24 buffers, and
+each leaf buffer takes up to 12 gate clock pins within 40 um. Below the tree
+every register is reached through exactly one clock gate, which drives its
+registers without buffers. The gates are formed in two steps before the tree
+is built.
 
-Clock gating has two levels. A coarse gate heads each unit branch (binner fill,
+1. Each fine gate is clocked from its coarse gate's own clock, and its enable
+   becomes the AND of the coarse and fine enables. Both latches of the RTL's
+   nested pair sample in the same low phase, so the merged gate passes
+   exactly the same clock pulses, in scan shift too, since every gate's test
+   enable is ``scan_en``.
+2. Each gate is cloned once per cluster of at most 16 of its registers within
+   24 um of width plus height, and each clone is placed at its cluster. A
+   clone with more than 8 registers is an ICGx4, a smaller one an ICGx2. Each
+   SRAM clock pin gets a clone of its own (ICGx8DC, for the pin's 25 fF).
+
+A gate therefore leads its registers by its own delay, 30 to 50 ps at SS,
+instead of by a subtree, and the balancing delay lies in the trunk ahead of
+the gates. The insertion delay follows from the die. The farthest gate lies
+about 138 um east or west and 136 um north of the entry, and the H-tree that
+reaches about 170 leaf clusters of gates needs six buffer levels, about 40 ps
+each at SS with their M5 wire, so about 250 ps. The entry adds about 70 ps
+(the port's BUFx2 drive into the root buffer) and the gate 30 to 50 ps. The
+targets are given in the following table, with the tree of run record R11
+(placement estimate, scene slow).
+
+=====================================================  ==============  ===============
+Figure at SS                                           Target          R11 tree
+=====================================================  ==============  ===============
+Insertion delay to registers                           at most 480 ps  360 to 474 ps
+Registers within 60 ps of each other                   at least 90%    94% (380 to 440 ps)
+Skew over all registers of ``clk``                     at most 120 ps  114 ps
+Gate clocked ahead of its enable's launching flops     at most 110 ps  106 ps
+=====================================================  ==============  ===============
+
+The first routed pass (R09) had 490 to 610 ps of insertion, with up to nine
+balancing buffers between a gate and its registers, and gates clocked up to
+385 ps ahead of their enables' launching flops. The tree is measured per
+corner by ``make clock-report``, which lists each gate's arrival against its
+enable's launching flops and each SRAM's against its registers.
+
+After the tree each SRAM clock is taken from further up the trunk, one buffer
+at a time, while hold at its inputs is under 10 ps and its input setup keeps
+60 ps, so that hold at the SRAM inputs is met by the tree where setup allows.
+``cfg_clk`` has its own small tree. Each scan chain then keeps its ends and
+orders its flops by clock arrival in 10 ps steps, latest first, so that a
+shift hop stays on one cluster or steps to an earlier clock.
+
+In the RTL, clock gating has two levels. A coarse gate heads each unit branch (binner fill,
 binner release with issue, each lane's front end and back end, output, and
 registers), enabled by a registered busy signal, wake signal or reset in
 progress. Fine gates below it hold each register group by its valid bit or
@@ -564,10 +620,11 @@ stays under 32% of cells, and RVT may replace LVT where slack allows.
 8.4 Scan
 --------
 
-The block has full scan with 16 core chains on ``clk`` and one configuration
-chain on ``cfg_clk``, so about 875 flops per core chain. Scan flops are swapped
-in by a database script after floorplan and stitched after global placement.
-ASAP7 scan flops have only a QN output, so each flop inverts the shifted bit,
+The block has full scan with 16 core chains on ``clk`` of 1,039 or 1,040
+flops and one configuration chain of 89 flops on ``cfg_clk`` (R11). Scan
+flops are swapped in by a database script after floorplan and stitched after
+global placement, each scan input through a port buffer at its pin. ASAP7
+scan flops have only a QN output, so each flop inverts the shifted bit,
 and a chain of *n* flops delivers its input inverted when *n* is odd. No chain
 ends on the first stage of a synchronizer. ``scan_out`` is driven 0 in the RTL,
 and ``scan_in`` is unused there.

@@ -1,0 +1,522 @@
+..
+   ============================================================================
+   integration.rst
+   Placement, supply, clocks and views for chip integration
+   ============================================================================
+
+==============================
+EATON-HGE integration notes
+==============================
+
+1. Design
+=========
+
+EATON-HGE (``hge_top``) is the hash-grid feature encoder of one MLP engine.
+The accelerator places eight of them, each with its own clock and reset
+inputs, register port, AXI4 read master and scan chains. Ports, registers
+and their behaviour are specified in the interface specification, and the
+design in the specification.
+
+The layout figures are those of run R09, the routed pass of the RTL frozen
+at run R07. The RTL has changed once since then, inside the binner (design
+review row SP-17), and that change has been taken only through the clock
+tree (run R10). The figures that the next routed run (R11) will replace
+are clock insertion delay, IR drop, slack and power. Each of these topics
+keeps its figures in one table, marked (R09).
+
+The main figures are given in the following table.
+
+======================  ===================================================  ===================
+Item                    Value                                                Source
+======================  ===================================================  ===================
+Outline                 276.048 x 140.400 um, long east-west                 R07, frozen
+Core clock ``clk``      1.125 GHz (889 ps) at SS, 0.63 V, 100 C              Specification 2.1
+Configuration clock     ``cfg_clk`` at 250 MHz (4.0 ns), asynchronous        Specification 2.1
+Scan shift              100 MHz on both clocks, 17 chains                    Specification 8.4
+Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R09
+                        netlist
+Hit latency             15 ``clk`` cycles (limit 16), also on the final      R09
+                        netlist
+Signal pins             395, on M4 (west, east) and M5 (north, south)        R09 (LEF)
+Supply pins             VDD and VSS straps on M8 and M9                      R09 (LEF)
+Status                  not signed off, setup and hold miss (Section 12)     R09
+======================  ===================================================  ===================
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline was fixed at the RTL freeze and does not change with a later
+synthesis. Its figures are given in the following table, in block
+coordinates with the origin at the lower-left corner of the die. The
+derivation is in the specification, section 7.1.
+
+=====================  ==============================================  ======
+Figure                 Value                                           Source
+=====================  ==============================================  ======
+Die                    276.048 x 140.400 um (38,757.1 um\ :sup:`2`)    R07
+Core                   271.728 x 136.080 um, from (2.16, 2.16) um      R07
+Core margin            2.16 um on each side                            R07
+Starting utilization   54.2% with taps                                 R07
+=====================  ==============================================  ======
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the die edge, 0.24 um deep and 0.024 um wide, on M4
+at the west and east edges and on M5 at the north and south edges. Each is
+centred on a track at 0.012 um plus a multiple of 0.048 um. The pins of an
+interface are spread evenly, in name order, over the parts of their edge
+that no macro flush with that edge covers. The pin groups are given in the
+following table, with positions along the edge measured from the south-west
+corner of the die (R09 LEF).
+
+=====  =====  ==================================================  ====  ==========================
+Edge   Layer  Ports                                               Pins  Position (um)
+=====  =====  ==================================================  ====  ==========================
+West   M4     ``smp_data``, ``smp_ready``, ``smp_valid``          66    y 45.516 to 94.860
+East   M4     ``ftr_data``, ``ftr_group``, ``ftr_id``,            85    y 2.940 to 137.436
+              ``ftr_ready``, ``ftr_valid``
+North  M5     AXI AR channel (``axi_ar*``)                        52    x 20.796 to 122.172
+North  M5     AXI R channel (``axi_r*``)                          74    x 123.948 to 272.988
+South  M5     ``cfg_clk``, ``cfg_rst_n``                          2     x 20.556 and 21.852
+South  M5     ``cfg_ack``, ``cfg_addr``, ``cfg_rdata``,           79    x 23.196 to 136.380
+              ``cfg_req``, ``cfg_wdata``, ``cfg_we``
+South  M5     ``clk``                                             1     x 138.060
+South  M5     ``rst_n``, ``scan_en``                              2     x 140.652 and 143.916
+South  M5     ``scan_in``                                         17    x 147.132 to 217.452
+South  M5     ``scan_out``                                        17    x 220.668 to 272.268
+=====  =====  ==================================================  ====  ==========================
+
+The west pins lie in the gap between the two sort banks, which stand flush
+with the west edge. The north edge has no pins between x 102.876 and
+115.020 um, where a macro stands flush with it.
+
+2.3 Layers
+----------
+
+Signals inside the block use M1 to M7. M8 and M9 carry only the supply grid,
+whose straps on those layers are the block's supply pins.
+
+3. Supply
+=========
+
+3.1 Supply pins
+---------------
+
+VDD and VSS are brought out as the block's M8 and M9 straps, 1.6 um wide at
+a pitch of 21.6 um, the chip grid's pitch. The M9 straps run north-south over
+the core height and the M8 straps east-west over the core width. They are
+listed in the following table, with the left or lower edge of each strap in
+block coordinates (R09 LEF).
+
+=====  ===========  ===  ======  =======  ==========================  ====================
+Layer  Direction    Net  Straps  k        Left or lower edge (um)     Extent (um)
+=====  ===========  ===  ======  =======  ==========================  ====================
+M9     north-south  VDD  13      0 to 12  x = 6.56 + 21.6 k           y 2.151 to 138.249
+M9     north-south  VSS  13      0 to 12  x = 3.36 + 21.6 k           y 2.151 to 138.249
+M8     east-west    VDD  7       0 to 6   y = 6.56 + 21.6 k           x 2.16 to 273.888
+M8     east-west    VSS  7       0 to 6   y = 3.36 + 21.6 k           x 2.16 to 273.888
+=====  ===========  ===  ======  =======  ==========================  ====================
+
+Below M8 the grid has M7 straps at a pitch of 10.8 um, M5 and M6 straps at
+5.4 um and M1 and M2 rails along the rows. The SRAMs are joined by M5 straps
+over their M4 supply pins.
+
+3.2 Meeting the chip grid
+-------------------------
+
+The chip grid meets the block on M8 and M9 themselves. The chip's straps on
+these layers, at the same 21.6 um pitch, must lie over the block's pins. For
+a block in orientation N, a chip VDD strap on M9 then has its left edge at
+the block's x origin plus 6.56 um plus a multiple of 21.6 um, and a chip VDD
+strap on M8 has its lower edge at the block's y origin plus 6.56 um plus a
+multiple of 21.6 um, with each VSS strap 3.2 um to the left or below.
+Blocks placed side by side in orientation N therefore stand a multiple of
+21.6 um apart in each axis. A mirrored block has other offsets, which follow
+from the table above.
+
+The pins stop 2.16 um inside the outline, and the abstract obstructs M8 and
+M9 over the rest of the outline (Section 4). How a chip strap is joined
+across that margin is open (Section 12).
+
+3.3 IR drop
+-----------
+
+The static IR drop inside the block is limited to 2% of the supply on each
+rail, from the M9 pins down to the cells. This 2% is the block's share, and
+the chip grid's own drop down to the M9 pins is counted at the chip level on
+top of it. Sign-off computes the drop at TT (0.7 V, 25 C) from the power of
+the bench's full-load run, with each line SRAM taken at 1.2 mW and each other
+SRAM at 0.6 mW (4.8 mW in all). The figures are given in the following
+table.
+
+=====  =====  ============  ===================================================
+Rail   Limit  Drop          Conditions
+=====  =====  ============  ===================================================
+VDD    2%     1.67% (R09)   TT, ``test=workload`` at 76.5 mW (R09), SRAMs as above
+VSS    2%     1.73% (R09)   TT, ``test=workload`` at 76.5 mW (R09), SRAMs as above
+=====  =====  ============  ===================================================
+
+4. Halo and keep-outs
+=====================
+
+The abstract obstructs M1 to M9 and the threshold-voltage implant layers
+over the whole outline (R09 LEF). The chip therefore routes no signal and no
+grid across the block, and reaches it only at its pins. The signal pins are
+reached from outside the outline on M4 and M5, and the supply pins where they
+lie on M8 and M9. The 2.16 um margin between die and core holds no
+standard-cell rows.
+
+No halo outside the outline has been specified, and no spacing to a
+neighbouring block has been checked.
+
+5. Clocks
+=========
+
+5.1 Clock inputs
+----------------
+
+The block has two clock inputs on the south edge, both on M5, given in the
+following table (pin positions from the R09 LEF).
+
+===========  =========  ========  =========  ================  ==================================
+Clock        Pin x      Period    Period     Uncertainty       Tree
+             (um)       (func)    (shift)    setup / hold
+===========  =========  ========  =========  ================  ==================================
+``clk``      138.060    889 ps    10 ns      27 / 8 ps         strong buffers, two levels of
+                                                               clock gating, SRAM clock pins as
+                                                               sinks
+``cfg_clk``  20.556     4.0 ns    10 ns      120 / 8 ps        its own small tree
+===========  =========  ========  =========  ================  ==================================
+
+``clk`` enters at the middle of the south edge. The two clocks are
+asynchronous, and the register bridge and the two resets are the only
+crossings between them (specification, section 9.4). Every integrated clock
+gate has ``scan_en`` as its test enable, so every gate is open during scan
+shift.
+
+5.2 Insertion delay
+-------------------
+
+The port budgets count from the mean clock arrival at the port registers, so
+the chip balances its clock to that arrival. The Liberty views are written
+with the tree propagated, so their arcs from ``clk`` and ``cfg_clk``
+include it. The insertion delay measured so far is given in the following
+table.
+
+===========  ======  ==================  ==================  =====================================
+Clock        Corner  Register leaves     Coarse clock gates  Port registers about the mean arrival
+===========  ======  ==================  ==================  =====================================
+``clk``      SS      490 to 610 ps       about 210 ps        within 36.9 ps, limit 44.5 ps (R09)
+                     (R09)               (R08)
+``clk``      TT      not measured        not measured        within the limit, figure not
+                                                             recorded (R09)
+``clk``      FF      not measured        not measured        within the limit, figure not
+                                                             recorded (R09)
+``cfg_clk``  any     not measured        not measured        not measured
+===========  ======  ==================  ==================  =====================================
+
+R09 routed the clock tree of R08, so the gate figure of R08 holds for it.
+The slew at the clock pins is 44.6 ps at TT against a limit of 60 ps (R09).
+
+6. Resets
+=========
+
+6.1 Reset inputs
+----------------
+
+Each clock has its own active-low reset, asynchronous at the pin. Each passes
+a two-flop synchronizer in its own domain and then acts synchronously, so
+its clock must run for the whole minimum length. In mode ``func`` each reset
+port is timed with a maximum delay of one ``clk`` period (889 ps) to its
+synchronizer and no hold check. The resets are given in the following table
+(specification, sections 2.2 and 2.3, and interface specification,
+section 9).
+
+=============  ===========  ===================  ================================  ===============================
+Reset          Clock        Minimum length       Outputs low                       Leaves reset
+=============  ===========  ===================  ================================  ===============================
+``rst_n``      ``clk``      32 cycles, 28.4 ns   ``smp_ready``, ``ftr_valid``,     5th or 6th ``clk`` edge after
+                            at 889 ps            ``axi_arvalid``, ``axi_rready``   the rise, ``axi_rready`` high
+                                                 from the 3rd ``clk`` edge after   by the 8th
+                                                 the fall
+``cfg_rst_n``  ``cfg_clk``  8 cycles, 32 ns at   ``cfg_ack`` from the 3rd          5th ``cfg_clk`` edge after the
+                            4.0 ns               ``cfg_clk`` edge after the fall   rise
+=============  ===========  ===================  ================================  ===============================
+
+6.2 Reset sequence
+------------------
+
+At power-up the block is brought out of reset as follows.
+
+1. Start both clocks, hold ``scan_en`` at 0 and hold ``rst_n`` and
+   ``cfg_rst_n`` low. The AXI interconnect port of this block is reset with
+   the same ``rst_n``, as its ARESETn.
+2. Keep ``rst_n`` low for at least 32 ``clk`` cycles and ``cfg_rst_n`` for
+   at least 8 ``cfg_clk`` cycles.
+3. Release the two resets in either order. A register access that starts
+   while the core is still in reset is acknowledged after the core has left
+   it.
+4. Program the block as in Section 9.1.
+
+Either reset may also be asserted alone at any time. Its effect is given in
+the specification, section 2.4, and at the register port in the interface
+specification, section 9.3. A core reset returns every register to its reset
+value, so the programming of Section 9.1 is repeated after it.
+
+In R09 the bench's reset run passed at the minimum lengths, each reset alone
+and both together, and the four-state simulation of the final netlist left no
+handshake output unknown after each reset (8 of 8).
+
+7. Port timing
+==============
+
+7.1 Port budgets
+----------------
+
+Every port except the clocks and resets is registered at the boundary, and
+no path runs from an input to an output. The budgets are the external delays
+as timed, against the mean clock arrival at the port registers, with every
+input driven by ``BUFx2_ASAP7_75t_L`` and a load of 4 fF on every port. The
+minimum external delay is 0 on every port. The block's share is the period
+less the external delay and the setup uncertainty. The budgets of mode
+``func``, and the one rule of mode ``shift``, are given in the following table
+(specification, section 9.2).
+
+====================================  ===========  ====================  ============
+Ports                                 Clock        External delay (ps)   Block (ps)
+====================================  ===========  ====================  ============
+``smp_*``                             ``clk``      355                   507
+``ftr_*``                             ``clk``      400                   462
+``axi_*``                             ``clk``      490                   372
+``cfg_*``                             ``cfg_clk``  2,000                 1,880
+``scan_en``, ``scan_in`` and          ``clk``      266.7 (30%)           595
+``scan_out`` 0 to 15
+``scan_in[16]``, ``scan_out[16]``     ``cfg_clk``  1,200 (30%)           2,680
+``rst_n``, ``cfg_rst_n``              none         889 maximum delay,    none
+                                                   no hold check
+Every port in ``shift``               either       3,000 (30%)           6,973 or 6,880
+====================================  ===========  ====================  ============
+
+In mode ``func`` ``scan_en`` is held at 0 by case analysis, so the chip keeps
+it at 0 outside scan shift. In the view SDCs each budget names, as its
+reference pin, a register clocked at the mean arrival of both corners.
+
+7.2 Timing results
+------------------
+
+The figures of the whole sign-off run on the routed and extracted design are
+given in the following table. Setup and hold both miss, and their causes are
+listed in Section 12.
+
+=================================  ======  ===================================================
+Check                              Corner  Result
+=================================  ======  ===================================================
+Setup WNS and TNS                  SS      -133.1 ps and -372.1 ns, 5,015 endpoints (R09)
+Hold WNS                           SS      -49.2 ps (R09)
+Hold WNS                           TT      -59.4 ps (R09)
+Hold WNS                           FF      -68.8 ps, 436 endpoints on the line SRAM write
+                                           data (R09)
+Pins with slew over 320 ps         SS      21, worst 342 ps (R09)
+Pins with slew over 320 ps         FF      46 (R09)
+=================================  ======  ===================================================
+
+8. Scan
+=======
+
+The block has full scan. Scan flops are inserted in layout, so the RTL drives
+``scan_out`` at 0 and does not read ``scan_in``, and the chains exist only in
+the netlist view. They are described in the following table.
+
+====================  ====================================================  ===================
+Item                  Value                                                 Source
+====================  ====================================================  ===================
+Chains                17, ``scan_in[15:0]`` to ``scan_out[15:0]`` on        Specification 8.4
+                      ``clk`` and ``scan_in[16]`` to ``scan_out[16]`` on
+                      ``cfg_clk``
+Flops on chains       16,702, every flop of the block                       R09
+Length of each chain  not in the run record, which gives only the total     R09
+Shift                 100 MHz, both clocks at 10 ns, ``scan_en`` at 1       Specification 2.1
+Lockup latches        none, since no chain mixes the two clocks             Specification 2.1
+====================  ====================================================  ===================
+
+ASAP7 scan flops have only an inverting output (QN), which drives the next
+flop's scan input. A bit is therefore inverted by each flop that it passes.
+A chain of *n* flops delivers ``scan_in`` at ``scan_out`` inverted when *n*
+is odd and unchanged when *n* is even, and the content of a flop reaches
+``scan_out`` inverted once for every flop from it to the end of the chain,
+itself included. The pattern generator must model this from the chain order
+in the netlist view.
+
+In R09 a flush and a random pattern were shifted through every chain of the
+final netlist (18 of 18 items).
+
+9. Register programming
+=======================
+
+The registers live in the ``clk`` domain and are reached through the
+four-phase port on ``cfg_clk``. ``cfg_ack`` rises within 16 ``cfg_clk``
+cycles of ``cfg_req`` and falls within 4 cycles of ``cfg_req`` falling. The
+handshake and the register map are given in the interface specification,
+sections 6.1 and 6.2.
+
+9.1 At start
+------------
+
+After ``rst_n`` every register holds its reset value, ``CTRL.ENABLE`` is 0
+and the caches are invalid. The block is programmed with the writes of the
+following table, in that order.
+
+====  ================  ===================  =================================================
+Step  Address           Register             Value
+====  ================  ===================  =================================================
+1     0x008             ``BATCH_TIMEOUT``    idle cycles that close a partial batch, only where
+                                             the reset value 0x0100 does not suit
+2     0x100 + 16 *L*    ``LEVEL_RES[L]``     resolution *R*, 1 to 1,024
+3     0x104 + 16 *L*    ``LEVEL_BASE[L]``    table byte base, bit 0 reads 0
+4     0x108 + 16 *L*    ``LEVEL_MODE[L]``    bit 0 ``ENABLE``, bit 1 ``DIRECT``
+5     0x000             ``CTRL``             0x1 (``ENABLE``)
+====  ================  ===================  =================================================
+
+Steps 2 to 4 are written for each level *L* in use. A level left disabled
+makes no lookup and gives features of 0. No invalidate is needed after
+``rst_n``, because the caches start invalid.
+
+9.2 On a scene change
+---------------------
+
+The level registers may be written only while the block is disabled and idle,
+and a change must be followed by an invalidate before the block is enabled
+again. A scene change therefore runs as follows.
+
+1. Write ``CTRL`` = 0x0. ``smp_ready`` falls, and a partial batch closes once
+   the other bank has finished its release. Every sample already accepted
+   still leaves with its eight beats, so the MLP engine must keep taking
+   beats and the fabric must keep answering reads.
+2. Read ``STATUS`` (0x004) until bit 0 (``IDLE``) is 1. ``IDLE`` may rise one
+   cycle after the last beat is taken.
+3. Write ``LEVEL_RES``, ``LEVEL_BASE`` and ``LEVEL_MODE`` of the levels that
+   change.
+4. Write ``CTRL`` = 0x2 (``INVALIDATE``, with ``ENABLE`` still 0).
+5. Where counts per scene are wanted, read each ``LEVEL_MISSES`` and write it
+   0, and write ``STATUS`` = 0x2 to clear ``AXI_ERROR``.
+6. Write ``CTRL`` = 0x1.
+
+``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES`` and
+``STATUS.AXI_ERROR`` may be written at any time. A ``BATCH_TIMEOUT`` of 0
+written while the batch timer runs has one exception, given in the interface
+specification, section 4.3.
+
+10. Hand-off views
+==================
+
+10.1 Views
+----------
+
+``make views`` writes the views from the final database, and ``make power``
+writes the three power reports. The views at hand were written from the
+final database of R09, of the frozen RTL, in 12 minutes. They are listed in
+the following table.
+
+=======  ===========================  ==========================  ==============================================
+View     File                         Corner or mode              Content
+=======  ===========================  ==========================  ==============================================
+GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 147.1 MB (R09)
+LEF      ``hge_top.lef``              none                        abstract with the pins of Sections 2 and 3,
+                                                                  M1 to M9 obstructed
+Liberty  ``hge_top_slow.lib``         SS (0.63 V, 100 C), func    timing model, tree propagated, extracted
+                                                                  parasitics
+Liberty  ``hge_top_fast.lib``         FF (0.77 V, 0 C), func      timing model, tree propagated, extracted
+                                                                  parasitics
+Netlist  ``hge_top.v``                none                        final netlist with the scan chains, without
+                                                                  taps, fill and decap
+SPEF     ``hge_top_slow.spef``,       SS and FF                   routed parasitics, the same at both corners
+         ``hge_top_fast.spef``
+SDC      ``hge_top_func.sdc``         func                        constraints with reference pins resolved,
+                                                                  units ps and fF
+SDC      ``hge_top_shift.sdc``        shift                       as for ``func``
+Power    workload, quarter and idle   TT (0.7 V, 25 C), func      power of each load with extracted parasitics
+         reports
+=======  ===========================  ==========================  ==============================================
+
+The kit has one extraction rule set, nominal only, so the slow and fast SPEF
+carry the same parasitics. The Liberty views model mode ``func`` only, so
+mode ``shift`` is timed at the chip on the netlist with the SPEF and the
+shift SDC.
+
+10.2 Power
+----------
+
+The power of the three loads, from the bench's runs on the final netlist with
+its extracted parasitics at TT, is given in the following table. The ratios
+are of standard-cell power, as the specification, section 8.3, bounds them.
+
+=======  ======================================  ==============  =============  =============  =====
+Load     Bench run                               Standard cells  SRAMs          Ratio to full  Limit
+=======  ======================================  ==============  =============  =============  =====
+Full     ``test=workload``, one sample per 8     52.5 mW (R09)   18.9 mW (R09)  100%           none
+         cycles
+Quarter  ``test=quarter``, one sample per 32     13.3 mW (R09)   9.9 mW (R09)   25.33% (R09)   40%
+         cycles
+Idle     ``test=idle``, inputs quiet, caches     1.64 mW (R09)   6.8 mW (R09)   3.12% (R09)    15%
+         warm
+=======  ======================================  ==============  =============  =============  =====
+
+Sign-off's own power figure for the full-load run is 76.5 mW at TT, of which
+19.0 mW is in the clock network (R09).
+
+11. Typical-only SRAM models
+============================
+
+The three SRAM masters are the kit's fakeram models. Each has one typical
+Liberty view (0.7 V, 25 C, 218 ps clock to output, 50 ps setup) and no
+layout. The following rest on them:
+
+- Timing at SS and FF of every path into or out of an SRAM, which uses the
+  typical arcs with a 10% derate in place of a slow or fast view. This
+  includes the SRAM paths in both Liberty views and the hold miss at FF on
+  the line SRAM write data (R09).
+- The SRAM power in the power reports (18.9, 9.9 and 6.8 mW, R09).
+- The IR drop, which takes the SRAMs at 1.2 and 0.6 mW from the
+  specification rather than from any model.
+- The GDS, in which the three SRAM cells are empty (R09), since the kit has
+  no layout for them. Their layout must come with the memories that replace
+  the models.
+
+12. Open items
+==============
+
+The block is not signed off. The following items are open.
+
+1. Setup misses by 133.1 ps at SS, with a TNS of -372.1 ns over 5,015
+   endpoints (R09). Of these, 4,248 are the binner's pointer array. The RTL
+   change after the freeze (design review row SP-17) cut the failing setup
+   endpoints at the clock tree from 3,511 (R09) to 519 (R10), but it is not
+   routed.
+   The others lie in the tag checks, the interpolators and the clock gate
+   enables (R09, at global route). Each clock gate is clocked up to 370 ps
+   before the flops that drive its enable (R09), and no setup repair runs
+   after the clock tree.
+2. The clock gate of the AR request group takes its enable from
+   ``axi_arready`` through two gates, and missed setup by 30 to 52 ps at SS
+   after repair (R08, design review row SP-15). The fix is an RTL change that
+   has not been made.
+3. Hold misses by 68.8 ps at FF on the line SRAM write data, 436 endpoints
+   (R09). Hold repair before global routing stops at its bound of 3% of
+   cells in buffers.
+4. Slew exceeds 320 ps on 21 pins at SS and 46 at FF, at worst 342 ps at SS
+   (R09).
+5. ``scan_in[0]`` reaches its first scan flop without a port buffer (R09).
+6. The DRC deck ran on 84 of the die's 420 windows, so the rest of the die
+   has not been judged (R09).
+7. The views are those of the frozen RTL (R09), without the change of design
+   review row SP-17.
+8. The insertion delay is measured only for ``clk`` at SS, and the length of
+   each scan chain is not recorded.
+9. The M8 and M9 supply pins stop 2.16 um inside the outline, and the
+   abstract obstructs both layers over that margin (R09 LEF). How the chip
+   grid is joined to the pins across it has not been tried.
+10. No halo or spacing to a neighbouring block has been specified.

@@ -12,11 +12,13 @@ NUM_CORES ?= 6
 CTS_CORES   ?= 10
 ROUTE_CORES ?= 12
 # Slack that the routed ECO leaves at SS (setup) and FF (hold), in ps.
-# ECO_MODE = report extracts and reports without repair, and is the default
-# until a repair round has run to its end on this design; ECO_MODE = repair
-# repairs with incremental routing
-ECO_MODE    ?= report
+# ECO_MODE = repair repairs with incremental routing; ECO_MODE = report
+# extracts and reports without repair
+ECO_MODE    ?= repair
 ECO_MARGINS := HGE_ECO_SETUP_MARGIN=5 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_MODE)
+# Two rounds, each from the database named: the second repairs what the
+# first one's routing left, such as the slew of a net that it buffered
+ECO_ROUNDS  := 5_3_fillcell 5_4_eco
 
 CONFIG  := $(ROOT)/flow/config.mk
 RESULTS := $(BUILD)/results/asap7/hge/base
@@ -67,7 +69,7 @@ ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pr
                   HGE_HOLD_MARGIN=5 HGE_HOLD_BUFFER_PERCENT=3
 GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
-ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS))
+ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -180,9 +182,11 @@ final: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	$(foreach step,extract repair report,\
-	  $(ECO_MARGINS) HGE_ECO_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(step) &&) true
+	$(foreach input,$(ECO_ROUNDS),$(foreach step,extract repair,\
+	  $(ECO_MARGINS) HGE_ECO_INPUT=$(input) HGE_ECO_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(step)_$(input) &&)) \
+	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call stamp,eco,$(ECO_HASH))
 

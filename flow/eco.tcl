@@ -6,15 +6,15 @@
 # extract_parasitics drops the detailed router's patches from the database
 # it runs on, so each extraction runs in a session of its own and the
 # repair session reads the routed database and the written parasitics.
-# HGE_ECO_STEP is extract (5_3_fillcell to 5_4_before.spef), repair (to
-# 5_4_eco.odb) or report (5_4_eco.odb to 5_4_eco.spef).
+# HGE_ECO_STEP is extract (HGE_ECO_INPUT to 5_4_before.spef), repair
+# (HGE_ECO_INPUT to 5_4_eco.odb) or report (5_4_eco.odb to 5_4_eco.spef).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(HGE_ECO_STEP)
 if {$step eq "report"} {
   load_design 5_4_eco.odb 5_1_grt.sdc
 } else {
-  load_design 5_3_fillcell.odb 5_1_grt.sdc
+  load_design $::env(HGE_ECO_INPUT).odb 5_1_grt.sdc
 }
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -64,6 +64,18 @@ if {$step eq "extract" || $step eq "report"} {
 # Repair
 # ---------------------------------------------------------------------------
 
+# An instance named like a net cannot be read back from the Verilog
+# netlist; the tree script names each merged gate's enable AND like its
+# output net
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] eq "NULL"} continue
+  $inst rename "[$inst getName]_cell"
+  incr renamed
+}
+puts "eco: $renamed instances renamed apart from their nets"
+
 read_corners $::env(RESULTS_DIR)/5_4_before.spef
 lassign [slack_summary "before repair"] setup hold
 
@@ -79,7 +91,6 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin} {
 }
 
 # Each instance's master and place before the edits
-set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]

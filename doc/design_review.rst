@@ -328,11 +328,13 @@ the following table.
        gates of the root) besides its 41 ungated registers and the sort
        banks. The tree script now clocks each fine gate beside its unit gate
        and clones every gate per cluster of its sinks. Applied to a copy of
-       R10's placed database, it moves 426 fine gates and adds 451 clones,
-       so 889 gate clock pins hang on the ungated tree, 11 of them for a
-       single sink. Their pins alone are 2.0 pF (2.27 fF each in the kit's
-       typical Liberty), about 1.1 mW at 0.7 V and 1.125 GHz before the
-       tree's wires and buffers and the closed gates' own internal power.
+       R10's placed database with clusters of 48, it moved 426 fine gates
+       and added 451 clones, so 889 gate clock pins hung on the ungated
+       tree. Run R11 uses clusters of 16 and adds 1,652 clones, so 2,085
+       gate clock pins of ``clk`` hang there. At 2.27 fF each in the kit's
+       typical Liberty, 889 pins alone are 2.0 pF, about 1.1 mW at 0.7 V
+       and 1.125 GHz before the tree's wires and buffers and the closed
+       gates' own internal power, and 2,085 pins about 2.6 mW.
        R09's routed idle was 1.64 mW against a limit of 7.9 mW (15% of
        52.5 mW), and at quarter load this part of the tree now runs in every
        cycle, not only while its unit runs.

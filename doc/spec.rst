@@ -675,7 +675,19 @@ multiplexer with the tag buffer's entry, the 25-bit compare and the register
 setup. The buffer's own compare runs in parallel with the SRAM read. A line
 read leaves the same 622 ps for the line data register. Paths into an SRAM
 must arrive 55 ps before its clock, which is the 50 ps setup with the 10%
-derate. Each lerp stage
+derate, and must hold 55 ps after it, while a register's clock to output
+is about 25 ps at FF.
+
+Each SRAM is clocked through a gate clone of its own, which the tree
+balances with the registers' gates (section 8.2), so an SRAM input path has
+862 - 55 = 807 ps and holds only by its own delay. Where an input path has
+60 ps to spare, the SRAM clock is taken from further up the trunk, which
+moves that spare to hold and adds it to the read paths. In run R11 the sort
+banks moved one and two buffers up, and input hold at the tree rose from
+8.4 to 19.0 ps and from 2.7 to 46.3 ps. The lane SRAMs stayed, since their
+write data came within 60 ps of setup (line SRAMs -28.8 and -28.6 ps at the
+tree, before repair), so hold at their inputs is met by delay cells placed
+before global routing. Each lerp stage
 holds either the 17-bit difference with the 8-bit product or the sum with the
 rounding, and no stall enable reaches it.
 

@@ -70,7 +70,8 @@ ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pr
 GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
-FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
+CLOSE_HASH     := $(call hash,$(ROOT)/flow/eco_close.tcl,$(ECO_HASH))
+FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(CLOSE_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -81,6 +82,7 @@ CTS_STAMP       := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP       := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
+CLOSE_STAMP     := $(STAMPS)/close-$(CLOSE_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -190,7 +192,19 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call stamp,eco,$(ECO_HASH))
 
-$(FINAL_STAMP): | $(ECO_STAMP)
+# Closing edits on the repaired database: the reset synchronizer's input
+# delay for shift-mode hold, slew and setup with margins
+.PHONY: close
+close: $(CLOSE_STAMP)
+
+$(CLOSE_STAMP): | $(ECO_STAMP)
+	$(foreach step,edit report,\
+	  HGE_CLOSE_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_$(step) &&) true
+	cp $(RESULTS)/5_5_close.odb $(RESULTS)/5_route.odb
+	$(call stamp,close,$(CLOSE_HASH))
+
+$(FINAL_STAMP): | $(CLOSE_STAMP)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 

@@ -339,13 +339,12 @@ the following table.
        52.5 mW), and at quarter load this part of the tree now runs in every
        cycle, not only while its unit runs.
      - medium
-     - Open. The clock trunk of the power budget (specification, section
-       8.3) now reaches every gate, not only the unit gates. The power
-       ratios of run R11's routed database settle it. Should idle or quarter
-       load go over its limit, the unit gate has to stay ahead of its merged
-       gates.
-     - own power check (idle and quarter load against full load) on run
-       R11's routed database; not yet run
+     - Open, confirmed by run R11. Idle cell power rose from 1.64 to
+       9.17 mW, 19.87% of full load against the 15% bound, and quarter load
+       to 38.84% against 40%. The unit gate has to stay ahead of its clones,
+       at the root of its unit's part of the trunk, where its registered
+       enable can afford the trunk's lead.
+     - own power check on run R11's final netlist (fails)
    * - SP-20
      - Each fine gate's enable now passes an AND2 with its unit gate's
        enable, and its latch closes on the unit gate's own clock instead of
@@ -359,11 +358,11 @@ the following table.
        gate and clone of its unit (321 loads for ``fill_clock_on`` on R10's
        placed database with the tree script applied).
      - medium
-     - Open. The tree and the setup groups of run R11 (gate enable from a
-       flop and from a port) show whether clocking the gates at their
-       clusters pays for the AND2. The enables driven from ports are
-       settled by the RTL change of row SP-15.
-     - run R11 (``make slack-groups`` at the tree); sign-off setup at SS
+     - Resolved by run R11. With each gate leading its registers by its
+       own delay (at most 106 ps at the tree), every gate enable meets
+       setup in the whole sign-off run; the one setup miss left is a lerp
+       register path.
+     - run R11, sign-off setup at SS
    * - SP-21
      - The SRAM clock lead moves an SRAM's clock, or the clock of its gate
        clone, one buffer earlier while hold at the SRAM's inputs is under
@@ -377,7 +376,9 @@ the following table.
        clock later, so an SRAM that the tree clocks early keeps its input
        setup loss.
      - low
-     - None in the design at the expected lead. The tree log of run R11
-       prints each SRAM's steps and slacks.
+     - None in the design. In run R11 the loop moved only the sort banks
+       (one and two buffers); the lane SRAMs stayed, their write data being
+       within 60 ps of setup, and their input hold is met by delay cells.
+       Functional hold passes at every corner (+5.1 ps at FF).
      - run R11 (SRAM lines of the tree log); sign-off hold at FF and setup
        at SS in both modes

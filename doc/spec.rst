@@ -602,8 +602,10 @@ meet both bounds. A gated branch that runs 25% of the time at full power and
 idles otherwise reaches 25% + 0.75 x 10% = 32.5%, inside its 35%. The block
 figures measured so far come from the bench's runs on the placed netlist of
 run record R07 with estimated wires and ideal clocks, so they leave out the
-clock tree; the per-group figures and the routed measurement are still to
-come.
+clock tree, and gave 1.5% and 30.1%. The routed final netlist of run R11,
+whose tree runs ungated up to every gate clone, gives 19.87% at idle, over
+the bound, and 38.84% at quarter load (design review row SP-19). The
+per-group figures are still to come.
 
 =======================================  ===========  ============  =====================================
 Group                                    Idle         Quarter load  Measured
@@ -611,7 +613,7 @@ Group                                    Idle         Quarter load  Measured
 Gated units (each branch)                10%          35%           to be filled from the first netlist
 Ungated flops                            3% of block  3% of block   to be filled from the first netlist
 Clock trunk up to the coarse gates       2% of block  2% of block   to be filled from the first netlist
-Block                                    15%          40%           1.5% and 30.1% (R07 placement, estimate)
+Block                                    15%          40%           19.87% and 38.84% (R11 routed)
 =======================================  ===========  ============  =====================================
 
 LVT is the primary threshold flavour. SLVT is used on critical paths only and

@@ -8,8 +8,9 @@ Run list
 Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
-database, and R10's are at the tree before repair, with placement
-parasitics. Overflow is the global router's, DRC the detailed router's count
+database, R10's are at the tree before repair, with placement
+parasitics, and R11's are the whole sign-off run's (hold in mode shift;
+mode func meets hold). Overflow is the global router's, DRC the detailed router's count
 (for R08 after its first iteration).
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
@@ -25,6 +26,7 @@ R07    RTL freeze, placement with setup repair   placement repair    -7.2       
 R08    first full pass, stopped in routing       detailed routing    -132.2     -372,417     -93.5    0         38,455  16,805 um^2 cells
 R09    routed pass, whole sign-off run           sign-off            -133.1     -372,089     -68.8    0         0       16,664 um^2 cells
 R10    pointer write after freeze (SP-17)        clock tree          -106.6     -8,270       n/a      not run   n/a     n/a
+R11    tree rebuilt, routed ECO, sign-off        sign-off            -2.2       -2           -13.0    0         0       15,810 um^2 cells
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -35,9 +37,10 @@ bench", "R02 First trial placement" and "R03 Split lerp products, tried and
 dropped", "R04 Booth multipliers in synthesis" and "R05 Second trial
 placement", "R06 Clock tree and repair, stopped for review", "R07 RTL
 freeze and repaired placement", "R08 First full pass", "R09 Routed full
-pass" and "R10 Pointer write through the tree".
+pass", "R10 Pointer write through the tree" and "R11 Clock tree rebuilt,
+pointer write routed".
 
 The layout picture ``layout.png`` is drawn by ``make picture PICTURE_STAGE=6_final``
-from the final database of R09. ``signoff.csv`` is generated: the whole
-sign-off run of R09 wrote it (``make signoff SIGNOFF_ARGS=--record``), and
+from the final database of R11. ``signoff.csv`` is generated: the whole
+sign-off run of R11 wrote it (``make signoff SIGNOFF_ARGS=--record``), and
 later runs compare their main figures with it.

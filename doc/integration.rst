@@ -17,12 +17,9 @@ inputs, register port, AXI4 read master and scan chains. Ports, registers
 and their behaviour are specified in the interface specification, and the
 design in the specification.
 
-The layout figures are those of run R09, the routed pass of the RTL frozen
-at run R07. The RTL has changed once since then, inside the binner (design
-review row SP-17), and that change has been taken only through the clock
-tree (run R10). The figures that the next routed run (R11) will replace
-are clock insertion delay, IR drop, slack and power. Each of these topics
-keeps its figures in one table, marked (R09).
+The layout figures and the hand-off views are those of run R11, the routed
+pass of the RTL of commit ``7802078``. That RTL differs from the one frozen
+at run R07 only inside the binner (design review row SP-17).
 
 The main figures are given in the following table.
 
@@ -33,13 +30,14 @@ Outline                 276.048 x 140.400 um, long east-west                 R07
 Core clock ``clk``      1.125 GHz (889 ps) at SS, 0.63 V, 100 C              Specification 2.1
 Configuration clock     ``cfg_clk`` at 250 MHz (4.0 ns), asynchronous        Specification 2.1
 Scan shift              100 MHz on both clocks, 17 chains                    Specification 8.4
-Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R09
+Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R11
                         netlist
-Hit latency             15 ``clk`` cycles (limit 16), also on the final      R09
+Hit latency             15 ``clk`` cycles (limit 16), also on the final      R11
                         netlist
-Signal pins             395, on M4 (west, east) and M5 (north, south)        R09 (LEF)
-Supply pins             VDD and VSS straps on M8 and M9                      R09 (LEF)
-Status                  not signed off, setup and hold miss (Section 12)     R09
+Signal pins             395, on M4 (west, east) and M5 (north, south)        R11 (LEF)
+Supply pins             VDD and VSS straps on M8 and M9                      R11 (LEF)
+Status                  not signed off, misses in setup, shift hold, slew    R11
+                        and idle power (Section 12)
 ======================  ===================================================  ===================
 
 2. Outline and pins
@@ -59,7 +57,7 @@ Figure                 Value                                           Source
 Die                    276.048 x 140.400 um (38,757.1 um\ :sup:`2`)    R07
 Core                   271.728 x 136.080 um, from (2.16, 2.16) um      R07
 Core margin            2.16 um on each side                            R07
-Starting utilization   54.2% with taps                                 R07
+Starting utilization   53.5% with taps, 54.2% in R07                   R11
 =====================  ==============================================  ======
 
 2.2 Signal pins
@@ -71,7 +69,7 @@ centred on a track at 0.012 um plus a multiple of 0.048 um. The pins of an
 interface are spread evenly, in name order, over the parts of their edge
 that no macro flush with that edge covers. The pin groups are given in the
 following table, with positions along the edge measured from the south-west
-corner of the die (R09 LEF).
+corner of the die (R11 LEF). They are the same as in R09.
 
 =====  =====  ==================================================  ====  ==========================
 Edge   Layer  Ports                                               Pins  Position (um)
@@ -110,7 +108,7 @@ VDD and VSS are brought out as the block's M8 and M9 straps, 1.6 um wide at
 a pitch of 21.6 um, the chip grid's pitch. The M9 straps run north-south over
 the core height and the M8 straps east-west over the core width. They are
 listed in the following table, with the left or lower edge of each strap in
-block coordinates (R09 LEF).
+block coordinates (R11 LEF, the same as in R09).
 
 =====  ===========  ===  ======  =======  ==========================  ====================
 Layer  Direction    Net  Straps  k        Left or lower edge (um)     Extent (um)
@@ -156,15 +154,15 @@ table.
 =====  =====  ============  ===================================================
 Rail   Limit  Drop          Conditions
 =====  =====  ============  ===================================================
-VDD    2%     1.67% (R09)   TT, ``test=workload`` at 76.5 mW (R09), SRAMs as above
-VSS    2%     1.73% (R09)   TT, ``test=workload`` at 76.5 mW (R09), SRAMs as above
+VDD    2%     1.56% (R11)   TT, ``test=workload`` at 70.2 mW (R11), SRAMs as above
+VSS    2%     1.59% (R11)   TT, ``test=workload`` at 70.2 mW (R11), SRAMs as above
 =====  =====  ============  ===================================================
 
 4. Halo and keep-outs
 =====================
 
 The abstract obstructs M1 to M9 and the threshold-voltage implant layers
-over the whole outline (R09 LEF). The chip therefore routes no signal and no
+over the whole outline (R11 LEF). The chip therefore routes no signal and no
 grid across the block, and reaches it only at its pins. The signal pins are
 reached from outside the outline on M4 and M5, and the supply pins where they
 lie on M8 and M9. The 2.16 um margin between die and core holds no
@@ -180,15 +178,15 @@ neighbouring block has been checked.
 ----------------
 
 The block has two clock inputs on the south edge, both on M5, given in the
-following table (pin positions from the R09 LEF).
+following table (pin positions from the R11 LEF).
 
 ===========  =========  ========  =========  ================  ==================================
 Clock        Pin x      Period    Period     Uncertainty       Tree
              (um)       (func)    (shift)    setup / hold
 ===========  =========  ========  =========  ================  ==================================
-``clk``      138.060    889 ps    10 ns      27 / 8 ps         strong buffers, two levels of
-                                                               clock gating, SRAM clock pins as
-                                                               sinks
+``clk``      138.060    889 ps    10 ns      27 / 8 ps         BUFx24 trunk, one clock gate
+                                                               ahead of every register, SRAM
+                                                               clock pins as sinks
 ``cfg_clk``  20.556     4.0 ns    10 ns      120 / 8 ps        its own small tree
 ===========  =========  ========  =========  ================  ==================================
 
@@ -201,26 +199,39 @@ shift.
 5.2 Insertion delay
 -------------------
 
-The port budgets count from the mean clock arrival at the port registers, so
-the chip balances its clock to that arrival. The Liberty views are written
-with the tree propagated, so their arcs from ``clk`` and ``cfg_clk``
-include it. The insertion delay measured so far is given in the following
-table.
+The port budgets count from the mean clock arrival, which sign-off takes over
+all registers of the clock, so the chip balances its clock to that arrival.
+Every port register lies within the port skew of it. The Liberty views are
+written with the tree propagated, so their arcs from ``clk`` and ``cfg_clk``
+include it. The insertion delay and skew at each corner are given in the
+following table. The spread over the registers comes from the tree database
+with placement parasitics (``make clock-report``), since no routed clock tree
+report has been made, and that report has no TT scene. The mean arrival and
+the port skew come from sign-off on the routed and extracted design.
 
-===========  ======  ==================  ==================  =====================================
-Clock        Corner  Register leaves     Coarse clock gates  Port registers about the mean arrival
-===========  ======  ==================  ==================  =====================================
-``clk``      SS      490 to 610 ps       about 210 ps        within 36.9 ps, limit 44.5 ps (R09)
-                     (R09)               (R08)
-``clk``      TT      not measured        not measured        within the limit, figure not
-                                                             recorded (R09)
-``clk``      FF      not measured        not measured        within the limit, figure not
-                                                             recorded (R09)
-``cfg_clk``  any     not measured        not measured        not measured
-===========  ======  ==================  ==================  =====================================
+===========  ======  =================  ============  =============  =============================
+Clock        Corner  Registers, tree    Skew, tree    Mean arrival,  Port registers about the
+                     estimate           estimate      routed         mean, routed
+===========  ======  =================  ============  =============  =============================
+``clk``      SS      360.0 to 474.1 ps  114.2 ps      321.6 ps       within 27.8 ps, limit 44.5 ps
+``clk``      TT      not measured       not measured  244.1 ps       within 26.8 ps, limit 44.5 ps
+``clk``      FF      225.0 to 333.5 ps  108.5 ps      200.3 ps       within 27.0 ps, limit 44.5 ps
+``cfg_clk``  SS      168.2 to 202.8 ps  34.6 ps       146.2 ps       within 12.8 ps, limit 200 ps
+``cfg_clk``  TT      not measured       not measured  106.2 ps       within 9.8 ps, limit 200 ps
+``cfg_clk``  FF      98.0 to 124.7 ps   26.7 ps       83.8 ps        within 8.1 ps, limit 200 ps
+===========  ======  =================  ============  =============  =============================
 
-R09 routed the clock tree of R08, so the gate figure of R08 holds for it.
-The slew at the clock pins is 44.6 ps at TT against a limit of 60 ps (R09).
+All figures in the table are of R11. The routed mean arrival lies below the
+estimated spread at SS and at FF. Sign-off gives the routed skew over the
+registers of ``clk`` at SS as 74.9 ps (R11).
+
+Each gated register is clocked through exactly one clock gate, which drives
+it without buffers (specification, section 8.2), and 55 of the 16,720 flops
+run ungated (R11). In the tree of R11 a gate is clocked at most 105.9 ps at
+SS, and 84.5 ps at FF, ahead of the latest flop that launches its enable. The
+six SRAM clock pins are sinks of the tree and are clocked at 305.8 to
+440.0 ps at SS and 213.6 to 299.6 ps at FF (R11, tree estimate). The slew at
+the clock pins is 46.3 ps at TT against a limit of 60 ps (R11).
 
 6. Resets
 =========
@@ -267,9 +278,11 @@ the specification, section 2.4, and at the register port in the interface
 specification, section 9.3. A core reset returns every register to its reset
 value, so the programming of Section 9.1 is repeated after it.
 
-In R09 the bench's reset run passed at the minimum lengths, each reset alone
-and both together, and the four-state simulation of the final netlist left no
-handshake output unknown after each reset (8 of 8).
+In R11 the bench's reset runs passed at the minimum lengths, each reset alone
+and both together, on the RTL and on the final netlist. The four-state
+simulation of the final netlist left no handshake output unknown after each
+reset, and a register read in the first cycle after each reset passed (8 of
+8).
 
 7. Port timing
 ==============
@@ -309,19 +322,28 @@ reference pin, a register clocked at the mean arrival of both corners.
 ------------------
 
 The figures of the whole sign-off run on the routed and extracted design are
-given in the following table. Setup and hold both miss, and their causes are
-listed in Section 12.
+given in the following table. Setup at SS and hold in mode ``shift`` each
+miss on one endpoint, and slew misses on up to 32 pins, nearly all on one
+net. Their causes are listed in Section 12.
 
 =================================  ======  ===================================================
 Check                              Corner  Result
 =================================  ======  ===================================================
-Setup WNS and TNS                  SS      -133.1 ps and -372.1 ns, 5,015 endpoints (R09)
-Hold WNS                           SS      -49.2 ps (R09)
-Hold WNS                           TT      -59.4 ps (R09)
-Hold WNS                           FF      -68.8 ps, 436 endpoints on the line SRAM write
-                                           data (R09)
-Pins with slew over 320 ps         SS      21, worst 342 ps (R09)
-Pins with slew over 320 ps         FF      46 (R09)
+Setup WNS and TNS, ``func``        SS      -2.2 ps and -2.2 ps, 1 of 36,024 endpoints (R11)
+Setup WNS, ``func``                TT      113.5 ps (R11)
+Setup WNS, ``func``                FF      153.7 ps (R11)
+Hold WNS, ``func``                 SS      19.7 ps (R11)
+Hold WNS, ``func``                 TT      10.6 ps (R11)
+Hold WNS, ``func``                 FF      5.1 ps (R11)
+Setup WNS, ``shift``               SS      6,553.6 ps (R11)
+Hold WNS, ``shift``                SS      -13.0 ps, 1 of 35,978 endpoints, ``rst_n`` to its
+                                           synchronizer (R11)
+Hold WNS, ``shift``                TT      -11.3 ps, the same endpoint (R11)
+Hold WNS, ``shift``                FF      -10.8 ps, the same endpoint (R11)
+Pins with slew over 320 ps         SS      21, worst 332.8 ps (R11)
+Pins with slew over 320 ps         TT      28, worst 336.7 ps (R11)
+Pins with slew over 320 ps         FF      32, worst 354.5 ps (R11)
+Pins over their capacitance limit  any     none (R11)
 =================================  ======  ===================================================
 
 8. Scan
@@ -337,8 +359,10 @@ Item                  Value                                                 Sour
 Chains                17, ``scan_in[15:0]`` to ``scan_out[15:0]`` on        Specification 8.4
                       ``clk`` and ``scan_in[16]`` to ``scan_out[16]`` on
                       ``cfg_clk``
-Flops on chains       16,702, every flop of the block                       R09
-Length of each chain  not in the run record, which gives only the total     R09
+Flops on chains       16,720, every flop of the block                       R11
+Length of each chain  1,039 on chains 0, 2, 4, 6, 8, 9, 11, 13 and 15,      R11
+                      1,040 on chains 1, 3, 5, 7, 10, 12 and 14, 89 on
+                      chain 16
 Shift                 100 MHz, both clocks at 10 ns, ``scan_en`` at 1       Specification 2.1
 Lockup latches        none, since no chain mixes the two clocks             Specification 2.1
 ====================  ====================================================  ===================
@@ -351,8 +375,13 @@ is odd and unchanged when *n* is even, and the content of a flop reaches
 itself included. The pattern generator must model this from the chain order
 in the netlist view.
 
-In R09 a flush and a random pattern were shifted through every chain of the
-final netlist (18 of 18 items).
+Chains 0 to 15 therefore deliver ``scan_in`` inverted where they hold 1,039
+flops and unchanged where they hold 1,040, and chain 16 delivers it inverted
+(R11).
+
+In R11 a flush and a random pattern were shifted through every chain of the
+final netlist, and each came out after exactly the chain's length (18 of 18
+items).
 
 9. Register programming
 =======================
@@ -418,13 +447,13 @@ specification, section 4.3.
 
 ``make views`` writes the views from the final database, and ``make power``
 writes the three power reports. The views at hand were written from the
-final database of R09, of the frozen RTL, in 12 minutes. They are listed in
-the following table.
+final database of R11 and each was read back once. They are listed in the
+following table.
 
 =======  ===========================  ==========================  ==============================================
 View     File                         Corner or mode              Content
 =======  ===========================  ==========================  ==============================================
-GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 147.1 MB (R09)
+GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 145.6 MB (R11)
 LEF      ``hge_top.lef``              none                        abstract with the pins of Sections 2 and 3,
                                                                   M1 to M9 obstructed
 Liberty  ``hge_top_slow.lib``         SS (0.63 V, 100 C), func    timing model, tree propagated, extracted
@@ -457,16 +486,20 @@ are of standard-cell power, as the specification, section 8.3, bounds them.
 =======  ======================================  ==============  =============  =============  =====
 Load     Bench run                               Standard cells  SRAMs          Ratio to full  Limit
 =======  ======================================  ==============  =============  =============  =====
-Full     ``test=workload``, one sample per 8     52.5 mW (R09)   18.9 mW (R09)  100%           none
+Full     ``test=workload``, one sample per 8     46.2 mW (R11)   18.9 mW (R11)  100%           none
          cycles
-Quarter  ``test=quarter``, one sample per 32     13.3 mW (R09)   9.9 mW (R09)   25.33% (R09)   40%
+Quarter  ``test=quarter``, one sample per 32     17.9 mW (R11)   9.9 mW (R11)   38.84% (R11)   40%
          cycles
-Idle     ``test=idle``, inputs quiet, caches     1.64 mW (R09)   6.8 mW (R09)   3.12% (R09)    15%
+Idle     ``test=idle``, inputs quiet, caches     9.17 mW (R11)   6.8 mW (R11)   19.87% (R11)   15%
          warm
 =======  ======================================  ==============  =============  =============  =====
 
-Sign-off's own power figure for the full-load run is 76.5 mW at TT, of which
-19.0 mW is in the clock network (R09).
+The idle ratio misses its limit (Section 12). At idle the clock network takes
+8.5 of the 9.17 mW of standard-cell power (R11). Its trunk and the 2,092 gate
+clock pins lie ahead of every clock gate, so they toggle in every cycle.
+
+Sign-off's own power figure for the full-load run is 70.2 mW at TT, of which
+12.8 mW is in the clock network (R11).
 
 11. Typical-only SRAM models
 ============================
@@ -477,46 +510,44 @@ layout. The following rest on them:
 
 - Timing at SS and FF of every path into or out of an SRAM, which uses the
   typical arcs with a 10% derate in place of a slow or fast view. This
-  includes the SRAM paths in both Liberty views and the hold miss at FF on
-  the line SRAM write data (R09).
-- The SRAM power in the power reports (18.9, 9.9 and 6.8 mW, R09).
+  includes the SRAM paths in both Liberty views and the hold at the SRAM
+  inputs, which R11 meets at every corner.
+- The SRAM power in the power reports (18.9, 9.9 and 6.8 mW, R11).
 - The IR drop, which takes the SRAMs at 1.2 and 0.6 mW from the
   specification rather than from any model.
-- The GDS, in which the three SRAM cells are empty (R09), since the kit has
-  no layout for them. Their layout must come with the memories that replace
-  the models.
+- The GDS, in which the three SRAM cells are empty (R11), since the kit has
+  no layout for them. Sign-off's DRC and LVS took them as their LEF pins
+  alone. Their layout must come with the memories that replace the models.
 
 12. Open items
 ==============
 
-The block is not signed off. The following items are open.
+The block is not signed off. The whole sign-off run of R11 ended in SIGNOFF
+OPEN, with 26 checks passed and the checks ``slack`` and ``electrical`` open,
+and the project's own power check failed. The following items are open.
 
-1. Setup misses by 133.1 ps at SS, with a TNS of -372.1 ns over 5,015
-   endpoints (R09). Of these, 4,248 are the binner's pointer array. The RTL
-   change after the freeze (design review row SP-17) cut the failing setup
-   endpoints at the clock tree from 3,511 (R09) to 519 (R10), but it is not
-   routed.
-   The others lie in the tag checks, the interpolators and the clock gate
-   enables (R09, at global route). Each clock gate is clocked up to 370 ps
-   before the flops that drive its enable (R09), and no setup repair runs
-   after the clock tree.
-2. The clock gate of the AR request group takes its enable from
-   ``axi_arready`` through two gates, and missed setup by 30 to 52 ps at SS
-   after repair (R08, design review row SP-15). The fix is an RTL change that
-   has not been made.
-3. Hold misses by 68.8 ps at FF on the line SRAM write data, 436 endpoints
-   (R09). Hold repair before global routing stops at its bound of 3% of
-   cells in buffers.
-4. Slew exceeds 320 ps on 21 pins at SS and 46 at FF, at worst 342 ps at SS
-   (R09).
-5. ``scan_in[0]`` reaches its first scan flop without a port buffer (R09).
-6. The DRC deck ran on 84 of the die's 420 windows, so the rest of the die
-   has not been judged (R09).
-7. The views are those of the frozen RTL (R09), without the change of design
-   review row SP-17.
-8. The insertion delay is measured only for ``clk`` at SS, and the length of
-   each scan chain is not recorded.
-9. The M8 and M9 supply pins stop 2.16 um inside the outline, and the
-   abstract obstructs both layers over that margin (R09 LEF). How the chip
+1. Setup misses by 2.2 ps at SS on 1 of 36,024 endpoints, a path inside
+   lane 0's interpolator (R11).
+2. Hold in mode ``shift`` misses by 13.0 ps at SS, 11.3 ps at TT and 10.8 ps
+   at FF on one endpoint, from ``rst_n`` to the first stage of its
+   synchronizer (R11). The functional constraints give that path no hold
+   check.
+3. Slew exceeds 320 ps on 21 pins at SS, 28 at TT and 32 at FF, at worst
+   332.8 ps at SS and 354.5 ps at FF (R11). They are scan enable pins of
+   clock gate clones on one ``scan_en`` net, which the routed ECO buffered
+   and whose route came out slower than its estimate, except one at SS, the
+   port buffer of ``scan_out[1]`` at 327.6 ps.
+4. Idle standard-cell power is 19.87% of full load against a limit of 15%
+   (R11), most of it in the clock network (Section 10.2, design review row
+   SP-19). The quarter-load
+   ratio of 38.84% is within its limit of 40%.
+5. The DRC deck ran on 84 of the die's 420 windows, so the rest of the die
+   has not been judged (R11). Inside those windows, 45,213 markers fall in
+   16 rules that stock blocks also break, and sign-off does not judge them.
+6. The spread of the insertion delay over the registers is a placement
+   estimate at SS and FF only (Section 5.2). The routed run gives the mean
+   arrival and the port skew at every corner.
+7. The M8 and M9 supply pins stop 2.16 um inside the outline, and the
+   abstract obstructs both layers over that margin (R11 LEF). How the chip
    grid is joined to the pins across it has not been tried.
-10. No halo or spacing to a neighbouring block has been specified.
+8. No halo or spacing to a neighbouring block has been specified.

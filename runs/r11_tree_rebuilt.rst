@@ -174,7 +174,7 @@ Setup WNS, func, SS                  -133.1 ps               -2.2 ps (1 endpoint
 Setup WNS, func, TT and FF           n/a                     +113.5 and +153.7 ps
 Hold WNS, func, SS, TT and FF        -49.2, -59.4, -68.8 ps  +19.7, +10.6, +5.1 ps
 Hold WNS, shift, SS                  -68 ps (rst_n)          -13.0 ps (rst_n)
-Pins over the 320 ps slew limit, SS  21                      21 (scan enables)
+Pins over the 320 ps slew limit, SS  21                      21 (20 scan enables)
 Mean clock arrival at SS, TT, FF     n/a                     321.6, 244.1, 200.3 ps
 Clock skew / port register skew      n/a / 36.9 ps           74.9 / 27.8 ps
 Clock pin slew                       44.6 ps                 46.3 ps
@@ -218,6 +218,26 @@ their registers, the whole trunk, 175 BUFx24 leaf buffers and 2,085 gate
 clock pins, runs in every cycle (design review row SP-19). The idle ratio
 now fails its 15% bound.
 
+``make views`` then built the hand-off views from R11's final database in
+about 32 minutes, with the power reports at three loads, and read each one
+back. An excerpt of its manifest:
+
+.. code-block:: text
+
+   commit      b38124c, with 6 changed tracked files
+   database    .../6_final.odb, sha256 33a729211263afcbe12d58d5d57376a26c3070d3fe620f6f7c6f8f56202f80d4
+   file                              bytes  sha256            built from                   seconds  read back
+   hge_top.gds                   145580944  277f9f101d8189e6  6_final.gds 277f9f101d8189e6       0  KLayout, top cell hge_top, 276.048 x 140.400 um, 1463490 instances, 395 port labels as the RTL, 3 empty SRAM cells
+   hge_top.lef                       63033  abf723e5b5a2d0f5  6_final.odb 33a729211263afcb      10  OpenROAD, 395 ports as the RTL, supplies VSS and VDD, 276.048 x 140.400 um
+   hge_top_slow.lib                 309379  fb4f79899024f5fc  6_final.odb 33a729211263afcb      72  OpenSTA, 395 ports as the RTL, 577 timing arc sets
+   hge_top.v                      13683882  a0b56cbdbc99977c  6_final.odb 33a729211263afcb       8  OpenSTA on the slow libraries, 395 ports as the RTL, 109933 instances
+   hge_top_slow.spef             173531736  e311d377817044a9  6_final.odb 33a729211263afcb      42  OpenSTA against the netlist, 395 ports as the RTL
+   hge_top_func.sdc                 192614  b715434a9dec0e65  6_final.odb 33a729211263afcb      99  OpenSTA against the netlist, without warnings, clocks cfg_clk and clk
+
+The changed tracked files were this record's documents and the Makefile's
+new closing stage, which the views do not use; the database is that of the
+flow of ``76d4a19``.
+
 6. Unchecked and open
 =====================
 
@@ -227,8 +247,8 @@ now fails its 15% bound.
   enable is a register, so the lead of a trunk subtree costs it little,
   while the fine enables keep their clones at the registers.
 - Setup misses by 2.2 ps on one lerp path, shift-mode hold by 13.0 ps on
-  the reset synchronizer's input, and 21 scan enable pins of gate clones on
-  one net exceed the slew limit by up to 34.5 ps (FF). A closing ECO stage
+  the reset synchronizer's input, and 21 pins exceed the slew limit by up
+  to 34.5 ps (FF), 20 of them scan enable pins of gate clones on one net. A closing ECO stage
   for all three (two slow buffers ahead of the synchronizer, slew repaired
   to 80% of the limit, setup with a 10 ps margin) is written and was
   started as run R12 at the end of this record's session.

@@ -260,7 +260,11 @@ flow of ``76d4a19``.
 - The lane SRAMs were not moved up the trunk, since their write data came
   within 60 ps of setup, so their input hold is met by delay cells.
 - The SRAM power stays that of typical-only views, an estimate.
-- DRC judged 84 of the die's 420 windows (one seed).
+- DRC judged 84 of the die's 420 windows in the whole run, and a second
+  draw (``signoff run signoff/hge.toml --only drc --seed 2``) another 84
+  on the same GDS, both without a violation; the draws may overlap, and a
+  third was stopped unfinished when R12's final stage began to write the
+  GDS.
 - The flow's own timing sees the shift mode only through the functional
   constraints, which is why the reset synchronizer's shift-mode hold was
   found only at sign-off.

@@ -71,7 +71,7 @@ GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
 CLOSE_HASH     := $(call hash,$(ROOT)/flow/eco_close.tcl,$(ECO_HASH))
-FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(CLOSE_HASH))
+FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -193,7 +193,9 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(call stamp,eco,$(ECO_HASH))
 
 # Closing edits on the repaired database: the reset synchronizer's input
-# delay for shift-mode hold, slew and setup with margins
+# delay for shift-mode hold, slew and setup with margins. Its first run
+# (R12) made the scan enable slew worse, so it writes 5_5_close.odb beside
+# the chain, and the final stage still starts from the ECO's database.
 .PHONY: close
 close: $(CLOSE_STAMP)
 
@@ -201,10 +203,9 @@ $(CLOSE_STAMP): | $(ECO_STAMP)
 	$(foreach step,edit report,\
 	  HGE_CLOSE_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	    run RUN_SCRIPT=$(ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_$(step) &&) true
-	cp $(RESULTS)/5_5_close.odb $(RESULTS)/5_route.odb
 	$(call stamp,close,$(CLOSE_HASH))
 
-$(FINAL_STAMP): | $(CLOSE_STAMP)
+$(FINAL_STAMP): | $(ECO_STAMP)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 

@@ -90,7 +90,7 @@ while {[llength $pending]} {
       lassign [$inst getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "reset_hold_delay_${delayed}_$index"]
+      set output [odb::dbNet_create $block "reset_hold_delay_${delayed}_${index}_out"]
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $output
       set previous $output

@@ -27,6 +27,7 @@ R08    first full pass, stopped in routing       detailed routing    -132.2     
 R09    routed pass, whole sign-off run           sign-off            -133.1     -372,089     -68.8    0         0       16,664 um^2 cells
 R10    pointer write after freeze (SP-17)        clock tree          -106.6     -8,270       n/a      not run   n/a     n/a
 R11    tree rebuilt, routed ECO, sign-off        sign-off            -2.2       -2           -13.0    0         0       15,810 um^2 cells
+R12    closing ECO on R11 (failed: names)        sign-off, stopped   -0.5       -0.5         met      n/a       0       n/a
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -37,8 +38,8 @@ bench", "R02 First trial placement" and "R03 Split lerp products, tried and
 dropped", "R04 Booth multipliers in synthesis" and "R05 Second trial
 placement", "R06 Clock tree and repair, stopped for review", "R07 RTL
 freeze and repaired placement", "R08 First full pass", "R09 Routed full
-pass", "R10 Pointer write through the tree" and "R11 Clock tree rebuilt,
-pointer write routed".
+pass", "R10 Pointer write through the tree", "R11 Clock tree rebuilt,
+pointer write routed" and "R12 Closing routed ECO".
 
 The layout picture ``layout.png`` is drawn by ``make picture PICTURE_STAGE=6_final``
 from the final database of R11. ``signoff.csv`` is generated: the whole

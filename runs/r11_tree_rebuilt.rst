@@ -248,10 +248,10 @@ flow of ``76d4a19``.
   while the fine enables keep their clones at the registers.
 - Setup misses by 2.2 ps on one lerp path, shift-mode hold by 13.0 ps on
   the reset synchronizer's input, and 21 pins exceed the slew limit by up
-  to 34.5 ps (FF), 20 of them scan enable pins of gate clones on one net. A closing ECO stage
-  for all three (two slow buffers ahead of the synchronizer, slew repaired
-  to 80% of the limit, setup with a 10 ps margin) is written and was
-  started as run R12 at the end of this record's session.
+  to 34.5 ps (FF), 20 of them scan enable pins of gate clones on one net.
+  A closing ECO stage for all three (two slow buffers ahead of the
+  synchronizer, slew repaired to 80% of the limit, setup with a 10 ps
+  margin) was tried on this database as run R12, which has its own record.
 - A flaw of the tree script, found by sign-off: it named each merged
   enable's AND gate like its output net, which Yosys cannot read back, so
   the first sign-off run of R11 failed equivalence, RTL, structure and

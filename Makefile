@@ -12,10 +12,11 @@ NUM_CORES ?= 6
 CTS_CORES   ?= 10
 ROUTE_CORES ?= 12
 # Slack that the routed ECO leaves at SS (setup) and FF (hold), in ps.
+# R11 ended at -2.2 ps setup with a 5 ps margin against its own extraction
 # ECO_MODE = repair repairs with incremental routing; ECO_MODE = report
 # extracts and reports without repair
 ECO_MODE    ?= repair
-ECO_MARGINS := HGE_ECO_SETUP_MARGIN=5 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_MODE)
+ECO_MARGINS := HGE_ECO_SETUP_MARGIN=10 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_MODE)
 # Two rounds, each from the database named: the second repairs what the
 # first one's routing left, such as the slew of a net that it buffered
 ECO_ROUNDS  := 5_3_fillcell 5_4_eco
@@ -70,7 +71,6 @@ ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pr
 GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
-CLOSE_HASH     := $(call hash,$(ROOT)/flow/eco_close.tcl,$(ECO_HASH))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -82,7 +82,6 @@ CTS_STAMP       := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP       := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
-CLOSE_STAMP     := $(STAMPS)/close-$(CLOSE_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -191,19 +190,6 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call stamp,eco,$(ECO_HASH))
-
-# Closing edits on the repaired database: the reset synchronizer's input
-# delay for shift-mode hold, slew and setup with margins. Its first run
-# (R12) made the scan enable slew worse, so it writes 5_5_close.odb beside
-# the chain, and the final stage still starts from the ECO's database.
-.PHONY: close
-close: $(CLOSE_STAMP)
-
-$(CLOSE_STAMP): | $(ECO_STAMP)
-	$(foreach step,edit report,\
-	  HGE_CLOSE_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_$(step) &&) true
-	$(call stamp,close,$(CLOSE_HASH))
 
 $(FINAL_STAMP): | $(ECO_STAMP)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds

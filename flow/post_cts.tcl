@@ -72,16 +72,16 @@ proc sram_driver {net} {
   return NULL
 }
 
-# The pin that moves up: the clone gate's clock when the SRAM has a gate of
-# its own, else the SRAM's clock pin
+# The pin that moves up: the clock of the topmost gate in the chain of
+# gates that serve the SRAM alone, else the SRAM's clock pin
 proc sram_moving_pin {sram} {
-  set pin    [$sram findITerm clk]
-  set driver [sram_driver [$pin getNet]]
-  if {$driver ne "NULL"} {
+  set pin [$sram findITerm clk]
+  while 1 {
+    set driver [sram_driver [$pin getNet]]
+    if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [llength [[$pin getNet] getITerms]] == 2} {
-      return [$inst findITerm CLK]
-    }
+    if {![string match ICG* [[$inst getMaster] getName]] || [llength [[$pin getNet] getITerms]] != 2} break
+    set pin [$inst findITerm CLK]
   }
   return $pin
 }

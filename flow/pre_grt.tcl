@@ -16,6 +16,54 @@ set_false_path -hold -from [get_ports scan_en]
 # so that hold buffers on a hop are not undone as setup misses
 set_false_path -setup -to [get_pins -hierarchical */SI]
 
+# Scan outputs run from each chain's last flop to the die edge, and
+# scan_out_buffer_1's output reached 328 ps of slew in R11 as a BUFx2
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[string match scan_out_buffer_* [$inst getName]]} { $inst swapMaster $port_buffer }
+}
+
+# The functional constraints take rst_n as asynchronous, with no hold edge,
+# but the shift mode times it as a data input against the port registers'
+# mean clock, and R11 missed that hold by 13 ps at the first synchronizer
+# stage. Two slow buffers ahead of each flop that rst_n reaches through
+# buffers and inverters alone add about 40 ps, inside its one-period bound.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set pending [list [[$block findBTerm rst_n] getNet]]
+set delayed 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    if {![regexp {^(DFF|SDF)} $master] || [[$iterm getMTerm] getName] ne "D"} continue
+    set previous $net
+    foreach index {0 1} {
+      set buffer [odb::dbInst_create $block $delay_master "reset_hold_delay_${delayed}_$index"]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "reset_hold_delay_${delayed}_${index}_out"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $output
+      set previous $output
+    }
+    $iterm disconnect
+    $iterm connect $previous
+    incr delayed
+  }
+}
+puts "Reset synchronizer: $delayed inputs delayed"
+if {$delayed == 0} {
+  error "rst_n reaches no flop through buffers and inverters"
+}
+
 # Hold at SS and FF with a small margin, bounded in buffers; what is left
 # goes to the routed ECO
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

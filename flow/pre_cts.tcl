@@ -106,114 +106,112 @@ proc place_at {inst point} {
 }
 
 # ---------------------------------------------------------------------------
+# One gate level
+# ---------------------------------------------------------------------------
+
+# A fine gate clocked through its unit's coarse gate sits two gate delays
+# and a subtree below the root, and the coarse gate a whole subtree ahead
+# of its registers. Each fine gate is clocked from the coarse gate's own
+# clock instead, and its enable is the AND of both enables, which passes
+# the same clock pulses. The coarse gate keeps only its own registers.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set merged 0
+foreach entry [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    lassign [gate_depth $inst] depth port
+    if {$port eq "" || $depth == 0} continue
+    list $inst $depth
+  }]] {
+  set gate   [lindex $entry 0]
+  set parent [[clock_driver [[$gate findITerm CLK] getNet]] getInst]
+  set and    [odb::dbInst_create $block $and_master "[$gate getName]_enable_and"]
+  place_at $and [$gate getLocation]
+  set enable [odb::dbNet_create $block "[$gate getName]_enable"]
+  [$and findITerm A] connect [[$parent findITerm ENA] getNet]
+  [$and findITerm B] connect [[$gate findITerm ENA] getNet]
+  [$and findITerm Y] connect $enable
+  [$gate findITerm ENA] disconnect
+  [$gate findITerm ENA] connect $enable
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$parent findITerm CLK] getNet]
+  incr merged
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+  foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "Clock gates: $merged fine gates clocked beside their coarse gates, $removed gates left without registers removed"
+
+# ---------------------------------------------------------------------------
 # Gate clones
 # ---------------------------------------------------------------------------
 
 # A gate that serves registers spread over the die would sit at the root of
 # a deep subtree, clocked hundreds of ps before the registers that compute
 # its enable. Each gate is cloned once per cluster of its sinks, placed at
-# the cluster and sized to drive it without buffers, so that the tree lies
-# ahead of the gates and a gate leads its registers by its own delay.
-#
-# Fine gates are cloned first, at their register clusters. A coarse gate
-# (one that clocks other gates) is then cloned at clusters of its own
-# registers and of the fine clones behind it, so that the ungated trunk
-# ends at the coarse clones and an idle unit stops the fine clones too.
-# Each SRAM, and each fine clone that clocks an SRAM, gets a coarse clone
-# of its own, which the SRAM clock lead can move up the tree.
+# the cluster and sized to drive it without buffers, so that the whole tree
+# lies ahead of the gates and a gate leads its registers by its own delay.
+# Each SRAM gets a clone of its own.
 set cluster_sinks 16
 set cluster_span  [ord::microns_to_dbu 24.0]
-set coarse_sinks  24
-set coarse_span   [ord::microns_to_dbu 36.0]
-set ::small_gate  [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
-set ::large_gate  [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set ::sram_gate   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set small_gate    [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set large_gate    [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gate     [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 
-proc drives_gate {inst} {
-  set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} { return 0 }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} { return 1 }
-  }
-  return 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  lappend gates $inst
 }
 
-proc drives_sram {inst} {
-  set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} { return 0 }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
-  }
-  return 0
-}
-
-# Clones one gate over its sinks; SRAMs and SRAM gates get one each
-proc clone_over_sinks {gate limit span} {
-  global small_gate large_gate sram_gate
+set clone_count 0
+set cloned_gates 0
+foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL"} { return 0 }
-  set sinks {}
-  set singles {}
+  if {$output eq "NULL"} continue
+  set sinks  {}
+  set srams  {}
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ([is_gate $inst] && [drives_sram $inst])} {
-      lappend singles [list $iterm {*}[sink_point $iterm]]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend srams [list $iterm {*}[sink_point $iterm]]
     } else {
       lappend sinks [list $iterm {*}[sink_point $iterm]]
     }
   }
   set clusters {}
   if {[llength $sinks]} {
-    set clusters [split_sinks $sinks $limit $span]
+    set clusters [split_sinks $sinks $cluster_sinks $cluster_span]
   }
-  foreach single $singles { lappend clusters [list $single] }
+  foreach sram $srams { lappend clusters [list $sram] }
 
   # The gate keeps its first register cluster; every other cluster, and
-  # every single, gets a clone
+  # every SRAM, gets a clone
   set index 0
-  set clones 0
   foreach cluster $clusters {
     if {$index == 0 && [llength $sinks]} {
       set inst $gate
     } else {
       set inst [clone_gate $gate $cluster $index]
-      incr clones
+      incr clone_count
     }
     place_at $inst [centroid $cluster]
-    if {$index >= [llength $clusters] - [llength $singles]} {
-      $inst swapMaster $sram_gate
-    } elseif {[llength $cluster] > 12} {
+    if {$index >= [llength $clusters] - [llength $srams]} {
       $inst swapMaster $sram_gate
     } else {
       $inst swapMaster [expr {[llength $cluster] > 8 ? $large_gate : $small_gate}]
     }
     incr index
   }
-  return $clones
+  if {$index > 1} { incr cloned_gates }
 }
-
-set fine_gates {}
-set coarse_gates {}
-foreach inst [$block getInsts] {
-  if {![is_gate $inst]} continue
-  if {[drives_gate $inst]} {
-    lappend coarse_gates $inst
-  } else {
-    lappend fine_gates $inst
-  }
-}
-
-set fine_clones 0
-foreach gate $fine_gates {
-  incr fine_clones [clone_over_sinks $gate $cluster_sinks $cluster_span]
-}
-set coarse_clones 0
-foreach gate $coarse_gates {
-  incr coarse_clones [clone_over_sinks $gate $coarse_sinks $coarse_span]
-}
-puts "Clock gates: [llength $fine_gates] fine gates cloned into $fine_clones more,\
-  [llength $coarse_gates] coarse gates cloned into $coarse_clones more"
+puts "Clock gates: [llength $gates], $cloned_gates cloned into $clone_count more"
 
 # ---------------------------------------------------------------------------
 # Scan enable of the gates
@@ -258,7 +256,7 @@ foreach spec $levels {
 }
 foreach item $pins { [lindex $item 0] connect $enable_root }
 
-# Trees only on the two clock roots; each clone drives its cluster itself.
+# Trees only on the two clock roots; each gate drives its cluster itself.
 # A leaf buffer takes up to 12 gate clock pins, not the default 4, which
 # saves a level of the tree.
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \

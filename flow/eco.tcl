@@ -84,7 +84,8 @@ if {$::env(HGE_ECO_MODE) eq "report"} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
-if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin} {
+if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && \
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit

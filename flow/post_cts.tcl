@@ -35,8 +35,10 @@ report_tns -digits 1
 # ---------------------------------------------------------------------------
 
 # Design rules first: the gate clones share each enable net, whose fanout
-# grew by the number of clones
-repair_design_helper
+# grew by the number of clones. Routed nets came out slower than their
+# placement estimate (R11: scan enables at up to 333 ps after routing), so
+# slew is repaired to 80% of its limit here.
+repair_design -verbose -slew_margin 20
 
 # ---------------------------------------------------------------------------
 # SRAM clock lead

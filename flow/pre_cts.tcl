@@ -157,9 +157,11 @@ puts "Clock gates: $merged fine gates clocked beside their coarse gates, $remove
 # its enable. Each gate is cloned once per cluster of its sinks, placed at
 # the cluster and sized to drive it without buffers, so that the whole tree
 # lies ahead of the gates and a gate leads its registers by its own delay.
-# Each SRAM gets a clone of its own.
-set cluster_sinks 16
-set cluster_span  [ord::microns_to_dbu 24.0]
+# Each SRAM gets a clone of its own. Every clone's clock pin runs in idle,
+# so clusters take up to 32 registers: with 16 (R11) the trunk ended at
+# 2,085 gate clock pins and idle cell power missed its bound.
+set cluster_sinks 32
+set cluster_span  [ord::microns_to_dbu 32.0]
 set small_gate    [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set large_gate    [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set sram_gate     [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
@@ -205,7 +207,8 @@ foreach gate $gates {
     if {$index >= [llength $clusters] - [llength $srams]} {
       $inst swapMaster $sram_gate
     } else {
-      $inst swapMaster [expr {[llength $cluster] > 8 ? $large_gate : $small_gate}]
+      $inst swapMaster [expr {[llength $cluster] > 20 ? $sram_gate : \
+        ([llength $cluster] > 8 ? $large_gate : $small_gate)}]
     }
     incr index
   }
@@ -258,9 +261,12 @@ foreach item $pins { [lindex $item 0] connect $enable_root }
 
 # Trees only on the two clock roots; each gate drives its cluster itself.
 # A leaf buffer takes up to 12 gate clock pins, not the default 4, which
-# saves a level of the tree.
+# saves a level of the tree. The builder's BUFx24 leaves and balancing
+# dummies ran in every idle cycle for a load of a dozen pins, so leaves
+# are BUFx12f and no dummies are hung.
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {{clk cfg_clk}}]
+  -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {{clk cfg_clk}} \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_L -dont_use_dummy_load]
 
 detailed_placement
 check_placement

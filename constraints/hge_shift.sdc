@@ -72,7 +72,7 @@ set core_budget  [expr {0.30 * $clk_period}]
 set config_budget [expr {0.30 * $cfg_clk_period}]
 
 # Core clock interfaces and core chains
-set core_inputs  {rst_n smp_valid smp_data[*] ftr_ready axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*]
+set core_inputs  {smp_valid smp_data[*] ftr_ready axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*]
                   axi_rlast scan_en}
 set core_outputs {smp_ready ftr_valid ftr_data[*] ftr_id[*] ftr_group[*] axi_arvalid axi_araddr[*] axi_arid[*]
                   axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}
@@ -102,3 +102,15 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# ---------------------------------------------------------------------------
+# Reset
+# ---------------------------------------------------------------------------
+
+# rst_n is asynchronous to clk in every mode and meets only its two-flop
+# synchronizer. Both stages are scan flops, which take their scan inputs
+# while scan_en is 1, so in shift no edge of clk captures rst_n. The path
+# is bounded to one period as in the functional mode, with no hold edge.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -16,8 +16,9 @@ Each finding is
 a concrete case that fails, with its severity, the change that settles it or
 the reason for none, and the bench run, Murphi model or flow check that covers
 it. Rows DR are from the review of the plan, rows SR from the second review,
-and rows SP were found while the specification was written or by the flow's
-reports. The findings are listed in
+and rows SP were found while the specification was written, by the flow's
+reports, or (SP-22 to SP-24) by a review of the clock gate and scan enable
+change of run R13. The findings are listed in
 the following table.
 
 .. list-table::
@@ -382,3 +383,57 @@ the following table.
        Functional hold passes at every corner (+5.1 ps at FF).
      - run R11 (SRAM lines of the tree log); sign-off hold at FF and setup
        at SS in both modes
+   * - SP-22
+     - Two BUFx2 (RVT) ahead of the reset synchronizer's first stage add
+       49.6 ps at SS but only 22.7 ps at FF. On the tree of 15e7a32 the
+       shift-mode hold from ``rst_n`` to ``u_reset.u_sync.meta`` is -29.3 ps
+       at SS and -27.6 ps at FF without them, and +20.3 ps and -5.1 ps with
+       them. On the tree of eecb328 the same path was at -20.9 and -19.3 ps,
+       and +28.7 and +3.2 ps with the buffers. The miss grew by 8.4 ps
+       because the mean register arrival that the shift-mode port budget
+       counts from fell from 325.3 to 316.9 ps at SS and from 206.9 to
+       198.6 ps at FF, while the synchronizer stays at 370.7 and 232.4 ps on
+       the ungated branch. The flow never times this hold, and in shift the
+       flop takes its scan input, so the check guards no transfer.
+     - medium
+     - Resolved in the constraints. In shift the synchronizer's scan flops
+       select their scan inputs, so the shift constraints give ``rst_n`` no
+       hold edge, with that reason, as the functional constraints do. The
+       two buffers stay in the flow of release 1.0, where they add under
+       50 ps to a path bounded to one period; their removal waits for the
+       next run.
+     - sign-off hold in mode ``shift`` at FF
+   * - SP-23
+     - Clones of 21 to 32 registers are ICGx8DC. Its clock pin is 6.17 fF
+       against 2.27 fF for ICGx2 and ICGx4, and a closed gate draws 1.33
+       against 0.60 fJ of internal energy per cycle (TT Liberty). At 0.7 V
+       such a clone costs about 4.35 fJ in each idle cycle instead of
+       1.71 fJ. The tree of 15e7a32 has 72 of them besides the four lane
+       SRAM clones, which is about 0.21 mW at 1.125 GHz, or 0.46% of R11's
+       full load of 46.155 mW. The change still lowers the ungated trunk of
+       ``clk`` from 6.98 to 4.97 pF (SS pin and estimated wire capacitance,
+       trees of eecb328 and 15e7a32), and R11 missed the idle bound by
+       2.25 mW.
+     - low
+     - Open until the idle figure of this change is measured. Clusters
+       capped at 20 registers, each on ICGx4 at most, would save about
+       75 uW net of the added clones. ICGx4 up to 32 registers would save
+       the whole 0.21 mW but adds about 25 ps of gate delay there.
+     - own power check (``scripts/power_loads.sh``, idle ratio)
+   * - SP-24
+     - The specification states that a gate leads its registers by its own
+       delay of 30 to 50 ps at SS, and that no gate is clocked more than
+       110 ps ahead of its enable's launching flops. On the tree of 15e7a32
+       the delay from a gate's clock pin to its latest register is 20.5 to
+       58.5 ps. The slowest are the 352 ICGx4 clones of 17 to 20 registers
+       (42.3 to 58.5 ps), slower than the ICGx8DC clones of 21 to 32
+       (31.1 to 42.7 ps), against at most 47.8 ps on the tree of eecb328.
+       The largest lead is 110.7 ps, at ``_197738_`` (ICGx4, 17 registers),
+       whose enable keeps +37.8 ps of setup slack.
+     - low
+     - None in the tree. ICGx8DC for the 352 clones of 17 to 20 registers
+       would add about 1 mW at idle (figures of row SP-23). The
+       specification's figures are restated from the routed tree.
+     - clock report (``scripts/clock_report.tcl``, sections 2.1 and 2.2),
+       which lists both figures but does not fail on them; sign-off setup
+       at SS

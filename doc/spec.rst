@@ -527,8 +527,10 @@ own drop above M8 is counted at the chip level.
 -------------------------
 
 ``clk`` enters at the middle of the south edge. The tree is built on the two
-clock roots alone, with clock wires estimated on M5 and BUFx24 buffers, and
-each leaf buffer takes up to 12 gate clock pins within 40 um. Below the tree
+clock roots alone, with clock wires estimated on M5, BUFx24 buffers in the
+trunk and BUFx12f leaf buffers, and each leaf buffer takes up to 12 gate
+clock pins within 40 um. No balancing dummies hang on the tree, since every
+trunk load runs in every idle cycle. Below the tree
 every register is reached through exactly one clock gate, which drives its
 registers without buffers. The gates are formed in two steps before the tree
 is built.
@@ -538,16 +540,21 @@ is built.
    nested pair sample in the same low phase, so the merged gate passes
    exactly the same clock pulses, in scan shift too, since every gate's test
    enable is ``scan_en``.
-2. Each gate is cloned once per cluster of at most 16 of its registers within
-   24 um of width plus height, and each clone is placed at its cluster. A
-   clone with more than 8 registers is an ICGx4, a smaller one an ICGx2. Each
-   SRAM clock pin gets a clone of its own (ICGx8DC, for the pin's 25 fF).
+2. Each gate is cloned once per cluster of at most 32 of its registers within
+   32 um of width plus height, and each clone is placed at its cluster. A
+   clone with more than 20 registers is an ICGx8DC, one with more than 8 an
+   ICGx4, a smaller one an ICGx2. Each SRAM clock pin gets a clone of its own
+   (ICGx8DC, for the pin's 25 fF).
+3. The gates' test enables are taken off the register scan enable network and
+   given a tree of their own from the ``scan_en`` port buffer: one BUFx4 per
+   cluster of at most 16 gates within 30 um, and one BUFx12f per cluster of
+   at most 16 of those within 100 um.
 
 A gate therefore leads its registers by its own delay, 30 to 50 ps at SS,
 instead of by a subtree, and the balancing delay lies in the trunk ahead of
 the gates. The insertion delay follows from the die. The farthest gate lies
 about 138 um east or west and 136 um north of the entry, and the H-tree that
-reaches about 170 leaf clusters of gates needs six buffer levels, about 40 ps
+reaches about 120 leaf clusters of gates needs six buffer levels, about 40 ps
 each at SS with their M5 wire, so about 250 ps. The entry adds about 70 ps
 (the port's BUFx2 drive into the root buffer) and the gate 30 to 50 ps. The
 targets are given in the following table, with the tree of run record R11

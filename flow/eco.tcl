@@ -129,6 +129,52 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Pins of cells beside a changed cell can lose their access points under
+# the new neighbour, and the router then stops with DRT-1231 on nets that
+# were not touched (R13's first ECO round, a scan enable pin). Every net of
+# a cell in the same row within 0.3 um of a changed cell is routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  lappend changed $inst
+}
+set bin [ord::microns_to_dbu 5.0]
+set reach [ord::microns_to_dbu 0.3]
+array set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] + 1}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] - 1}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![info exists bins($bx,$by)]} continue
+      foreach other $bins($bx,$by) {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          if {![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] changed cells, $neighbours nets of their neighbours"
+
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -150,7 +196,40 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 file delete -force $drc_report
 set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
-detailed_route {*}$route_args
+# A pin that still has no access point stops the router with DRT-1231,
+# which names the pin in this step's log: its cell's nets lose their wires
+# and the router runs again, at most three times
+proc access_pins {} {
+  set log [file join $::env(LOG_DIR) "5_4_eco_repair_$::env(HGE_ECO_INPUT).log"]
+  set pins {}
+  if {![file exists $log]} { return $pins }
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set attempts 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempts
+  if {$attempts > 3 || ![string match *DRT-1231* $message]} { error $message }
+  set pins [access_pins]
+  if {![llength $pins]} { error "eco: DRT-1231, but no pin found in the log" }
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  puts "eco: router attempt $attempts stopped on [llength $pins] pins without access; their cells' nets are routed again"
+}
 if {![file exists $drc_report]} {
   error "eco: the router wrote no violation report"
 }

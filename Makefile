@@ -182,10 +182,16 @@ final: $(FINAL_STAMP)
 .PHONY: eco
 eco: $(ECO_STAMP)
 
+# A repair step that stops on pins without access point lists them and is
+# run again, up to three attempts a round
+eco_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
+
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	$(foreach input,$(ECO_ROUNDS),$(foreach step,extract repair,\
-	  $(ECO_MARGINS) HGE_ECO_INPUT=$(input) HGE_ECO_STEP=$(step) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(step)_$(input) &&)) \
+	$(foreach input,$(ECO_ROUNDS),\
+	  $(call eco_step,$(input),extract) && \
+	  ( $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) || \
+	    $(call eco_step,$(input),repair) ) &&) \
 	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -50,6 +50,10 @@ proc slack_summary {label} {
 # Extraction
 # ---------------------------------------------------------------------------
 
+# Pins that stopped an earlier attempt of this round's router
+set access_list [file join $::env(RESULTS_DIR) "5_4_eco_access_$::env(HGE_ECO_INPUT).txt"]
+if {$step eq "extract"} { file delete -force $access_list }
+
 if {$step eq "extract" || $step eq "report"} {
   set spef [expr {$step eq "extract" ? "5_4_before.spef" : "5_4_eco.spef"}]
   define_process_corner -ext_model_index 0 X
@@ -174,6 +178,22 @@ foreach inst $changed {
   }
 }
 puts "eco: [llength $changed] changed cells, $neighbours nets of their neighbours"
+set listed 0
+if {[file exists $access_list]} {
+  set file [open $access_list]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "eco: no cell for listed pin $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+      incr listed
+    }
+  }
+  close $file
+}
+puts "eco: $listed nets of cells listed by an earlier attempt"
 
 set destroyed 0
 dict for {name net} $touched {
@@ -197,8 +217,10 @@ file delete -force $drc_report
 set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 # A pin that still has no access point stops the router with DRT-1231,
-# which names the pin in this step's log: its cell's nets lose their wires
-# and the router runs again, at most three times
+# which names the pin in this step's log. A router stopped that way does
+# not run again in the same session (R13: 1,020 violations left), so the
+# pins are listed for the round's next attempt, which routes their cells'
+# nets again; the Makefile makes up to three attempts.
 proc access_pins {} {
   set log [file join $::env(LOG_DIR) "5_4_eco_repair_$::env(HGE_ECO_INPUT).log"]
   set pins {}
@@ -212,23 +234,14 @@ proc access_pins {} {
   close $file
   return [lsort -unique $pins]
 }
-set attempts 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr attempts
-  if {$attempts > 3 || ![string match *DRT-1231* $message]} { error $message }
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
   set pins [access_pins]
   if {![llength $pins]} { error "eco: DRT-1231, but no pin found in the log" }
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  puts "eco: router attempt $attempts stopped on [llength $pins] pins without access; their cells' nets are routed again"
+  set file [open $access_list a]
+  foreach pin $pins { puts $file $pin }
+  close $file
+  error "eco: [llength $pins] pins without access point, listed in $access_list for the next attempt"
 }
 if {![file exists $drc_report]} {
   error "eco: the router wrote no violation report"

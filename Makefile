@@ -17,9 +17,10 @@ ROUTE_CORES ?= 12
 # extracts and reports without repair
 ECO_MODE    ?= repair
 ECO_MARGINS := HGE_ECO_SETUP_MARGIN=10 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_MODE)
-# Two rounds, each from the database named: the second repairs what the
-# first one's routing left, such as the slew of a net that it buffered
-ECO_ROUNDS  := 5_3_fillcell 5_4_eco
+# One round. R11 ran a second round from 5_4_eco for what the first one's
+# routing left; in R13 that round's setup repair stopped on RSZ-0074 (no
+# buffer tree from the global routes of a net), so it is left out.
+ECO_ROUNDS  := 5_3_fillcell
 
 CONFIG  := $(ROOT)/flow/config.mk
 RESULTS := $(BUILD)/results/asap7/hge/base

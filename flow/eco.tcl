@@ -51,7 +51,11 @@ proc slack_summary {label} {
 # ---------------------------------------------------------------------------
 
 # Pins that stopped an earlier attempt of this round's router
-set access_list [file join $::env(RESULTS_DIR) "5_4_eco_access_$::env(HGE_ECO_INPUT).txt"]
+# (the report step has no input round)
+set access_list ""
+if {$step ne "report"} {
+  set access_list [file join $::env(RESULTS_DIR) "5_4_eco_access_$::env(HGE_ECO_INPUT).txt"]
+}
 if {$step eq "extract"} { file delete -force $access_list }
 
 if {$step eq "extract" || $step eq "report"} {

@@ -340,12 +340,14 @@ the following table.
        52.5 mW), and at quarter load this part of the tree now runs in every
        cycle, not only while its unit runs.
      - medium
-     - Open, confirmed by run R11. Idle cell power rose from 1.64 to
-       9.17 mW, 19.87% of full load against the 15% bound, and quarter load
-       to 38.84% against 40%. The unit gate has to stay ahead of its clones,
-       at the root of its unit's part of the trunk, where its registered
-       enable can afford the trunk's lead.
-     - own power check on run R11's final netlist (fails)
+     - Resolved by run R13. Confirmed by R11: idle cell power rose from
+       1.64 to 9.17 mW, 19.87% of full load against the 15% bound. Unit gate
+       clones ahead of the fine clones (R13a) gave 324 ps of skew at the
+       tree and were dropped. Clones per cluster of up to 32 registers,
+       BUFx12f tree leaves and no dummies took the trunk to 1,438 gate clock
+       pins, and R13's idle cell power to 5.77 mW, 13.55% of full load
+       (quarter load 33.96%).
+     - own power check on run R13's final netlist (passes)
    * - SP-20
      - Each fine gate's enable now passes an AND2 with its unit gate's
        enable, and its latch closes on the unit gate's own clock instead of
@@ -415,7 +417,9 @@ the following table.
        trees of eecb328 and 15e7a32), and R11 missed the idle bound by
        2.25 mW.
      - low
-     - Open until the idle figure of this change is measured. Clusters
+     - None. R13 measured 13.55% at idle with these clones, inside the
+       bound. Before that measure the row read: open until the idle figure
+       of this change is measured. Clusters
        capped at 20 registers, each on ICGx4 at most, would save about
        75 uW net of the added clones. ICGx4 up to 32 registers would save
        the whole 0.21 mW but adds about 25 ps of gate delay there.

@@ -19,7 +19,24 @@ design in the specification.
 
 The layout figures and the hand-off views are those of run R11, the routed
 pass of the RTL of commit ``7802078``. That RTL differs from the one frozen
-at run R07 only inside the binner (design review row SP-17).
+at run R07 only inside the binner (design review row SP-17). Release 1.0
+(run R13, commit ``b2ff303``) has the same RTL, outline, pins and grid
+scripts, and a clock tree with larger gate clusters. Its sign-off figures
+that differ from R11's are given in the following table, and the rest of
+this document still names R11 where a figure is R11's.
+
+================================  ======================================
+Figure                            Release 1.0 (R13)
+================================  ======================================
+Setup WNS, ``func``, SS/TT/FF     -7.0, +111.1, +159.2 ps
+Hold WNS, both modes, SS/TT/FF    +13.0, +10.4, +4.3 ps
+Worst slew                        318.0 ps at FF, no pin over 320 ps
+Clock arrival mean, SS/TT/FF      316.8, 238.0, 193.4 ps
+Clock skew / port skew            63.3 / 26.6 ps
+IR drop, VDD / VSS                1.17% / 1.65%
+Power, full load, TT              66.6 mW
+Idle / quarter load, cells        13.55% / 33.96% of full load
+================================  ======================================
 
 The main figures are given in the following table.
 
@@ -522,25 +539,19 @@ layout. The following rest on them:
 12. Open items
 ==============
 
-The block is not signed off. The whole sign-off run of R11 ended in SIGNOFF
-OPEN, with 26 checks passed and the checks ``slack`` and ``electrical`` open,
-and the project's own power check failed. The following items are open.
+The block is not signed off. In the whole sign-off run of release 1.0
+(R13) every check passes but ``slack``, and the project's own checks all
+pass. The following items are open.
 
-1. Setup misses by 2.2 ps at SS on 1 of 36,024 endpoints, a path inside
-   lane 0's interpolator (R11).
-2. Hold in mode ``shift`` misses by 13.0 ps at SS, 11.3 ps at TT and 10.8 ps
-   at FF on one endpoint, from ``rst_n`` to the first stage of its
-   synchronizer (R11). The functional constraints give that path no hold
-   check.
-3. Slew exceeds 320 ps on 21 pins at SS, 28 at TT and 32 at FF, at worst
-   332.8 ps at SS and 354.5 ps at FF (R11). They are scan enable pins of
-   clock gate clones on one ``scan_en`` net, which the routed ECO buffered
-   and whose route came out slower than its estimate, except one at SS, the
-   port buffer of ``scan_out[1]`` at 327.6 ps.
-4. Idle standard-cell power is 19.87% of full load against a limit of 15%
-   (R11), most of it in the clock network (Section 10.2, design review row
-   SP-19). The quarter-load
-   ratio of 38.84% is within its limit of 40%.
+1. Setup misses by 7.0 ps at SS on 1 of 35,375 endpoints, a register-file
+   path (R13).
+2. Hold in mode ``shift`` from ``rst_n`` is no longer checked: both
+   synchronizer stages are scan flops that take their scan inputs in shift
+   (design review row SP-22). R11 missed it by 13.0 ps.
+3. The slew of R11 (21 pins over 320 ps at SS) is met in R13, at worst
+   318.0 ps at FF.
+4. Idle standard-cell power is 13.55% of full load in R13, inside its limit
+   of 15% (R11: 19.87%, design review row SP-19).
 5. The DRC deck ran on 84 of the die's 420 windows, so the rest of the die
    has not been judged (R11). Inside those windows, 45,213 markers fall in
    16 rules that stock blocks also break, and sign-off does not judge them.

@@ -550,24 +550,28 @@ is built.
    cluster of at most 16 gates within 30 um, and one BUFx12f per cluster of
    at most 16 of those within 100 um.
 
-A gate therefore leads its registers by its own delay, 30 to 50 ps at SS,
+A gate therefore leads its registers by its own delay, 20 to 60 ps at SS,
 instead of by a subtree, and the balancing delay lies in the trunk ahead of
 the gates. The insertion delay follows from the die. The farthest gate lies
 about 138 um east or west and 136 um north of the entry, and the H-tree that
 reaches about 120 leaf clusters of gates needs six buffer levels, about 40 ps
 each at SS with their M5 wire, so about 250 ps. The entry adds about 70 ps
-(the port's BUFx2 drive into the root buffer) and the gate 30 to 50 ps. The
-targets are given in the following table, with the tree of run record R11
-(placement estimate, scene slow).
+(the port's BUFx2 drive into the root buffer) and the gate 20 to 60 ps. The
+targets are given in the following table, with the trees of run records R11
+and R13 (placement estimate, scene slow).
 
-=====================================================  ==============  ===============
-Figure at SS                                           Target          R11 tree
-=====================================================  ==============  ===============
-Insertion delay to registers                           at most 480 ps  360 to 474 ps
-Registers within 60 ps of each other                   at least 90%    94% (380 to 440 ps)
-Skew over all registers of ``clk``                     at most 120 ps  114 ps
-Gate clocked ahead of its enable's launching flops     at most 110 ps  106 ps
-=====================================================  ==============  ===============
+=====================================================  ==============  ===============  ===============
+Figure at SS                                           Target          R11 tree         R13 tree
+=====================================================  ==============  ===============  ===============
+Insertion delay to registers                           at most 480 ps  360 to 474 ps    356 to 456 ps
+Registers within 60 ps of each other                   at least 90%    94% (380 to      95.8%
+                                                                       440 ps)
+Skew over all registers of ``clk``                     at most 120 ps  114 ps           101 ps
+Gate clocked ahead of its enable's launching flops     at most 110 ps  106 ps           111 ps, missed
+=====================================================  ==============  ===============  ===============
+
+In R13 the largest lead, 110.7 ps, is at an ICGx4 clone of 17 registers,
+whose enable keeps 37.8 ps of setup slack (design review row SP-24).
 
 The first routed pass (R09) had 490 to 610 ps of insertion, with up to nine
 balancing buffers between a gate and its registers, and gates clocked up to
@@ -610,9 +614,11 @@ idles otherwise reaches 25% + 0.75 x 10% = 32.5%, inside its 35%. The block
 figures measured so far come from the bench's runs on the placed netlist of
 run record R07 with estimated wires and ideal clocks, so they leave out the
 clock tree, and gave 1.5% and 30.1%. The routed final netlist of run R11,
-whose tree runs ungated up to every gate clone, gives 19.87% at idle, over
-the bound, and 38.84% at quarter load (design review row SP-19). The
-per-group figures are still to come.
+whose tree runs ungated up to every gate clone, gave 19.87% at idle, over
+the bound, and 38.84% at quarter load (design review row SP-19). With
+clones per cluster of up to 32 registers, BUFx12f leaves and no dummies,
+release 1.0 (run R13) gives 13.55% and 33.96%. The per-group figures are
+still to come.
 
 =======================================  ===========  ============  =====================================
 Group                                    Idle         Quarter load  Measured
@@ -620,7 +626,7 @@ Group                                    Idle         Quarter load  Measured
 Gated units (each branch)                10%          35%           to be filled from the first netlist
 Ungated flops                            3% of block  3% of block   to be filled from the first netlist
 Clock trunk up to the coarse gates       2% of block  2% of block   to be filled from the first netlist
-Block                                    15%          40%           19.87% and 38.84% (R11 routed)
+Block                                    15%          40%           13.55% and 33.96% (R13 routed)
 =======================================  ===========  ============  =====================================
 
 LVT is the primary threshold flavour. SLVT is used on critical paths only and

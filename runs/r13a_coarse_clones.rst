@@ -1,6 +1,6 @@
-=====================================
+==========================================
 R13a Coarse gate clones, tried at the tree
-=====================================
+==========================================
 
 1. Run
 ======
@@ -29,16 +29,16 @@ The following table compares the tree of R13a with R11's on the same
 placed database, from ``make clock-report CLOCK_STAGE=4_cts`` and the tree
 stage's log (placement estimate).
 
-==================================  ==============  ==============
-Figure                              R11             R13a
-==================================  ==============  ==============
-Gate clock pins on the ungated trunk  2,085          536
-Trunk buffers of ``clk``            219             70
-Insertion at SS, min to max         360.0-474.1 ps  329.1-653.0 ps
-Skew at SS / FF                     114.2 / 108.5   323.9 / 248.2
-Setup after repair, WNS             -14.4 ps        -102.5 ps
-Setup after repair, TNS             -0.06 ns        -5.15 ns
-==================================  ==============  ==============
+=====================================  ==============  ==============
+Figure                                 R11             R13a
+=====================================  ==============  ==============
+Gate clock pins on the ungated trunk   2,085           536
+Trunk buffers of ``clk``               219             70
+Insertion at SS, min to max            360.0-474.1 ps  329.1-653.0 ps
+Skew at SS / FF                        114.2 / 108.5   323.9 / 248.2
+Setup after repair, WNS                -14.4 ps        -102.5 ps
+Setup after repair, TNS                -0.06 ns        -5.15 ns
+=====================================  ==============  ==============
 
 The builder balances the trunk's end pins. Behind each unit clone hang
 up to 24 sinks, some registers and some fine clones with their own

@@ -170,12 +170,24 @@ Wire length                             600,992 um              597,132 um
 Router violations / DRC in 84 windows   0 / 0                   0 / 0
 ======================================  ======================  ======================
 
+A further DRC draw on R13's GDS (``signoff run signoff/hge.toml --only drc
+--seed 3``) judged another 84 windows without a violation; the windows of
+the two draws may overlap.
+
 The worst setup path runs from ``u_regs.misses[481]$_SDFFE_PP0P_/QN`` to
 ``u_regs.misses[511]$_SDFFE_PP0P_/D`` (-7.0 ps, func, SS). The worst hold
 is +4.3 ps at FF, from ``cfg_wdata[20]`` to
 ``u_cfg_bridge.hold_write_data[20]``, in both modes.
 
-The release run (``signoff run signoff/hge.toml --release``) on the same build had not ended when this was written.
+The release run on the same build, ``signoff run signoff/hge.toml
+--release`` at commit ``0c3f62f`` (pending list only), ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL hge (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+since a release allows nothing open. Its figures agree with
+``runs/signoff.csv``.
 
 6. Stage times
 ==============

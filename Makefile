@@ -17,10 +17,8 @@ ROUTE_CORES ?= 12
 # extracts and reports without repair
 ECO_MODE    ?= repair
 ECO_MARGINS := HGE_ECO_SETUP_MARGIN=10 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_MODE)
-# One round. R11 ran a second round from 5_4_eco for what the first one's
-# routing left; in R13 that round's setup repair stopped on RSZ-0074 (no
-# buffer tree from the global routes of a net), so it is left out.
-ECO_ROUNDS  := 5_3_fillcell
+# Two rounds: the second repairs what the first one's routing left
+ECO_ROUNDS  := 5_3_fillcell 5_4_eco
 
 CONFIG  := $(ROOT)/flow/config.mk
 RESULTS := $(BUILD)/results/asap7/hge/base
@@ -183,8 +181,9 @@ final: $(FINAL_STAMP)
 .PHONY: eco
 eco: $(ECO_STAMP)
 
-# A repair step that stops on pins without access point lists them and is
-# run again, up to three attempts a round
+# A repair step that stops on pins without access point, or in
+# rebuffering, writes that down and is run again, up to four attempts a
+# round
 eco_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
   run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
 
@@ -192,7 +191,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(foreach input,$(ECO_ROUNDS),\
 	  $(call eco_step,$(input),extract) && \
 	  ( $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) || \
-	    $(call eco_step,$(input),repair) ) &&) \
+	    $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) ) &&) \
 	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

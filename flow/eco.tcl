@@ -56,7 +56,12 @@ set access_list ""
 if {$step ne "report"} {
   set access_list [file join $::env(RESULTS_DIR) "5_4_eco_access_$::env(HGE_ECO_INPUT).txt"]
 }
-if {$step eq "extract"} { file delete -force $access_list }
+# Set when an earlier attempt of this round stopped in rebuffering
+set unbuffered_mark ""
+if {$step ne "report"} {
+  set unbuffered_mark [file join $::env(RESULTS_DIR) "5_4_eco_unbuffered_$::env(HGE_ECO_INPUT).txt"]
+}
+if {$step eq "extract"} { file delete -force $access_list $unbuffered_mark }
 
 if {$step eq "extract" || $step eq "report"} {
   set spef [expr {$step eq "extract" ? "5_4_before.spef" : "5_4_eco.spef"}]
@@ -108,7 +113,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+# Rebuffering builds its trees from the incremental global routes, and in
+# R13's second round one net's routes reached 1 of its 3 pins (RSZ-0074),
+# which ends the command. The error is written down and the round's next
+# attempt repairs setup in a new session without buffering (sizing, Vt
+# swap, pin swap, cloning and buffer removal).
+set setup_args [list -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp]
+if {[file exists $unbuffered_mark]} {
+  puts "eco: setup repair without buffering, after RSZ-0074 in an earlier attempt"
+  lappend setup_args -skip_buffering
+}
+if {[catch {repair_timing {*}$setup_args} message]} {
+  if {![string match *RSZ-0074* $message] || [file exists $unbuffered_mark]} { error $message }
+  set file [open $unbuffered_mark w]
+  puts $file $message
+  close $file
+  error "eco: setup repair stopped on RSZ-0074; the next attempt repairs without buffering"
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization

@@ -70,7 +70,8 @@ ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pr
 GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
-FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_HASH))
+FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
+FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(FLAVOR_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -81,6 +82,7 @@ CTS_STAMP       := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP       := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
+FLAVOR_STAMP    := $(STAMPS)/flavor-$(FLAVOR_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -177,9 +179,10 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 final: $(FINAL_STAMP)
 
 # Timing repair on extracted parasitics of the routed database, with
-# incremental routing; 5_route.odb then holds its result
-.PHONY: eco
+# incremental routing
+.PHONY: eco flavor
 eco: $(ECO_STAMP)
+flavor: $(FLAVOR_STAMP)
 
 # A repair step that stops on pins without access point, or in
 # rebuffering, writes that down and is run again, up to four attempts a
@@ -194,10 +197,17 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	    $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) ) &&) \
 	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(call stamp,eco,$(ECO_HASH))
 
-$(FINAL_STAMP): | $(ECO_STAMP)
+# Threshold-flavour swaps at the last setup endpoints, on the routed wires;
+# 5_route.odb then holds the result
+$(FLAVOR_STAMP): | $(ECO_STAMP)
+	$(ECO_MARGINS) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
+	  run RUN_SCRIPT=$(ROOT)/flow/flavor_swap.tcl RUN_LOG_NAME_STEM=5_5_flavor
+	cp $(RESULTS)/5_5_flavor.odb $(RESULTS)/5_route.odb
+	$(call stamp,flavor,$(FLAVOR_HASH))
+
+$(FINAL_STAMP): | $(FLAVOR_STAMP)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 

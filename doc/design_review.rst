@@ -17,8 +17,9 @@ a concrete case that fails, with its severity, the change that settles it or
 the reason for none, and the bench run, Murphi model or flow check that covers
 it. Rows DR are from the review of the plan, rows SR from the second review,
 and rows SP were found while the specification was written, by the flow's
-reports, or (SP-22 to SP-24) by a review of the clock gate and scan enable
-change of run R13. The findings are listed in
+reports, or by reviews of two flow changes: the clock gate and scan enable
+change of run R13 (SP-22 to SP-24) and the flavour swaps after the routed
+ECO of run R14 (SP-25 to SP-28). The findings are listed in
 the following table.
 
 .. list-table::
@@ -441,3 +442,70 @@ the following table.
      - clock report (``scripts/clock_report.tcl``, sections 2.1 and 2.2),
        which lists both figures but does not fail on them; sign-off setup
        at SS
+   * - SP-25
+     - The flavour step uses an RVT clock gate as a delay to gain setup,
+       and nothing in it bounds the gate's delay, which the specification
+       (section 8.2) gives as 20 to 60 ps at SS. On R14's ECO database
+       ``u_gate_regs.u_icg_clone_36`` (ICGx4, 19 registers) takes 46.1 ps
+       from its clock pin to its latest register in LVT and 60.3 ps in RVT.
+       The slowest ICGx4 clone would go from 54.5 to 72.3 ps in RVT. The
+       gate's own clock pin does not move, so its lead over its enable's
+       launching flops is unchanged, but the RVT latch needs about 16 ps
+       more setup at ENA: the enable slack of this gate falls from 547.9 to
+       523.1 ps at SS.
+     - low
+     - Open. R14 keeps the one RVT gate at 60.3 ps, 0.3 ps over the stated
+       range, and the specification (sections 8.2 and 8.3) names it. The
+       step is to reject a gate swap whose delay at SS would pass 60 ps.
+     - sign-off setup at SS; clock report (``scripts/clock_report.tcl``),
+       which lists gate delays but does not fail on them
+   * - SP-26
+     - The step keeps a swap only where the worst setup slack of the whole
+       design rises, over an endpoint list fixed before the first swap. An
+       endpoint behind a worst endpoint that cannot be improved is never
+       repaired. On R14's ECO database the SLVT flop alone raises
+       ``g_lane[0].u_lane.interp.feature[1].y_high[31]`` from +7.27 to
+       +11.76 ps and ``g_lane[0].u_lane.interp.feature[0].x_product[15]``
+       from +9.80 to +15.53 ps, but each would be undone while
+       ``u_regs.misses[511]`` stays the worst at -1.79 ps. In R14 each kept
+       swap happened to move the worst endpoint. Once the worst slack is
+       positive, the condition on total negative slack tests nothing.
+     - medium
+     - Open. In R14 all four endpoints end at or above +10.13 ps on the
+       ECO's extraction. The step is to judge each swap at its own
+       endpoint: kept when that endpoint rises, no other setup endpoint
+       falls below the lower of its slack before and the margin, no hold
+       endpoint below the lower of its slack before and the hold margin,
+       with the list rebuilt after each kept swap.
+     - the step's log; sign-off setup at SS
+   * - SP-27
+     - The step takes any input pin below the margin as a capture flop. At
+       an SRAM input it finds no flavour for the macro and tries the SRAM's
+       own clock gate in RVT. With a 40 ps margin on a copy of R14's ECO
+       database it tried ``g_lane[0].u_lane.front_gate.u_icg_clone_28``
+       (one tag SRAM) ten times, each taking the worst hold from +5.04 to
+       +0.47 ps, and undid each. At a gate's ENA pin it would put the gate
+       itself in SLVT. The same run kept 18 swaps worth 0.01 to 0.53 ps
+       each, and its endpoint list stopped at 100 without saying so.
+     - low
+     - Open. No such endpoint was below the 10 ps margin in R14. The flop
+       swap is to be limited to flops and the gate swap to register
+       clones, and the log is to state when the list reaches its count.
+     - the step's log
+   * - SP-28
+     - The specification (section 8.4) orders each chain by clock arrival,
+       latest first. With the RVT gate the 19 registers of
+       ``u_icg_clone_36`` are clocked 14.15 ps later at SS, 8.45 ps at TT
+       and 5.23 ps at FF, and two hops into that cluster now step to a
+       later clock (``g_lane[1].u_lane.tag_check.compare_tag[2]`` to
+       ``u_regs.misses[475]``, ``u_regs.level_base[121]`` to
+       ``u_regs.level_base[506]``). Their scan input hold at FF falls from
+       25.95 to 20.60 ps and from 25.77 to 20.23 ps. Each SLVT flop costs
+       its chain successor 5.3 to 5.7 ps of hold at FF. The step's hold
+       rule sees only the worst hold of the design in mode ``func``.
+     - low
+     - None in timing: the lowest hold among the 19 registers is 14.64 ps
+       at FF and 21.79 ps at TT. The chains are not reordered after the
+       step.
+     - sign-off hold in both modes at SS, TT and FF; scan shift simulation
+       (``scripts/scan_shift.sh``)

@@ -586,6 +586,18 @@ at a time, while hold at its inputs is under 10 ps and its input setup keeps
 orders its flops by clock arrival in 10 ps steps, latest first, so that a
 shift hop stays on one cluster or steps to an earlier clock.
 
+After the routed ECO a flavour step takes each endpoint still below the
+ECO's 10 ps setup margin at SS. Its capture flop is tried in SLVT, which
+needs less setup time, and its clock gate in RVT, which clocks the gate's
+registers later. The flavours share footprint and pins, so the routed wires
+stand, and a swap is kept only where the worst setup slack rises and hold
+stays at its margin. In run R14 the step put three flops in SLVT and one
+ICGx4 clone of 19 registers in RVT, which lifted the last endpoint, a miss
+counter's carry chain captured 70 ps early, from -1.8 to +10.1 ps on the
+ECO's extraction. That clone's delay is 60.3 ps at SS, 0.3 ps over the range
+above, and its two incoming scan hops now step to a later clock (design
+review rows SP-25 to SP-28).
+
 In the RTL, clock gating has two levels. A coarse gate heads each unit branch (binner fill,
 binner release with issue, each lane's front end and back end, output, and
 registers), enabled by a registered busy signal, wake signal or reset in
@@ -630,7 +642,9 @@ Block                                    15%          40%           13.55% and 3
 =======================================  ===========  ============  =====================================
 
 LVT is the primary threshold flavour. SLVT is used on critical paths only and
-stays under 32% of cells, and RVT may replace LVT where slack allows.
+stays under 32% of cells, and RVT may replace LVT where slack allows. After
+the routed ECO a capture flop may be SLVT and its clock gate RVT, as a
+closing measure (section 8.2).
 
 8.4 Scan
 --------

@@ -4,16 +4,16 @@ hge,bench_hit_cycles_per_sample,8
 hge,bench_hit_latency_cycles,15
 hge,bench_window_end_ns,11525.4
 hge,bench_window_start_ns,6291.01
-hge,cell_area_um2,15543.4
+hge,cell_area_um2,15543.7
 hge,core_area_um2,36976.7
 hge,die_area_um2,38757.1
 hge,excepted_endpoints,318
 hge,exceptions,16
-hge,hold_slack_ns,0.00434
+hge,hold_slack_ns,0.004427
 hge,max_delays_ns,10.889
 hge,period_ns,0.889
-hge,power_mw,66.6141
-hge,setup_slack_ns,-0.007009
+hge,power_mw,66.6143
+hge,setup_slack_ns,0.010134
 hge,synth_cells,108732
 hge,timed_endpoints,71096
-hge,wire_length_um,597132
+hge,wire_length_um,597134

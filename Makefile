@@ -228,9 +228,15 @@ check-floorplan: $(GPL_STAMP)
 	HGE_DATABASE=$(RESULTS)/3_3_place_gp.odb \
 	  $(call run,scripts/check_floorplan.tcl,3_3_check_floorplan)
 
+# Draws a database that a stage has already written. With a stamp as its
+# prerequisite, a call with another NUM_CORES would build that stage's chain
+# again (R14: synthesis to placement, drawn at 2 threads).
+PICTURE_DATABASE := $(RESULTS)/$(or $(PICTURE_STAGE),3_place).odb
+
 .PHONY: picture
-picture: $(PLACE_STAMP)
-	HGE_DATABASE=$(RESULTS)/$(or $(PICTURE_STAGE),3_place).odb HGE_BOXES=$(BUILD)/layout.boxes \
+picture:
+	test -s $(PICTURE_DATABASE) || { echo "picture: no database $(PICTURE_DATABASE)" >&2; exit 1; }
+	HGE_DATABASE=$(PICTURE_DATABASE) HGE_BOXES=$(BUILD)/layout.boxes \
 	  openroad -exit -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py $(BUILD)/layout.boxes runs/layout.png
 

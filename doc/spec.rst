@@ -571,7 +571,10 @@ Gate clocked ahead of its enable's launching flops     at most 110 ps  106 ps   
 =====================================================  ==============  ===============  ===============
 
 In R13 the largest lead, 110.7 ps, is at an ICGx4 clone of 17 registers,
-whose enable keeps 37.8 ps of setup slack (design review row SP-24).
+whose enable keeps 37.8 ps of setup slack (design review row SP-24). The
+routed and extracted tree of R14, the same tree, meets every target: its
+registers lie at 302.8 to 372.3 ps at SS, sign-off's skew is 63.4 ps, and
+the largest lead is 72.3 ps at that same gate (routed clock report).
 
 The first routed pass (R09) had 490 to 610 ps of insertion, with up to nine
 balancing buffers between a gate and its registers, and gates clocked up to
@@ -629,8 +632,8 @@ clock tree, and gave 1.5% and 30.1%. The routed final netlist of run R11,
 whose tree runs ungated up to every gate clone, gave 19.87% at idle, over
 the bound, and 38.84% at quarter load (design review row SP-19). With
 clones per cluster of up to 32 registers, BUFx12f leaves and no dummies,
-release 1.0 (run R13) gives 13.55% and 33.96%. The per-group figures are
-still to come.
+release 1.0 (run R13) gives 13.55% and 33.96%, and release 1.1 (run R14)
+13.55% and 33.95%. The per-group figures are still to come.
 
 =======================================  ===========  ============  =====================================
 Group                                    Idle         Quarter load  Measured
@@ -638,7 +641,7 @@ Group                                    Idle         Quarter load  Measured
 Gated units (each branch)                10%          35%           to be filled from the first netlist
 Ungated flops                            3% of block  3% of block   to be filled from the first netlist
 Clock trunk up to the coarse gates       2% of block  2% of block   to be filled from the first netlist
-Block                                    15%          40%           13.55% and 33.96% (R13 routed)
+Block                                    15%          40%           13.55% and 33.95% (R14 routed)
 =======================================  ===========  ============  =====================================
 
 LVT is the primary threshold flavour. SLVT is used on critical paths only and

@@ -133,6 +133,14 @@ func). The worst hold is +4.4 ps at FF, from ``axi_rdata[6]`` to
 ``u_axi_read.r_data[6]$_DFFE_PP_``, in both modes. At TT it is +10.4 ps
 (``u_binner.head[184]`` to ``u_binner.head[203]``) and at SS +13.0 ps.
 
+The release run on the same build, ``signoff run signoff/hge.toml
+--release`` at commit ``e9ed88f``, ended in the following verdict line. Its
+record check compared 20 figures with ``runs/signoff.csv`` and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS hge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 5. Clock tree, routed
 =====================
 
@@ -186,19 +194,35 @@ The following table gives each stage's wall time in R14, from the logs
 (12 threads for the ECO, 6 for the rest). The stages before the ECO are
 R13's (run record R13, section 6).
 
-=====================================  ==========
-Stage                                  Wall time
-=====================================  ==========
-Routed ECO, first round, two attempts  35 min
-Routed ECO, second round, two attempts 26 min
-ECO report                             2 min
-Flavour swaps                          1 min
-Final stage and GDS                    7 min
-Sign-off and own checks                23 min
-Views                                  26 min
-=====================================  ==========
+======================================  ==========
+Stage                                   Wall time
+======================================  ==========
+Routed ECO, first round, two attempts   35 min
+Routed ECO, second round, two attempts  26 min
+ECO report                              2 min
+Flavour swaps                           1 min
+Final stage and GDS                     7 min
+Sign-off and own checks                 23 min
+Views                                   26 min
+======================================  ==========
 
-8. Open
+8. Picture rebuild
+==================
+
+``make picture PICTURE_STAGE=6_final NUM_CORES=2``, run to draw the
+layout picture while the release run was in progress, had the placement
+stamp as its prerequisite. At 2 threads the stamps of synthesis to
+placement have other names, so it built those four stages again (03:15 to
+03:32) before drawing the final database. The final database, its GDS and
+every later stage were not touched (``6_final.odb`` and ``6_final.gds``
+are from 02:26, with the hashes of the views' manifest), and the
+synthesized netlist that sign-off also reads came out identical, apart
+from the clone's path in its comments, to the one of the 6-thread chain.
+The release run therefore judged the same files as the whole sign-off
+run. The picture now draws an existing database without building
+anything, and fails when it is missing.
+
+9. Open
 =======
 
 - The flavour step's rule and bounds (design review rows SP-25 to SP-27).

@@ -9,8 +9,9 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's and R13's are the whole sign-off run's (for R11 hold in
-mode shift; mode func meets hold), and R13a's are at the tree after repair. Overflow is the global router's, DRC the detailed router's count
+parasitics, R11's, R13's and R14's are the whole sign-off run's (for R11
+hold in mode shift; mode func meets hold), and R13a's are at the tree after
+repair. Overflow is the global router's, DRC the detailed router's count
 (for R08 after its first iteration).
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
@@ -31,6 +32,8 @@ R12    closing ECO on R11 (failed: names)        sign-off, stopped   -0.5       
 R13a   unit gate clones (rejected at the tree)   clock tree          -102.5     -5,153       n/a      not run   n/a     n/a
 R13    release 1.0: idle trunk, gate scan        sign-off            -7.0       -7           +4.3     0         0       15,543 um^2 cells
        enables, whole sign-off run
+R14    release 1.1: second ECO round, flavour    sign-off, PASS      +10.1      0            +4.4     0         0       15,544 um^2 cells
+       swaps, whole sign-off run
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -43,9 +46,10 @@ placement", "R06 Clock tree and repair, stopped for review", "R07 RTL
 freeze and repaired placement", "R08 First full pass", "R09 Routed full
 pass", "R10 Pointer write through the tree", "R11 Clock tree rebuilt,
 pointer write routed", "R12 Closing routed ECO", "R13a Coarse gate clones,
-tried at the tree" and "R13 Release 1.0: idle trunk and gate scan enables".
+tried at the tree", "R13 Release 1.0: idle trunk and gate scan enables"
+and "R14 Release 1.1: second ECO round and flavour swaps".
 
 The layout picture ``layout.png`` is drawn by ``make picture PICTURE_STAGE=6_final``
-from the final database of R13. ``signoff.csv`` is generated: the whole
-sign-off run of R13 wrote it (``make signoff SIGNOFF_ARGS=--record``), and
+from the final database of R14. ``signoff.csv`` is generated: the whole
+sign-off run of R14 wrote it (``make signoff SIGNOFF_ARGS=--record``), and
 later runs compare their main figures with it.

@@ -17,26 +17,10 @@ inputs, register port, AXI4 read master and scan chains. Ports, registers
 and their behaviour are specified in the interface specification, and the
 design in the specification.
 
-The layout figures and the hand-off views are those of run R11, the routed
-pass of the RTL of commit ``7802078``. That RTL differs from the one frozen
-at run R07 only inside the binner (design review row SP-17). Release 1.0
-(run R13, commit ``b2ff303``) has the same RTL, outline, pins and grid
-scripts, and a clock tree with larger gate clusters. Its sign-off figures
-that differ from R11's are given in the following table, and the rest of
-this document still names R11 where a figure is R11's.
-
-================================  ======================================
-Figure                            Release 1.0 (R13)
-================================  ======================================
-Setup WNS, ``func``, SS/TT/FF     -7.0, +111.1, +159.2 ps
-Hold WNS, both modes, SS/TT/FF    +13.0, +10.4, +4.3 ps
-Worst slew                        318.0 ps at FF, no pin over 320 ps
-Clock arrival mean, SS/TT/FF      316.8, 238.0, 193.4 ps
-Clock skew / port skew            63.3 / 26.6 ps
-IR drop, VDD / VSS                1.17% / 1.65%
-Power, full load, TT              66.6 mW
-Idle / quarter load, cells        13.55% / 33.96% of full load
-================================  ======================================
+The layout figures and the hand-off views are those of run R14, release
+1.1, the signed-off build of the RTL of commit ``7802078``. That RTL differs
+from the one frozen at run R07 only inside the binner (design review row
+SP-17).
 
 The main figures are given in the following table.
 
@@ -47,14 +31,13 @@ Outline                 276.048 x 140.400 um, long east-west                 R07
 Core clock ``clk``      1.125 GHz (889 ps) at SS, 0.63 V, 100 C              Specification 2.1
 Configuration clock     ``cfg_clk`` at 250 MHz (4.0 ns), asynchronous        Specification 2.1
 Scan shift              100 MHz on both clocks, 17 chains                    Specification 8.4
-Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R11
+Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R14
                         netlist
-Hit latency             15 ``clk`` cycles (limit 16), also on the final      R11
+Hit latency             15 ``clk`` cycles (limit 16), also on the final      R14
                         netlist
-Signal pins             395, on M4 (west, east) and M5 (north, south)        R11 (LEF)
-Supply pins             VDD and VSS straps on M8 and M9                      R11 (LEF)
-Status                  not signed off, misses in setup, shift hold, slew    R11
-                        and idle power (Section 12)
+Signal pins             395, on M4 (west, east) and M5 (north, south)        R14 (LEF)
+Supply pins             VDD and VSS straps on M8 and M9                      R14 (LEF)
+Status                  signed off, SIGNOFF PASS at level ``hge``            R14
 ======================  ===================================================  ===================
 
 2. Outline and pins
@@ -74,7 +57,7 @@ Figure                 Value                                           Source
 Die                    276.048 x 140.400 um (38,757.1 um\ :sup:`2`)    R07
 Core                   271.728 x 136.080 um, from (2.16, 2.16) um      R07
 Core margin            2.16 um on each side                            R07
-Starting utilization   53.5% with taps, 54.2% in R07                   R11
+Starting utilization   53.5% with taps, 54.2% in R07                   R13
 =====================  ==============================================  ======
 
 2.2 Signal pins
@@ -86,7 +69,7 @@ centred on a track at 0.012 um plus a multiple of 0.048 um. The pins of an
 interface are spread evenly, in name order, over the parts of their edge
 that no macro flush with that edge covers. The pin groups are given in the
 following table, with positions along the edge measured from the south-west
-corner of the die (R11 LEF). They are the same as in R09.
+corner of the die (R14 LEF). They are the same as in R09.
 
 =====  =====  ==================================================  ====  ==========================
 Edge   Layer  Ports                                               Pins  Position (um)
@@ -125,7 +108,7 @@ VDD and VSS are brought out as the block's M8 and M9 straps, 1.6 um wide at
 a pitch of 21.6 um, the chip grid's pitch. The M9 straps run north-south over
 the core height and the M8 straps east-west over the core width. They are
 listed in the following table, with the left or lower edge of each strap in
-block coordinates (R11 LEF, the same as in R09).
+block coordinates (R14 LEF, the same as in R09).
 
 =====  ===========  ===  ======  =======  ==========================  ====================
 Layer  Direction    Net  Straps  k        Left or lower edge (um)     Extent (um)
@@ -171,15 +154,15 @@ table.
 =====  =====  ============  ===================================================
 Rail   Limit  Drop          Conditions
 =====  =====  ============  ===================================================
-VDD    2%     1.56% (R11)   TT, ``test=workload`` at 70.2 mW (R11), SRAMs as above
-VSS    2%     1.59% (R11)   TT, ``test=workload`` at 70.2 mW (R11), SRAMs as above
+VDD    2%     1.17% (R14)   TT, ``test=workload`` at 66.6 mW (R14), SRAMs as above
+VSS    2%     1.65% (R14)   TT, ``test=workload`` at 66.6 mW (R14), SRAMs as above
 =====  =====  ============  ===================================================
 
 4. Halo and keep-outs
 =====================
 
 The abstract obstructs M1 to M9 and the threshold-voltage implant layers
-over the whole outline (R11 LEF). The chip therefore routes no signal and no
+over the whole outline (R14 LEF). The chip therefore routes no signal and no
 grid across the block, and reaches it only at its pins. The signal pins are
 reached from outside the outline on M4 and M5, and the supply pins where they
 lie on M8 and M9. The 2.16 um margin between die and core holds no
@@ -195,14 +178,15 @@ neighbouring block has been checked.
 ----------------
 
 The block has two clock inputs on the south edge, both on M5, given in the
-following table (pin positions from the R11 LEF).
+following table (pin positions from the R14 LEF).
 
 ===========  =========  ========  =========  ================  ==================================
 Clock        Pin x      Period    Period     Uncertainty       Tree
              (um)       (func)    (shift)    setup / hold
 ===========  =========  ========  =========  ================  ==================================
-``clk``      138.060    889 ps    10 ns      27 / 8 ps         BUFx24 trunk, one clock gate
-                                                               ahead of every register, SRAM
+``clk``      138.060    889 ps    10 ns      27 / 8 ps         BUFx24 trunk, BUFx12f leaves,
+                                                               one clock gate clone ahead of
+                                                               every register cluster, SRAM
                                                                clock pins as sinks
 ``cfg_clk``  20.556     4.0 ns    10 ns      120 / 8 ps        its own small tree
 ===========  =========  ========  =========  ================  ==================================
@@ -221,34 +205,37 @@ all registers of the clock, so the chip balances its clock to that arrival.
 Every port register lies within the port skew of it. The Liberty views are
 written with the tree propagated, so their arcs from ``clk`` and ``cfg_clk``
 include it. The insertion delay and skew at each corner are given in the
-following table. The spread over the registers comes from the tree database
-with placement parasitics (``make clock-report``), since no routed clock tree
-report has been made, and that report has no TT scene. The mean arrival and
-the port skew come from sign-off on the routed and extracted design.
+following table. The spread over the registers comes from the routed clock
+report (``make clock-report`` on the final database with sign-off's
+extracted parasitics), which has scenes SS and FF only. The mean arrival and
+the port skew come from sign-off, at every corner.
 
 ===========  ======  =================  ============  =============  =============================
-Clock        Corner  Registers, tree    Skew, tree    Mean arrival,  Port registers about the
-                     estimate           estimate      routed         mean, routed
+Clock        Corner  Registers, routed  Spread,       Mean arrival   Port registers about the
+                                        routed                       mean
 ===========  ======  =================  ============  =============  =============================
-``clk``      SS      360.0 to 474.1 ps  114.2 ps      321.6 ps       within 27.8 ps, limit 44.5 ps
-``clk``      TT      not measured       not measured  244.1 ps       within 26.8 ps, limit 44.5 ps
-``clk``      FF      225.0 to 333.5 ps  108.5 ps      200.3 ps       within 27.0 ps, limit 44.5 ps
-``cfg_clk``  SS      168.2 to 202.8 ps  34.6 ps       146.2 ps       within 12.8 ps, limit 200 ps
-``cfg_clk``  TT      not measured       not measured  106.2 ps       within 9.8 ps, limit 200 ps
-``cfg_clk``  FF      98.0 to 124.7 ps   26.7 ps       83.8 ps        within 8.1 ps, limit 200 ps
+``clk``      SS      302.8 to 372.3 ps  69.5 ps       316.6 ps       within 26.7 ps, limit 44.5 ps
+``clk``      TT      not reported       not reported  237.9 ps       within 19.1 ps, limit 44.5 ps
+``clk``      FF      184.5 to 228.5 ps  44.0 ps       193.3 ps       within 16.3 ps, limit 44.5 ps
+``cfg_clk``  SS      142.2 to 162.0 ps  19.8 ps       144.6 ps       within 11.6 ps, limit 200 ps
+``cfg_clk``  TT      not reported       not reported  105.0 ps       within 9.0 ps, limit 200 ps
+``cfg_clk``  FF      80.1 to 93.9 ps    13.8 ps       82.8 ps        within 7.6 ps, limit 200 ps
 ===========  ======  =================  ============  =============  =============================
 
-All figures in the table are of R11. The routed mean arrival lies below the
-estimated spread at SS and at FF. Sign-off gives the routed skew over the
-registers of ``clk`` at SS as 74.9 ps (R11).
+All figures in the table are of R14. Sign-off gives the skew over related
+registers of ``clk`` at SS as 63.4 ps (R14), against the spread of 69.5 ps
+over all of them.
 
 Each gated register is clocked through exactly one clock gate, which drives
 it without buffers (specification, section 8.2), and 55 of the 16,720 flops
-run ungated (R11). In the tree of R11 a gate is clocked at most 105.9 ps at
-SS, and 84.5 ps at FF, ahead of the latest flop that launches its enable. The
-six SRAM clock pins are sinks of the tree and are clocked at 305.8 to
-440.0 ps at SS and 213.6 to 299.6 ps at FF (R11, tree estimate). The slew at
-the clock pins is 46.3 ps at TT against a limit of 60 ps (R11).
+run ungated (R14). In the routed tree of R14 a gate is clocked at most
+72.3 ps at SS, and 44.7 ps at FF, ahead of the latest flop that launches its
+enable. The six SRAM clock pins are sinks of the tree and are clocked at
+244.7 to 341.5 ps at SS and 158.6 to 206.3 ps at FF, with hold at their
+inputs at least 55.8 ps at SS and 5.0 ps at FF (R14, routed). The slew at
+the clock pins is 48.7 ps at TT against a limit of 60 ps (R14). One gate
+clone, ``u_gate_regs.u_icg_clone_36``, is RVT to clock its 19 registers
+later for setup (specification, section 8.2).
 
 6. Resets
 =========
@@ -295,7 +282,7 @@ the specification, section 2.4, and at the register port in the interface
 specification, section 9.3. A core reset returns every register to its reset
 value, so the programming of Section 9.1 is repeated after it.
 
-In R11 the bench's reset runs passed at the minimum lengths, each reset alone
+In R14 the bench's reset runs passed at the minimum lengths, each reset alone
 and both together, on the RTL and on the final netlist. The four-state
 simulation of the final netlist left no handshake output unknown after each
 reset, and a register read in the first cycle after each reset passed (8 of
@@ -338,29 +325,26 @@ reference pin, a register clocked at the mean arrival of both corners.
 7.2 Timing results
 ------------------
 
-The figures of the whole sign-off run on the routed and extracted design are
-given in the following table. Setup at SS and hold in mode ``shift`` each
-miss on one endpoint, and slew misses on up to 32 pins, nearly all on one
-net. Their causes are listed in Section 12.
+The figures of the whole sign-off run of R14 on the routed and extracted
+design are given in the following table. Every check is met.
 
 =================================  ======  ===================================================
 Check                              Corner  Result
 =================================  ======  ===================================================
-Setup WNS and TNS, ``func``        SS      -2.2 ps and -2.2 ps, 1 of 36,024 endpoints (R11)
-Setup WNS, ``func``                TT      113.5 ps (R11)
-Setup WNS, ``func``                FF      153.7 ps (R11)
-Hold WNS, ``func``                 SS      19.7 ps (R11)
-Hold WNS, ``func``                 TT      10.6 ps (R11)
-Hold WNS, ``func``                 FF      5.1 ps (R11)
-Setup WNS, ``shift``               SS      6,553.6 ps (R11)
-Hold WNS, ``shift``                SS      -13.0 ps, 1 of 35,978 endpoints, ``rst_n`` to its
-                                           synchronizer (R11)
-Hold WNS, ``shift``                TT      -11.3 ps, the same endpoint (R11)
-Hold WNS, ``shift``                FF      -10.8 ps, the same endpoint (R11)
-Pins with slew over 320 ps         SS      21, worst 332.8 ps (R11)
-Pins with slew over 320 ps         TT      28, worst 336.7 ps (R11)
-Pins with slew over 320 ps         FF      32, worst 354.5 ps (R11)
-Pins over their capacitance limit  any     none (R11)
+Setup WNS, ``func``                SS      +10.1 ps, ``g_lane[1].u_lane.line_read.line_data[24]``
+                                           to ``...interp.feature[1].x_product[15]``
+Setup WNS, ``func``                TT      +111.1 ps, ``axi_arready`` to a gate enable
+Setup WNS, ``func``                FF      +159.3 ps, ``axi_arready`` to a gate enable
+Output setup WNS, ``func``         SS      +54.5 ps, ``axi_araddr[3]``
+Hold WNS, ``func`` and ``shift``   SS      +13.0 ps, at a scan input in the interpolator
+Hold WNS, ``func`` and ``shift``   TT      +10.4 ps, at a scan input in the binner
+Hold WNS, ``func`` and ``shift``   FF      +4.4 ps, ``axi_rdata[6]`` to ``u_axi_read.r_data[6]``
+Output hold WNS                    FF      +37.0 ps, ``ftr_data[36]``
+Setup WNS, ``shift``               SS      +6,546.5 ps
+Slew, worst pin                    SS      313.7 ps against 320 ps, no pin over
+Slew, worst pin                    TT      307.0 ps, no pin over
+Slew, worst pin                    FF      318.0 ps, no pin over
+Capacitance, worst pin             any     12.15 of 23.04 fF, no pin over
 =================================  ======  ===================================================
 
 8. Scan
@@ -376,8 +360,8 @@ Item                  Value                                                 Sour
 Chains                17, ``scan_in[15:0]`` to ``scan_out[15:0]`` on        Specification 8.4
                       ``clk`` and ``scan_in[16]`` to ``scan_out[16]`` on
                       ``cfg_clk``
-Flops on chains       16,720, every flop of the block                       R11
-Length of each chain  1,039 on chains 0, 2, 4, 6, 8, 9, 11, 13 and 15,      R11
+Flops on chains       16,720, every flop of the block                       R14
+Length of each chain  1,039 on chains 0, 2, 4, 6, 8, 9, 11, 13 and 15,      R14
                       1,040 on chains 1, 3, 5, 7, 10, 12 and 14, 89 on
                       chain 16
 Shift                 100 MHz, both clocks at 10 ns, ``scan_en`` at 1       Specification 2.1
@@ -394,9 +378,9 @@ in the netlist view.
 
 Chains 0 to 15 therefore deliver ``scan_in`` inverted where they hold 1,039
 flops and unchanged where they hold 1,040, and chain 16 delivers it inverted
-(R11).
+(R14).
 
-In R11 a flush and a random pattern were shifted through every chain of the
+In R14 a flush and a random pattern were shifted through every chain of the
 final netlist, and each came out after exactly the chain's length (18 of 18
 items).
 
@@ -464,13 +448,13 @@ specification, section 4.3.
 
 ``make views`` writes the views from the final database, and ``make power``
 writes the three power reports. The views at hand were written from the
-final database of R11 and each was read back once. They are listed in the
+final database of R14 and each was read back once. They are listed in the
 following table.
 
 =======  ===========================  ==========================  ==============================================
 View     File                         Corner or mode              Content
 =======  ===========================  ==========================  ==============================================
-GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 145.6 MB (R11)
+GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 143.8 MB (R14)
 LEF      ``hge_top.lef``              none                        abstract with the pins of Sections 2 and 3,
                                                                   M1 to M9 obstructed
 Liberty  ``hge_top_slow.lib``         SS (0.63 V, 100 C), func    timing model, tree propagated, extracted
@@ -503,20 +487,22 @@ are of standard-cell power, as the specification, section 8.3, bounds them.
 =======  ======================================  ==============  =============  =============  =====
 Load     Bench run                               Standard cells  SRAMs          Ratio to full  Limit
 =======  ======================================  ==============  =============  =============  =====
-Full     ``test=workload``, one sample per 8     46.2 mW (R11)   18.9 mW (R11)  100%           none
+Full     ``test=workload``, one sample per 8     42.6 mW (R14)   18.9 mW (R14)  100%           none
          cycles
-Quarter  ``test=quarter``, one sample per 32     17.9 mW (R11)   9.9 mW (R11)   38.84% (R11)   40%
+Quarter  ``test=quarter``, one sample per 32     14.5 mW (R14)   9.9 mW (R14)   33.95% (R14)   40%
          cycles
-Idle     ``test=idle``, inputs quiet, caches     9.17 mW (R11)   6.8 mW (R11)   19.87% (R11)   15%
+Idle     ``test=idle``, inputs quiet, caches     5.77 mW (R14)   6.8 mW (R14)   13.55% (R14)   15%
          warm
 =======  ======================================  ==============  =============  =============  =====
 
-The idle ratio misses its limit (Section 12). At idle the clock network takes
-8.5 of the 9.17 mW of standard-cell power (R11). Its trunk and the 2,092 gate
-clock pins lie ahead of every clock gate, so they toggle in every cycle.
+Both ratios meet their limits. At idle the clock network takes 5.07 of the
+5.77 mW of standard-cell power (R14): the trunk ahead of the gate clones
+toggles in every cycle. Of the 6.8 mW of SRAM power at idle, the two sort
+bank SRAMs take 3.15 mW each in their typical models and the four lane
+SRAMs only their leakage (R14, idle report).
 
-Sign-off's own power figure for the full-load run is 70.2 mW at TT, of which
-12.8 mW is in the clock network (R11).
+Sign-off's own power figure for the full-load run is 66.6 mW at TT, of which
+9.2 mW is in the clock network (R14).
 
 11. Typical-only SRAM models
 ============================
@@ -528,37 +514,32 @@ layout. The following rest on them:
 - Timing at SS and FF of every path into or out of an SRAM, which uses the
   typical arcs with a 10% derate in place of a slow or fast view. This
   includes the SRAM paths in both Liberty views and the hold at the SRAM
-  inputs, which R11 meets at every corner.
-- The SRAM power in the power reports (18.9, 9.9 and 6.8 mW, R11).
+  inputs, which R14 meets at every corner.
+- The SRAM power in the power reports (18.9, 9.9 and 6.8 mW, R14).
 - The IR drop, which takes the SRAMs at 1.2 and 0.6 mW from the
   specification rather than from any model.
-- The GDS, in which the three SRAM cells are empty (R11), since the kit has
+- The GDS, in which the three SRAM cells are empty (R14), since the kit has
   no layout for them. Sign-off's DRC and LVS took them as their LEF pins
   alone. Their layout must come with the memories that replace the models.
 
 12. Open items
 ==============
 
-The block is not signed off. In the whole sign-off run of release 1.0
-(R13) every check passes but ``slack``, and the project's own checks all
-pass. The following items are open.
+The block is signed off. In the whole sign-off run of release 1.1 (R14)
+every check passes, with nothing pending, and the project's own checks all
+pass. The following items are open for the chip.
 
-1. Setup misses by 7.0 ps at SS on 1 of 35,375 endpoints, a register-file
-   path (R13).
-2. Hold in mode ``shift`` from ``rst_n`` is no longer checked: both
-   synchronizer stages are scan flops that take their scan inputs in shift
-   (design review row SP-22). R11 missed it by 13.0 ps.
-3. The slew of R11 (21 pins over 320 ps at SS) is met in R13, at worst
-   318.0 ps at FF.
-4. Idle standard-cell power is 13.55% of full load in R13, inside its limit
-   of 15% (R11: 19.87%, design review row SP-19).
-5. The DRC deck ran on 84 of the die's 420 windows, so the rest of the die
-   has not been judged (R11). Inside those windows, 45,213 markers fall in
-   16 rules that stock blocks also break, and sign-off does not judge them.
-6. The spread of the insertion delay over the registers is a placement
-   estimate at SS and FF only (Section 5.2). The routed run gives the mean
+1. The DRC deck judges sampled windows of the die. Seven draws on R14's
+   GDS (the whole run's and seeds 2 to 7) judged 280 distinct windows of
+   420 without a violation, and the other 140 have not been judged. Inside
+   the windows, 44,741 markers fall in rules that stock blocks also
+   break, and sign-off does not judge them (R14).
+2. The routed clock report has no TT scene, so the spread over the
+   registers at TT is not given (Section 5.2). Sign-off gives the mean
    arrival and the port skew at every corner.
-7. The M8 and M9 supply pins stop 2.16 um inside the outline, and the
-   abstract obstructs both layers over that margin (R11 LEF). How the chip
+3. The M8 and M9 supply pins stop 2.16 um inside the outline, and the
+   abstract obstructs both layers over that margin (R14 LEF). How the chip
    grid is joined to the pins across it has not been tried.
-8. No halo or spacing to a neighbouring block has been specified.
+4. No halo or spacing to a neighbouring block has been specified.
+5. Every figure at SS and FF that involves an SRAM rests on its
+   typical-only model (Section 11).

@@ -141,6 +141,12 @@ record check compared 20 figures with ``runs/signoff.csv`` and passed.
 
    SIGNOFF PASS hge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+Six further DRC draws on R14's GDS (``signoff run signoff/hge.toml --only
+drc --seed N`` for N = 2 to 7, each with its own ``--out``) passed, each
+with 84 windows and no violation. With the whole run's draw they judged 280
+distinct windows of the die's 420, as ``scripts/drc_windows.py`` counts
+them from the windows' layouts.
+
 5. Clock tree, routed
 =====================
 

@@ -212,6 +212,103 @@ $(FINAL_STAMP): | $(FLAVOR_STAMP)
 	$(call stamp,final,$(FINAL_HASH))
 
 # ---------------------------------------------------------------------------
+# Release 1.2: LEVEL_RES held to range, an ECO on release 1.1's database
+# ---------------------------------------------------------------------------
+
+# Release 1.1's RTL and scripts stay as they are. The patch goes onto a copy
+# of the RTL, bench and model, which is synthesized again; its changed
+# register cones are carried into the routed database, which is then
+# repaired and finished as release 1.1 was.
+ECO_PATCH     := $(ROOT)/eco/level_res_clamp.patch
+ECO_REGISTERS := u_regs\.level_res
+ECO_SOURCE    := $(ROOT)/build/eco/source
+ECO_BUILD     := $(ROOT)/build/eco/flow
+ECO_RESULTS   := $(ECO_BUILD)/results/asap7/hge/base
+ECO_REPORTS   := $(ECO_BUILD)/reports/asap7/hge/base
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                   fakeram_256x64.lef fakeram7_256x32.lef fakeram_256x128.lef)
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ECO_BUILD) \
+           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(ECO_SOURCE)/rtl $(ORFS_ARGS)
+
+ECO_SOURCE_HASH := $(call hash,$(ECO_PATCH) $(RTL_FILES) $(sort $(wildcard $(ROOT)/tb/*)) $(ROOT)/model/hge_model.py $(ROOT)/design.json,)
+ECO_SYNTH_HASH  := $(call hash,$(ROOT)/constraints/hge_func.sdc $(CONFIG) $(ROOT)/flow/synth.tcl,$(ECO_SOURCE_HASH) $(SETTINGS))
+ECO_LAYOUT_HASH := $(call hash,$(ROOT)/eco/cone_patch.py $(ROOT)/eco/functional_eco.tcl,$(ECO_SYNTH_HASH) $(FINAL_HASH) $(ECO_REGISTERS) $(ROUTE_CORES))
+ECO_REPAIR_HASH := $(call hash,$(ROOT)/flow/eco.tcl,$(ECO_LAYOUT_HASH) $(ECO_MARGINS))
+ECO_FINAL_HASH  := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ECO_REPAIR_HASH))
+
+ECO_SOURCE_STAMP := $(ECO_STAMPS)/source-$(ECO_SOURCE_HASH)
+ECO_SYNTH_STAMP  := $(ECO_STAMPS)/synth-$(ECO_SYNTH_HASH)
+ECO_LAYOUT_STAMP := $(ECO_STAMPS)/layout-$(ECO_LAYOUT_HASH)
+ECO_REPAIR_STAMP := $(ECO_STAMPS)/repair-$(ECO_REPAIR_HASH)
+ECO_FINAL_STAMP  := $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
+
+define eco_stamp
+	rm -f $(ECO_STAMPS)/$(1)-*
+	mkdir -p $(ECO_STAMPS)
+	echo $(2) > $(ECO_STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: eco-source eco-synth eco-layout eco-repair eco-final
+eco-source: $(ECO_SOURCE_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP)
+eco-layout: $(ECO_LAYOUT_STAMP)
+eco-repair: $(ECO_REPAIR_STAMP)
+eco-final: $(ECO_FINAL_STAMP)
+
+# The patch must apply exactly; design.json names the copy
+$(ECO_SOURCE_STAMP):
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ECO_SOURCE)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	sed -e 's#"rtl/#"build/eco/source/rtl/#' -e 's#"tb/#"build/eco/source/tb/#' \
+	    -e 's#"model/#"build/eco/source/model/#' $(ROOT)/design.json > $(ECO_SOURCE)/design.json
+	$(call eco_stamp,source,$(ECO_SOURCE_HASH))
+
+$(ECO_SYNTH_STAMP): | $(ECO_SOURCE_STAMP)
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	$(call eco_stamp,synth,$(ECO_SYNTH_HASH))
+
+# A step that stops on pins without access point lists them and is run
+# again, up to four attempts
+eco_functional = HGE_ECO_START=7_0_start.odb HGE_ECO_EDITS=$(ECO_RESULTS)/7_1_edits.tcl \
+  HGE_ECO_OUTPUT=7_1_functional.odb $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) \
+  run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=7_1_functional
+
+$(ECO_LAYOUT_STAMP): | $(ECO_SYNTH_STAMP) $(FINAL_STAMP)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_start.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/7_1_access.txt
+	python3 $(ROOT)/eco/cone_patch.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  $(RESULTS)/6_final.v $(ECO_LEFS) --registers '$(ECO_REGISTERS)' \
+	  --tcl $(ECO_RESULTS)/7_1_edits.tcl --report $(ECO_REPORTS)/7_1_cone_patch.txt
+	$(eco_functional) || $(eco_functional) || $(eco_functional) || $(eco_functional)
+	$(call eco_stamp,layout,$(ECO_LAYOUT_HASH))
+
+# Setup, hold and slew repair in two rounds, as in release 1.1
+eco_repair_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) \
+  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
+
+$(ECO_REPAIR_STAMP): | $(ECO_LAYOUT_STAMP)
+	$(foreach input,7_1_functional 5_4_eco,\
+	  $(call eco_repair_step,$(input),extract) && \
+	  ( $(call eco_repair_step,$(input),repair) || $(call eco_repair_step,$(input),repair) || \
+	    $(call eco_repair_step,$(input),repair) || $(call eco_repair_step,$(input),repair) ) &&) \
+	$(ECO_MARGINS) HGE_ECO_STEP=report $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	$(call eco_stamp,repair,$(ECO_REPAIR_HASH))
+
+$(ECO_FINAL_STAMP): | $(ECO_REPAIR_STAMP)
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
+	$(call eco_stamp,final,$(ECO_FINAL_HASH))
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -269,37 +366,51 @@ ci:
 # Sign-off and the project's own checks
 # ---------------------------------------------------------------------------
 
-FINAL_DATABASE := $(RESULTS)/6_final.odb
-SIGNOFF_ARGS   ?=
+FINAL_DATABASE     := $(RESULTS)/6_final.odb
+ECO_FINAL_DATABASE := $(ECO_RESULTS)/6_final.odb
+SIGNOFF_ARGS       ?=
 
-# Scan shift, four-state reset, power ratios, gated and SLVT shares, side by
-# side, each with its log in build/own_checks
-OWN_LOGS := $(ROOT)/build/own_checks
-
-.PHONY: own-checks
-own-checks: $(FINAL_STAMP)
-	mkdir -p $(OWN_LOGS)
+# Scan shift, four-state reset, power ratios, gated and SLVT shares of one
+# final database, side by side, each with its log in the given folder.
+# $(1) database, $(2) log folder, $(3) design.json of its RTL and bench,
+# $(4) power folder. The scan chains are those of release 1.1 in both.
+define own_checks
+	mkdir -p $(2)
 	status=0; \
-	bash scripts/scan_shift.sh $(FINAL_DATABASE) > $(OWN_LOGS)/scan_shift.log 2>&1 & scan=$$!; \
-	bash scripts/reset_x.sh $(FINAL_DATABASE) > $(OWN_LOGS)/reset_x.log 2>&1 & reset=$$!; \
-	$(MAKE) --no-print-directory power > $(OWN_LOGS)/power.log 2>&1 & power=$$!; \
-	HGE_DATABASE=$(FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/shares.tcl \
-	  > $(OWN_LOGS)/shares.log 2>&1 || status=1; \
-	wait $$scan || status=1; \
-	wait $$reset || status=1; \
-	wait $$power || status=1; \
-	tail -n 3 $(OWN_LOGS)/scan_shift.log $(OWN_LOGS)/reset_x.log $(OWN_LOGS)/power.log $(OWN_LOGS)/shares.log; \
-	exit $$status
+	HGE_CHECK_FOLDER=$(2)/scan_shift bash scripts/scan_shift.sh $(1) $(REPORTS)/3_3_scan_chains.txt \
+	  > $(2)/scan_shift.log 2>&1 & scan=$$$$!; \
+	HGE_CHECK_FOLDER=$(2)/reset_x bash scripts/reset_x.sh $(1) > $(2)/reset_x.log 2>&1 & reset=$$$$!; \
+	HGE_CHECK_FOLDER=$(2)/power HGE_DESIGN=$(3) \
+	  $(MAKE) --no-print-directory power POWER_DATABASE=$(1) POWER_FOLDER=$(4) > $(2)/power.log 2>&1 & power=$$$$!; \
+	HGE_DATABASE=$(1) openroad -exit -no_splash -threads 1 scripts/shares.tcl \
+	  > $(2)/shares.log 2>&1 || status=1; \
+	wait $$$$scan || status=1; \
+	wait $$$$reset || status=1; \
+	wait $$$$power || status=1; \
+	tail -n 3 $(2)/scan_shift.log $(2)/reset_x.log $(2)/power.log $(2)/shares.log; \
+	exit $$$$status
+endef
+
+.PHONY: own-checks own-checks-eco
+own-checks: $(FINAL_STAMP)
+	$(call own_checks,$(FINAL_DATABASE),$(ROOT)/build/own_checks,$(ROOT)/design.json,$(ROOT)/build/power)
+
+own-checks-eco: $(ECO_FINAL_STAMP)
+	$(call own_checks,$(ECO_FINAL_DATABASE),$(ROOT)/build/own_checks_eco,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_eco)
 
 # Every stage whose inputs changed is rebuilt first, so in a clean checkout
-# this builds the whole block; the own checks run beside sign-off
+# this builds release 1.1 and then the ECO of release 1.2. Each release's
+# own checks run beside its sign-off.
 .PHONY: signoff
-signoff: $(FINAL_STAMP)
+signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks > $(ROOT)/build/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/hge.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
-	cat $(ROOT)/build/own_checks.log; \
+	$(MAKE) --no-print-directory own-checks-eco > $(ROOT)/build/own_checks_eco.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(ROOT)/build/own_checks.log $(ROOT)/build/own_checks_eco.log; \
 	exit $$status
 
 -include $(ROOT)/murphi/model.mk

@@ -244,8 +244,9 @@ the following table.
        unknown, so the gates first opened for the fourth edge.
      - medium
      - The synchronized reset opens the output and AR gates directly.
-     - four-state reset simulation of the placed netlist (found on the R02
-       database; not yet re-run after the fix)
+     - four-state reset simulation of the final netlist (``reset_x.sh``),
+       which passed 8 of 8 on R14's final database, both resets alone and
+       together
    * - SP-12
      - ``scan_en`` held by case analysis in functional mode stayed one
        unbuffered net of 17,000 scan enable pins, with 153 ns of slew; repair
@@ -280,10 +281,12 @@ the following table.
        gate clocked 140 ps before the port registers, the enable misses setup
        by 30 to 52 ps at SS after repair.
      - medium
-     - Open. An enable that does not depend on the port (the group's valid
-       alone) settles it; that is an RTL change after freeze, with this
-       report as its reason.
-     - clock tree repair log (run record R08)
+     - Closed without an RTL change. With the gate clones of run R11 and
+       the repair of the routed ECO, R14's whole sign-off run meets setup
+       from ``axi_arready`` to the enable of the AR group's gate clone by
+       24.5 ps at SS. At FF it is the worst setup path (+159.3 ps).
+     - clock tree repair log (run record R08); setup at SS and FF of R14's
+       whole sign-off run
    * - SP-16
      - The refill read address (32-bit add of table base and index) is mapped
        as a ripple carry chain of 20 majority gates and misses setup by
@@ -509,3 +512,231 @@ the following table.
        step.
      - sign-off hold in both modes at SS, TT and FF; scan shift simulation
        (``scripts/scan_shift.sh``)
+
+2. Review of release 1.2
+========================
+
+Release 1.2 holds ``LEVEL_RES`` to 1 to 1,024 on write, as an ECO on release
+1.1's routed database (interface specification, section 6.3). The patch was
+reviewed against the requirements and the interface specification. Its
+cases were worked through the patched RTL, a simulation of the reset, bridge
+and register units, and static timing of the placed ECO database with
+placement parasitics. Rows that hold give the case and why. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - EC-01
+     - A write of 0 to ``LEVEL_RES[5]`` is raised at the ``clk`` edge where
+       the core leaves reset. ``core_ready`` rises one edge later and the
+       configuration side starts the transfer only once it sees it, so the
+       write is performed 17 edges later (edge 268 against 251 in a
+       simulation of the reset, bridge and register units).
+       ``access_write_data`` and ``access_pending`` load at one edge and the
+       register takes the clamped field at the next, with ``reset`` already
+       low. It stores 1 and reads back 1.
+     - none
+     - None needed. The clamp lies only in the write data path of the
+       register and does not change when a write is taken.
+     - test=resets and test=reset_sweep (accesses after core resets);
+       test=extremes (clamped values)
+   * - EC-02
+     - ``cfg_req`` is high with a write of 0x7FF to ``LEVEL_RES[5]`` in the
+       first cycle after the configuration reset ends. The hold registers
+       load at the ``cfg_clk`` edge where the cross request rises.
+       ``request_seen`` rises two ``clk`` edges later (edge 413), the
+       register clock gate opens at 414, the held fields and
+       ``access_pending`` load at 415 and the register stores 1,024 at 416.
+       It reads back 1,024, and the core is not disturbed.
+     - none
+     - None needed.
+     - test=reset_sweep (a ``LEVEL_RES[1]`` write and read after each
+       configuration reset of the sweep)
+   * - EC-03
+     - A write of 1,025 raised while ``rst_n`` is low waits, because
+       ``core_ready_seen`` is low, and is performed 16 edges after the core
+       leaves reset. It stores 1,024. A write of 3 whose ``rst_n`` falls
+       three ``clk`` cycles after ``cfg_req`` is performed after the reset
+       and stores 3. Reset has priority over a write in the RTL and in the
+       edited gates (the C input of each OA211 and the B input of each
+       AO21), so a write in a reset cycle leaves 1.
+     - none
+     - None needed. This is phase A of the interface specification,
+       section 9.3.
+     - test=resets, test=reset_sweep
+   * - EC-04
+     - Can the clamp act on another transfer's address or data? Its inputs
+       are the ``clk``-domain registers ``access_write_data``,
+       ``access_address``, ``access_write`` and ``access_valid``. They load
+       at the edge where ``access_pending`` rises, from hold registers frozen
+       since the cross request rose at least two ``clk`` edges before, and
+       they are not loaded again until ``cross_ack`` and ``request_seen``
+       have fallen. The write is taken at the next edge from these values
+       only.
+     - none
+     - None needed. Request fields changed before ``cfg_ack`` are outside
+       the handshake (interface specification, section 8).
+     - test=registers, test=reset_sweep; crossings check of the ECO
+       configuration's sign-off run
+   * - EC-05
+     - Can a read return a stale or unclamped value? The register holds
+       only a clamped value or its reset value. A read is a later transfer,
+       sampled into ``core_read_data`` in its ``access_pending`` cycle and
+       held until ``cfg_rdata`` takes it, and only one transfer runs at a
+       time. Writes of 1,025, 0 and 0x7FF read back 1,024, 1 and 1,024 in
+       simulation.
+     - none
+     - None needed.
+     - test=extremes (write and read back of ten values)
+   * - EC-06
+     - ``LEVEL_RES`` written while samples are in the lanes. ``hge_scale``
+       samples the level's value once per lookup, in the broadcast cycle, and
+       the three axes share it. The refill unit reads it again for each miss
+       in its CONFIG state, with ``DIRECT`` and ``LEVEL_BASE``. A miss can
+       thus combine cells scaled with the old value with the side R + 1 and
+       the indexing mode of the new one, and lines filled before the write
+       stay valid. Cells up to 1,023 from R = 1,024 followed by R = 1 with
+       ``DIRECT`` give direct indices up to 7,168, still within 18 bits. No
+       handshake depends on the value, so nothing can hang and every sample
+       leaves with eight beats.
+     - none
+     - None needed. The interface specification, section 8, leaves features
+       and miss counts unspecified here. Timing is as in release 1.1, and the
+       clamp narrows the values that can meet to 1 to 1,024.
+     - none; no bench run writes a level register during traffic, listed as
+       a weakness of the bench
+   * - EC-07
+     - Scale products at the held values. At R = 1, coordinate 0 gives cell
+       0 and fraction 0, and 0xFFFF gives 65,535, so cell 0 and fraction
+       255. At R = 1,024, 0xFFFF gives 67,107,840, so cell 1,023 and
+       fraction 252, and ``position`` is 262,140, inside its 18 bits. Writes
+       of 1,025 to 2,047 now store 1,024 and give the same. Every R from 1
+       to 1,024 keeps the cell at most R - 1, so the upper corner is at most
+       R. In release 1.1 a stored 2,047 gave cell 2,046, cut to 1,022 in the
+       10-bit cell.
+     - none
+     - None needed.
+     - test=extremes (corner coordinates at resolutions 1 and 1,024, and
+       levels written 0, 1,025, 2,047, 2,048 and 0xFFFF_FFFF)
+   * - EC-08
+     - Refill arithmetic and the direct rule at the held values. Direct
+       indexing needs ``DIRECT`` and ``resolution[10:6]`` equal to 0, which
+       on 1 to 1,024 is exactly (R + 1)^3 at most 2^18. A written 0 stores 1,
+       so the side is 2, the square 4 and the largest index 7. R = 63 gives
+       262,143. A held 1,024 has ``resolution[10:6]`` of 16 and is hashed
+       even with ``DIRECT`` set. Hashed indices are 18-bit XORs, in range
+       for any cell.
+     - none
+     - None needed.
+     - test=extremes (level 2 with ``DIRECT`` written 0, levels 4, 12 and
+       13 written above 1,024)
+   * - EC-09
+     - Timing of the new cone. In the patched synthesized netlist the
+       longest paths to the ``level_res`` D pins pass 10 cells from
+       ``access_address`` (7 gates and 3 buffers, as in release 1.1), 9 from
+       ``access_write`` and ``access_valid`` and 7 from
+       ``access_write_data`` (5 before). The edits drop the buffers, which
+       leaves 7, 6, 6 and 5 cells. At 15 to 25 ps a gate that is 105 to
+       175 ps besides clock to output and setup, against 862 ps. With
+       placement parasitics at SS on the placed ECO database the address
+       path arrives 618 ps after its clock pin, 145 ps of it in one OR3x1
+       that drives 22 pins, for +156.7 ps (write +231.8, valid +236.8, data
+       +404.7). Release 1.1's cone gives +183.1 ps by the same method. Hold
+       at FF is +41.0 ps.
+     - none
+     - None needed. The cone is far from the +10.1 ps worst setup of
+       release 1.1.
+     - setup at SS and hold at FF of the ECO configuration's sign-off run
+   * - EC-10
+     - Which constraint times these paths? They start and end on
+       ``regs_clk``, which is ``clk`` through ``u_gate_regs``, so each is a
+       single-cycle ``clk`` path at 889 ps with 27 ps uncertainty and the 5%
+       derate. The bridge's one-period ``set_max_delay`` covers only
+       ``cfg_clk`` to ``clk`` and back. No multicycle path exists. The false
+       paths are hold between the clocks and from ``rst_n``, ``cfg_rst_n``
+       and ``scan_en``, setup from ``scan_en`` and setup into the scan
+       inputs, and none reaches a ``level_res`` D pin. A single cycle is the
+       real requirement, since ``access_write_data`` loads at the edge
+       before the write.
+     - none
+     - None needed. No exception hides these paths.
+     - sdc, exceptions and setup checks of the ECO configuration's sign-off
+       run
+   * - EC-11
+     - The edits connect the new cones' reset inputs (160 OA211 pins and one
+       inverter for the 16 bit-0 registers) straight to
+       ``u_reset.reset$_DFF_P_/QN``. This is the root of the core's reset
+       tree and had four loads. ``cone_patch.py`` treats buffers as
+       transparent, so it takes the first unbuffered net with the reset's
+       signature, and it drops the patched netlist's buffers too. On the
+       placed ECO database at SS with placement parasitics, that net carries
+       105.9 fF against a limit of 46.1 fF and slews in 1,206 ps against
+       320 ps, and 184 pins exceed the slew limit. The reset path to
+       ``u_binner.next[346]`` falls from +18.0 to -445.6 ps and TNS reaches
+       -1,777.5 ns. The ``level_res`` cones fail at -156.3 ps.
+     - medium
+     - Fixed in the functional step. Each input of a new cell whose signal
+       the routed database carries through a buffer tree takes the copy in
+       that tree whose driver is nearest, before the old gates are swept.
+       On the placed ECO database 197 inputs moved, the reset register
+       keeps its four loads, and with placement parasitics no pin exceeds
+       the slew or capacitance limit and the worst setup slack at SS equals
+       release 1.1's by the same method.
+     - electrical and setup checks and the cells_added goal of the ECO
+       configuration's sign-off run
+   * - EC-12
+     - Reset value and clamp. The reset value 1 lies inside the range, and
+       the reset branch does not pass through the clamp. A core reset and a
+       written 0 therefore both leave 1, and after a core reset every
+       ``LEVEL_RES`` reads 1.
+     - none
+     - None needed.
+     - test=registers (reset value of every register); test=resets
+       (``LEVEL_RES[2]`` read across a core reset)
+   * - EC-13
+     - Bits [31:11] of the write data. The clamp reads only bits [10:0] and
+       a read returns zeros above bit 10. 0xFFFF_F800 (field 0) and 2,048
+       store 1, and 0x8000_0401 (field 1,025) stores 1,024.
+     - none
+     - None needed.
+     - test=extremes
+   * - EC-14
+     - Would the bench catch a wrong boundary? It writes 0, 1, 2, 1,023,
+       1,024, 1,025, 2,047, 2,048, 0xFFFF_F800 and 0x8000_0401 to
+       ``LEVEL_RES[3]`` and compares each read with a fixed table and with
+       its own model. An upper limit of 1,023 fails at 1,024 and 1,025, a
+       threshold above 1,025 fails at 1,025, a missing lower limit fails at
+       0 and 2,048 and a clamp of the whole word fails at 2,048. A variant
+       that tests bit 10 alone passes, and it is equivalent on an 11-bit
+       field. The read back covers level 3 only, but the edits share
+       the clamp's value gates among all 16 levels.
+     - none
+     - None needed.
+     - test=extremes; mutants check of the ECO configuration's sign-off run
+   * - EC-15
+     - The 414 new cells and the reused released gates were evaluated
+       against the specified next state of all 176 ``level_res`` bits over
+       10,360 vectors. These cover every level and field with the boundary
+       values, all 2,048 field values on levels 0, 3 and 15, and random
+       reset, valid, write and address values. No vector differs. With the
+       reference threshold moved to 1,025, 32 vectors differ.
+     - none
+     - None needed.
+     - equiv, rtl and gatesim (test=extremes on the final netlist) checks of
+       the ECO configuration's sign-off run
+   * - EC-16
+     - The reference model holds ``res`` on every assignment to a level,
+       including construction, and ``scale`` applies the same hold again
+       without effect. Its direct rule, (R + 1)^3 at most 2^18, selects the
+       same levels as the RTL on 1 to 1,024. The golden configuration uses
+       only values inside the range, so its vectors do not change.
+     - none
+     - None needed.
+     - the reference model's self-test (37 cases)

@@ -19,7 +19,8 @@ scan ports. Every port except the clocks and resets is registered at the
 boundary, every ready and valid output is a register output, and no path runs
 from an input port to an output port. The arithmetic and the internal design
 are given in the specification, and the reference model gives every expected
-feature.
+feature. This document describes release 1.2. Section 6.3 gives what differs
+from release 1.1.
 
 2. Ports
 ========
@@ -218,7 +219,7 @@ Address           Register           Bits     Access  Reset    Meaning
 0x004             STATUS             [0]      RO      1        IDLE (Section 7)
 \                 \                  [1]      W1C     0        AXI_ERROR, sticky, set by an error or a stray R beat
 0x008             BATCH_TIMEOUT      [15:0]   RW      0x0100   Cycles without an accepted sample that close a partial batch
-0x100 + 16 L      LEVEL_RES[L]       [10:0]   RW      1        Resolution R, 1 to 1,024
+0x100 + 16 L      LEVEL_RES[L]       [10:0]   RW      1        Resolution R, 1 to 1,024, held to that range on write
 0x104 + 16 L      LEVEL_BASE[L]      [31:1]   RW      0        Table byte base, bit 0 reads 0
 0x108 + 16 L      LEVEL_MODE[L]      [0]      RW      0        ENABLE of the level
 \                 \                  [1]      RW      0        DIRECT, direct indexing where (R + 1)^3 is at most 2^18
@@ -228,13 +229,27 @@ Address           Register           Bits     Access  Reset    Meaning
 RW is read and write, RO read only, W1P a write-1 pulse and W1C write 1 to
 clear. A miss is a tag-check miss of an enabled level, one for each line fill
 requested. A disabled level makes no lookup, no miss and no memory access.
-``LEVEL_RES`` values 0 and 1,025 to 2,047 give unspecified features, but the
-block never hangs and every accepted sample still leaves with eight beats.
+A write to ``LEVEL_RES`` stores its field held to the range 1 to 1,024. A
+field value of 0 is stored as 1, and a field value of 1,025 to 2,047 is stored
+as 1,024. Every other value is stored as written, and a read returns the stored
+value. Bits [31:11] of the write data are ignored, as for every register, so a
+written 2,048 has the field value 0 and is stored as 1. Every feature is
+therefore computed from a supported resolution.
 
 Without error responses the miss counts equal the reference model's, because
 lookups of a lane are handled in order and the cache state depends only on that
 order. After an error response a line is fetched again, and the count can then
 exceed the model's by the number of such fetches, which depends on timing.
+
+6.3 Changes from release 1.1
+----------------------------
+
+Release 1.1 stored the ``LEVEL_RES`` field as written. Its values 0 and 1,025
+to 2,047 gave unspecified features, although the block never hung and every
+accepted sample still left with eight beats. Release 1.2 holds the field to
+the range 1 to 1,024 on write, as given in Section 6.2. The reset value, the
+other registers, the handshake and every feature for a value of 1 to 1,024
+are as in release 1.1.
 
 7. Enable, idle and configuration changes
 =========================================

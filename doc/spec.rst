@@ -330,7 +330,8 @@ exactly the following rules.
 ----------------------------
 
 For each axis the 16-bit UQ0.16 coordinate is multiplied by the level's
-resolution *R* (11 bits). The 27-bit product *p* gives the cell, *p* >> 16
+resolution *R* (11 bits, 1 to 1,024, held to that range on write from
+release 1.2 on). The 27-bit product *p* gives the cell, *p* >> 16
 (0 to *R* - 1), and the fraction, *p*\ [15:8] (0 to 255, meaning
 fraction / 256). Corner *c* = {dz, dy, dx} = {c[2], c[1], c[0]} has the vertex
 (cx + dx, cy + dy, cz + dz). Vertex coordinates run from 0 to *R*, so they are
@@ -661,6 +662,36 @@ and a chain of *n* flops delivers its input inverted when *n* is odd. No chain
 ends on the first stage of a synchronizer. ``scan_out`` is driven 0 in the RTL,
 and ``scan_in`` is unused there.
 
+8.5 Engineering change of release 1.2
+-------------------------------------
+
+Release 1.2 holds ``LEVEL_RES`` to 1 to 1,024 on write (interface
+specification, section 6.3). It is built as an ECO on release 1.1's final
+database, whose RTL and scripts stay unchanged, so that the release 1.1
+build is repeated exactly. The change is a patch to a copy of the RTL, the
+bench and the reference model. The copy is synthesized with release 1.1's
+script and settings.
+
+The registers whose next state changes are the 176 ``LEVEL_RES`` bits.
+Their fan-in cones are carried from the patched netlist into the routed
+database down to registers and ports. Gate and net names differ between the
+two syntheses, so each net of both netlists is known by a structural
+signature, its cell type and the signatures of its inputs, with buffers
+transparent. A gate of the patched cone is copied unless the released
+netlist has a net with its signature whose gate still stands in the routed
+database with the same function, in which case that net is used. An input
+whose signal the database carries through a buffer tree takes the copy whose
+driver is nearest. The released gates that then drive nothing are removed.
+
+The new cells are placed at the weighted centre of their neighbours and
+legalized with every other cell locked, and only the nets whose pins
+changed, with those of the cells beside new cells, are routed again. Setup,
+hold and slew repair then run in two rounds on extracted parasitics, with
+release 1.1's margins, and the final stage writes the GDS. Sign-off of
+release 1.2 compares the result with release 1.1's database: pins, pin
+order, outline, clock tree and placement must be unchanged except for the
+removed cells, which are listed.
+
 9. Timing budgets
 =================
 
@@ -778,7 +809,9 @@ Run                     Content
 ``test=bursts``         Bursty input with pauses longer than the batch timeout, measuring the
                         sample rate.
 ``test=extremes``       Resolutions 1, 63, 64 and 1,024, coordinates 0 and 0xFFFF, table
-                        bases that wrap and odd bases.
+                        bases that wrap and odd bases. From release 1.2, ten ``LEVEL_RES``
+                        writes from 0 to 0xFFFF_FFFF read back against the held values, and
+                        samples on five levels written out of range.
 ``test=registers``      Every register, counter write against increment, ``ENABLE`` cleared
                         in mid-traffic and ``IDLE`` polled, accesses in the first cycle after
                         each reset.

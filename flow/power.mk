@@ -4,12 +4,13 @@
 # ============================================================================
 
 POWER_DATABASE  ?= $(RESULTS)/6_final.odb
-POWER_EXTRACTED := $(ROOT)/build/power/$(basename $(notdir $(POWER_DATABASE))).spef
+POWER_FOLDER    ?= $(ROOT)/build/power
+POWER_EXTRACTED := $(POWER_FOLDER)/$(basename $(notdir $(POWER_DATABASE))).spef
 POWER_SPEF      ?= $(POWER_EXTRACTED)
 
 .PHONY: power
 power: $(POWER_SPEF)
-	bash $(ROOT)/scripts/power_loads.sh $(POWER_DATABASE) $(POWER_SPEF)
+	HGE_POWER_REPORTS=$(POWER_FOLDER) bash $(ROOT)/scripts/power_loads.sh $(POWER_DATABASE) $(POWER_SPEF)
 
 # Parasitics extracted from the routed database, unless a SPEF is given
 $(POWER_EXTRACTED): $(POWER_DATABASE)

@@ -3,8 +3,11 @@
 # Hand-off views of hge_top
 # ============================================================================
 
-VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
-VIEWS_GDS      ?= $(RESULTS)/6_final.gds
+# Views of the current release, 1.2, from the ECO's database and RTL
+VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS      ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_DESIGN   ?= $(ECO_SOURCE)/design.json
+VIEWS_RTL      ?= $(ECO_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 VIEWS_SDC      ?= $(VIEWS_DATABASE:.odb=.sdc)
 VIEWS_FOLDER   ?= $(ROOT)/build/views
 VIEWS_THREADS  ?= 4
@@ -54,15 +57,15 @@ VIEWS_GDS_SUM      := $(call views_sum,$(VIEWS_GDS))
 
 POWER_SOURCES := $(addprefix $(ROOT)/scripts/,power_loads.sh power_report.tcl power_vcd.py power_window.sv \
                    sim_netlist.sh sim_models.py write_netlist.tcl) \
-                 $(VIEWS_SCRIPTS)/power.sh $(ROOT)/design.json $(sort $(wildcard $(ROOT)/tb/*.sv)) $(ROOT)/tb/runs.txt \
-                 $(RTL_FILES)
+                 $(VIEWS_SCRIPTS)/power.sh $(VIEWS_DESIGN) $(sort $(wildcard $(dir $(VIEWS_DESIGN))tb/*.sv)) \
+                 $(ROOT)/tb/runs.txt $(VIEWS_RTL)
 READ_SOURCES  := $(VIEWS_SCRIPTS)/readback.tcl $(VIEWS_SCRIPTS)/readback_gds.py
 
 # Hash of files and settings, and the stamp that it names
 views_hash  = $(call hash,$(1),$(strip $(2)))
 views_stamp = $(VIEWS_STAMPS)/$(1)-$(VIEWS_HASH_$(1))
 
-VIEWS_HASH_hge_top.ports := $(call views_hash,$(RTL_FILES) $(VIEWS_SCRIPTS)/ports.tcl)
+VIEWS_HASH_hge_top.ports := $(call views_hash,$(VIEWS_RTL) $(VIEWS_SCRIPTS)/ports.tcl)
 VIEWS_HASH_hge_top.gds   := $(VIEWS_GDS_SUM)
 VIEWS_HASH_hge_top.lef   := $(call views_hash,$(VIEWS_SCRIPTS)/abstract.tcl,$(VIEWS_DATABASE_SUM))
 VIEWS_HASH_hge_top.v     := $(call views_hash,$(VIEWS_SCRIPTS)/netlist.tcl,$(VIEWS_DATABASE_SUM))
@@ -203,7 +206,7 @@ $(VIEW_POWER) &: $(call views_stamp,hge_top_power) \
                  | $(VIEWS_FOLDER)/hge_top_slow.spef $(VIEWS_DATABASE) $(VIEWS_SDC)
 	mkdir -p $(VIEWS_FOLDER)/logs
 	started=$$(date +%s); \
-	bash $(VIEWS_SCRIPTS)/power.sh $(VIEWS_DATABASE) $(VIEWS_FOLDER)/hge_top_slow.spef $(VIEWS_SDC) \
+	HGE_DESIGN=$(VIEWS_DESIGN) bash $(VIEWS_SCRIPTS)/power.sh $(VIEWS_DATABASE) $(VIEWS_FOLDER)/hge_top_slow.spef $(VIEWS_SDC) \
 	  $(VIEWS_FOLDER) $(VIEWS_WORK)/power; \
 	for file in $(notdir $(VIEW_POWER)); do \
 	  echo $$(( $$(date +%s) - started )) > $(VIEWS_FOLDER)/logs/$$file.seconds; \
@@ -219,7 +222,7 @@ $(VIEW_PORTS): $(call views_stamp,hge_top.ports)
 	$(views_start)
 	HGE_LIBERTY="$(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib*) \
 	             $(wildcard $(VIEWS_PLATFORM)/lib/NLDM/fakeram*.lib)" \
-	HGE_RTL="$(RTL_FILES)" HGE_TOP=hge_top HGE_PORTS=$@.partial \
+	HGE_RTL="$(VIEWS_RTL)" HGE_TOP=hge_top HGE_PORTS=$@.partial \
 	  yosys -q -l $(VIEWS_FOLDER)/logs/views_ports.log -c $(VIEWS_SCRIPTS)/ports.tcl
 	$(views_keep)
 
@@ -228,7 +231,7 @@ views_read_args = HGE_VIEW=$(1) HGE_PORTS=$(VIEW_PORTS) HGE_SUPPLIES="$(VIEWS_SU
 $(VIEWS_READ)/hge_top.gds.txt: $(call views_stamp,read_hge_top.gds) \
                                | $(VIEW_GDS) $(VIEW_PORTS)
 	$(views_start)
-	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/readback_gds.py $(VIEW_GDS) $(VIEW_PORTS) $(ROOT)/design.json $@.partial \
+	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/readback_gds.py $(VIEW_GDS) $(VIEW_PORTS) $(VIEWS_DESIGN) $@.partial \
 	  --top hge_top --supplies $(VIEWS_SUPPLIES) 2>&1 | tee $(VIEWS_FOLDER)/logs/views_read_hge_top.gds.log
 	$(views_keep)
 

@@ -25,12 +25,16 @@ step() {
   fi
 }
 
+# The released RTL, bench and model are release 1.2's: release 1.1's with
+# the ECO patch applied to a copy
+step eco-source make --no-print-directory eco-source
+
 # Function checks beside the flow, six cores each
-signoff run signoff/hge.toml --only lock,design,bench,coverage,mutants -j 6 \
+signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
 
-step model-selftest python3 model/hge_model.py --selftest
+step model-selftest python3 build/eco/source/model/hge_model.py --selftest
 step place make --no-print-directory ci-place NUM_CORES=6
 step early signoff run signoff/hge.toml --early "$results/3_3_place_gp.odb" -j 6 --out "$out/early"
 

@@ -14,7 +14,7 @@ import sys
 import klayout.db as db
 
 
-def window_key(path):
+def window_extent(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -28,7 +28,12 @@ def window_key(path):
             box += extent
     if box.empty():
         raise SystemExit(f"drc_windows: no local shapes in {path}")
-    return round(box.center().x / 4), round(box.center().y / 4)
+    key = (round(box.center().x / 4), round(box.center().y / 4))
+    return (box.left, box.bottom, box.right, box.top), key
+
+
+def window_key(path):
+    return window_extent(path)[1]
 
 
 def main():

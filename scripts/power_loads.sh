@@ -38,6 +38,7 @@ sdc=${HGE_POWER_SDC:-${database%.odb}.sdc}
 folder=${HGE_CHECK_FOLDER:-$root/build/own_checks/power}
 reports=${HGE_POWER_REPORTS:-$root/build/power}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+design=${HGE_DESIGN:-$root/design.json}
 
 loads="workload quarter idle"
 idle_limit_pct=15
@@ -64,18 +65,18 @@ for flavour in LVT RVT SLVT; do
     liberty="$liberty $file"
   done
 done
-macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$root/design.json") \
+macros=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$design") \
   || fail "cannot read the macro list of design.json"
 for macro in $macros; do
   [ -f "$platform/lib/NLDM/$macro.lib" ] || fail "no Liberty for macro $macro"
   liberty="$liberty $platform/lib/NLDM/$macro.lib"
 done
 
-period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$root/design.json") \
+period_ns=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design") \
   || fail "cannot read the clock period of design.json"
-bench_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$root/design.json") \
+bench_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design") \
   || fail "cannot read the bench files of design.json"
-rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json") \
+rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
   || fail "cannot read the RTL files of design.json"
 
 rm -rf "$folder"

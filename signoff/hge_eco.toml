@@ -1,0 +1,35 @@
+# ============================================================================
+# hge_eco.toml
+# Sign-off configuration of release 1.2, an ECO on release 1.1
+# ============================================================================
+
+include  = ["signoff/hge.limits.toml", "signoff/hge.common.toml", "signoff/hge_eco.frozen.toml"]
+design   = "build/eco/source/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/flow/results/asap7/hge/base/1_2_yosys.v"
+odb   = "build/eco/flow/results/asap7/hge/base/6_final.odb"
+gds   = "build/eco/flow/results/asap7/hge/base/6_final.gds"
+
+# ---------------------------------------------------------------------------- ECO size
+
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "cells_removed"
+max    = 600
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2000

@@ -308,6 +308,20 @@ $(ECO_FINAL_STAMP): | $(ECO_REPAIR_STAMP)
 	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call eco_stamp,final,$(ECO_FINAL_HASH))
 
+# The sign-off configuration's frozen table lists the cells that this build
+# removed or moved. It is written from the build and must equal the
+# committed one; ECO_FROZEN_UPDATE=1 writes it into signoff/.
+ECO_FROZEN_TABLE := $(ROOT)/signoff/hge_eco.frozen.toml
+
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_FINAL_STAMP)
+	python3 $(ROOT)/eco/frozen_table.py $(ECO_REPORTS)/7_1_removed_cells.txt $(RESULTS)/6_final.def \
+	  $(ECO_RESULTS)/6_final.def build/flow/results/asap7/hge/base/6_final.odb $(ECO_REPORTS)/hge_eco.frozen.toml
+	if [ "$(ECO_FROZEN_UPDATE)" = 1 ]; then cp $(ECO_REPORTS)/hge_eco.frozen.toml $(ECO_FROZEN_TABLE); fi
+	cmp -s $(ECO_REPORTS)/hge_eco.frozen.toml $(ECO_FROZEN_TABLE) || \
+	  { echo "eco: this build's frozen table differs from $(ECO_FROZEN_TABLE);" \
+	         "see $(ECO_REPORTS)/hge_eco.frozen.toml, and commit it with ECO_FROZEN_UPDATE=1 once reviewed" >&2; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -403,6 +417,7 @@ own-checks-eco: $(ECO_FINAL_STAMP)
 # own checks run beside its sign-off.
 .PHONY: signoff
 signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
+	$(MAKE) --no-print-directory eco-frozen-table
 	status=0; \
 	$(MAKE) --no-print-directory own-checks > $(ROOT)/build/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/hge.toml -j 8 $(SIGNOFF_ARGS) || status=1; \

@@ -14,21 +14,23 @@ gds   = "build/eco/flow/results/asap7/hge/base/6_final.gds"
 
 # ---------------------------------------------------------------------------- ECO size
 
+# Bounds in multiples of the patch's 414 copied cells (run record R15):
+# 1.5 for cells added and removed, 0.25 resized, 0.1 moved, 5 nets rerouted
 [[goal]]
 figure = "cells_added"
-max    = 600
+max    = 620
 
 [[goal]]
 figure = "cells_removed"
-max    = 600
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
+max    = 620
 
 [[goal]]
 figure = "cells_resized"
-max    = 50
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 40
 
 [[goal]]
 figure = "nets_rerouted"

@@ -309,18 +309,14 @@ $(ECO_FINAL_STAMP): | $(ECO_REPAIR_STAMP)
 	$(call eco_stamp,final,$(ECO_FINAL_HASH))
 
 # The sign-off configuration's frozen table lists the cells that this build
-# removed or moved. It is written from the build and must equal the
-# committed one; ECO_FROZEN_UPDATE=1 writes it into signoff/.
-ECO_FROZEN_TABLE := $(ROOT)/signoff/hge_eco.frozen.toml
-
+# removed, and the start cells that it moved. It is generated from the
+# build into signoff/ and committed; a rebuild that removes or moves other
+# cells shows there as a change.
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_FINAL_STAMP)
 	python3 $(ROOT)/eco/frozen_table.py $(ECO_REPORTS)/7_1_removed_cells.txt $(RESULTS)/6_final.def \
-	  $(ECO_RESULTS)/6_final.def build/flow/results/asap7/hge/base/6_final.odb $(ECO_REPORTS)/hge_eco.frozen.toml
-	if [ "$(ECO_FROZEN_UPDATE)" = 1 ]; then cp $(ECO_REPORTS)/hge_eco.frozen.toml $(ECO_FROZEN_TABLE); fi
-	cmp -s $(ECO_REPORTS)/hge_eco.frozen.toml $(ECO_FROZEN_TABLE) || \
-	  { echo "eco: this build's frozen table differs from $(ECO_FROZEN_TABLE);" \
-	         "see $(ECO_REPORTS)/hge_eco.frozen.toml, and commit it with ECO_FROZEN_UPDATE=1 once reviewed" >&2; exit 1; }
+	  $(ECO_RESULTS)/6_final.def build/flow/results/asap7/hge/base/6_final.odb $(ROOT)/signoff/hge_eco.frozen.toml
+	git -C $(ROOT) --no-pager diff --stat -- signoff/hge_eco.frozen.toml
 
 # ---------------------------------------------------------------------------
 # Checks

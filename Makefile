@@ -388,17 +388,17 @@ define own_checks
 	mkdir -p $(2)
 	status=0; \
 	HGE_CHECK_FOLDER=$(2)/scan_shift bash scripts/scan_shift.sh $(1) $(REPORTS)/3_3_scan_chains.txt \
-	  > $(2)/scan_shift.log 2>&1 & scan=$$$$!; \
-	HGE_CHECK_FOLDER=$(2)/reset_x bash scripts/reset_x.sh $(1) > $(2)/reset_x.log 2>&1 & reset=$$$$!; \
+	  > $(2)/scan_shift.log 2>&1 & scan=$$!; \
+	HGE_CHECK_FOLDER=$(2)/reset_x bash scripts/reset_x.sh $(1) > $(2)/reset_x.log 2>&1 & reset=$$!; \
 	HGE_CHECK_FOLDER=$(2)/power HGE_DESIGN=$(3) \
-	  $(MAKE) --no-print-directory power POWER_DATABASE=$(1) POWER_FOLDER=$(4) > $(2)/power.log 2>&1 & power=$$$$!; \
+	  $(MAKE) --no-print-directory power POWER_DATABASE=$(1) POWER_FOLDER=$(4) > $(2)/power.log 2>&1 & power=$$!; \
 	HGE_DATABASE=$(1) openroad -exit -no_splash -threads 1 scripts/shares.tcl \
 	  > $(2)/shares.log 2>&1 || status=1; \
-	wait $$$$scan || status=1; \
-	wait $$$$reset || status=1; \
-	wait $$$$power || status=1; \
+	wait $$scan || status=1; \
+	wait $$reset || status=1; \
+	wait $$power || status=1; \
 	tail -n 3 $(2)/scan_shift.log $(2)/reset_x.log $(2)/power.log $(2)/shares.log; \
-	exit $$$$status
+	exit $$status
 endef
 
 .PHONY: own-checks own-checks-eco

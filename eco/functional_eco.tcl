@@ -14,7 +14,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # Each start cell's master and place

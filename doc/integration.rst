@@ -17,10 +17,14 @@ inputs, register port, AXI4 read master and scan chains. Ports, registers
 and their behaviour are specified in the interface specification, and the
 design in the specification.
 
-The layout figures and the hand-off views are those of run R14, release
-1.1, the signed-off build of the RTL of commit ``7802078``. That RTL differs
-from the one frozen at run R07 only inside the binner (design review row
-SP-17).
+The layout figures and the hand-off views are those of run R15, release
+1.2, an ECO on the final database of release 1.1 (run R14). Release 1.2
+differs from 1.1 only in the write rule of ``LEVEL_RES`` (interface
+specification, section 6.3). Its ECO kept release 1.1's pins, outline,
+clock tree and the placement of every other cell, as sign-off's frozen
+check shows, so figures of those parts marked R14 hold for R15 unchanged.
+Release 1.1's RTL differs from the one frozen at run R07 only inside the
+binner (design review row SP-17).
 
 The main figures are given in the following table.
 
@@ -31,13 +35,13 @@ Outline                 276.048 x 140.400 um, long east-west                 R07
 Core clock ``clk``      1.125 GHz (889 ps) at SS, 0.63 V, 100 C              Specification 2.1
 Configuration clock     ``cfg_clk`` at 250 MHz (4.0 ns), asynchronous        Specification 2.1
 Scan shift              100 MHz on both clocks, 17 chains                    Specification 8.4
-Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R14
+Throughput              one sample per 8 ``clk`` cycles, 8.000 on the final  R15
                         netlist
-Hit latency             15 ``clk`` cycles (limit 16), also on the final      R14
+Hit latency             15 ``clk`` cycles (limit 16), also on the final      R15
                         netlist
 Signal pins             395, on M4 (west, east) and M5 (north, south)        R14 (LEF)
 Supply pins             VDD and VSS straps on M8 and M9                      R14 (LEF)
-Status                  signed off, SIGNOFF PASS at level ``hge``            R14
+Status                  signed off, SIGNOFF PASS of release 1.2 and 1.1      R15
 ======================  ===================================================  ===================
 
 2. Outline and pins
@@ -154,8 +158,8 @@ table.
 =====  =====  ============  ===================================================
 Rail   Limit  Drop          Conditions
 =====  =====  ============  ===================================================
-VDD    2%     1.17% (R14)   TT, ``test=workload`` at 66.6 mW (R14), SRAMs as above
-VSS    2%     1.65% (R14)   TT, ``test=workload`` at 66.6 mW (R14), SRAMs as above
+VDD    2%     1.17% (R15)   TT, ``test=workload`` at 66.6 mW (R15), SRAMs as above
+VSS    2%     1.65% (R15)   TT, ``test=workload`` at 66.6 mW (R15), SRAMs as above
 =====  =====  ============  ===================================================
 
 4. Halo and keep-outs
@@ -325,23 +329,24 @@ reference pin, a register clocked at the mean arrival of both corners.
 7.2 Timing results
 ------------------
 
-The figures of the whole sign-off run of R14 on the routed and extracted
-design are given in the following table. Every check is met.
+The figures of the whole sign-off run of R15 (release 1.2) on the routed
+and extracted design are given in the following table. Every check is met.
 
 =================================  ======  ===================================================
 Check                              Corner  Result
 =================================  ======  ===================================================
 Setup WNS, ``func``                SS      +10.1 ps, ``g_lane[1].u_lane.line_read.line_data[24]``
                                            to ``...interp.feature[1].x_product[15]``
-Setup WNS, ``func``                TT      +111.1 ps, ``axi_arready`` to a gate enable
-Setup WNS, ``func``                FF      +159.3 ps, ``axi_arready`` to a gate enable
-Output setup WNS, ``func``         SS      +54.5 ps, ``axi_araddr[3]``
+Setup WNS, ``func``                TT      +111.4 ps, ``axi_arready`` to a gate enable
+Setup WNS, ``func``                FF      +159.0 ps, ``axi_arready`` to a gate enable
+Output setup WNS, ``func``         SS      +53.9 ps, ``axi_araddr[3]``
 Hold WNS, ``func`` and ``shift``   SS      +13.0 ps, at a scan input in the interpolator
 Hold WNS, ``func`` and ``shift``   TT      +10.4 ps, at a scan input in the binner
-Hold WNS, ``func`` and ``shift``   FF      +4.4 ps, ``axi_rdata[6]`` to ``u_axi_read.r_data[6]``
-Output hold WNS                    FF      +37.0 ps, ``ftr_data[36]``
-Setup WNS, ``shift``               SS      +6,546.5 ps
-Slew, worst pin                    SS      313.7 ps against 320 ps, no pin over
+Hold WNS, ``func`` and ``shift``   FF      +4.2 ps, ``axi_rdata[6]`` to ``u_axi_read.r_data[6]``
+Output hold WNS                    FF      +37.3 ps, ``ftr_data[36]``
+Setup WNS, ``shift``               SS      +6,548.7 ps
+Slew, worst pin                    SS      319.2 ps against 320 ps, no pin over, at an
+                                           input of a cell that the ECO added
 Slew, worst pin                    TT      307.0 ps, no pin over
 Slew, worst pin                    FF      318.0 ps, no pin over
 Capacitance, worst pin             any     12.15 of 23.04 fF, no pin over
@@ -448,13 +453,13 @@ specification, section 4.3.
 
 ``make views`` writes the views from the final database, and ``make power``
 writes the three power reports. The views at hand were written from the
-final database of R14 and each was read back once. They are listed in the
+final database of R15 and each was read back once. They are listed in the
 following table.
 
 =======  ===========================  ==========================  ==============================================
 View     File                         Corner or mode              Content
 =======  ===========================  ==========================  ==============================================
-GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 143.8 MB (R14)
+GDS      ``hge_top.gds``              none                        layout, top cell ``hge_top``, 144.1 MB (R15)
 LEF      ``hge_top.lef``              none                        abstract with the pins of Sections 2 and 3,
                                                                   M1 to M9 obstructed
 Liberty  ``hge_top_slow.lib``         SS (0.63 V, 100 C), func    timing model, tree propagated, extracted
@@ -487,11 +492,11 @@ are of standard-cell power, as the specification, section 8.3, bounds them.
 =======  ======================================  ==============  =============  =============  =====
 Load     Bench run                               Standard cells  SRAMs          Ratio to full  Limit
 =======  ======================================  ==============  =============  =============  =====
-Full     ``test=workload``, one sample per 8     42.6 mW (R14)   18.9 mW (R14)  100%           none
+Full     ``test=workload``, one sample per 8     42.6 mW (R15)   18.9 mW (R15)  100%           none
          cycles
-Quarter  ``test=quarter``, one sample per 32     14.5 mW (R14)   9.9 mW (R14)   33.95% (R14)   40%
+Quarter  ``test=quarter``, one sample per 32     14.5 mW (R15)   9.9 mW (R15)   33.96% (R15)   40%
          cycles
-Idle     ``test=idle``, inputs quiet, caches     5.77 mW (R14)   6.8 mW (R14)   13.55% (R14)   15%
+Idle     ``test=idle``, inputs quiet, caches     5.77 mW (R15)   6.8 mW (R15)   13.55% (R15)   15%
          warm
 =======  ======================================  ==============  =============  =============  =====
 
@@ -502,7 +507,7 @@ bank SRAMs take 3.15 mW each in their typical models and the four lane
 SRAMs only their leakage (R14, idle report).
 
 Sign-off's own power figure for the full-load run is 66.6 mW at TT, of which
-9.2 mW is in the clock network (R14).
+9.2 mW is in the clock network (R15).
 
 11. Typical-only SRAM models
 ============================
@@ -525,9 +530,10 @@ layout. The following rest on them:
 12. Open items
 ==============
 
-The block is signed off. In the whole sign-off run of release 1.1 (R14)
-every check passes, with nothing pending, and the project's own checks all
-pass. The following items are open for the chip.
+The block is signed off. In the whole sign-off runs of release 1.2 and of
+release 1.1 (R15) every check passes, with nothing pending, and the
+project's own checks all pass on both final databases. The following items
+are open for the chip.
 
 1. The DRC deck judges sampled windows of the die. Seven draws on R14's
    GDS (the whole run's and seeds 2 to 7) judged 280 distinct windows of

@@ -17,3 +17,21 @@ hge,setup_slack_ns,0.010134
 hge,synth_cells,108732
 hge,timed_endpoints,71096
 hge,wire_length_um,597134
+hge_eco,bench_burst_cycles_per_sample,8
+hge_eco,bench_hit_cycles_per_sample,8
+hge_eco,bench_hit_latency_cycles,15
+hge_eco,bench_window_end_ns,11525.4
+hge_eco,bench_window_start_ns,6291.01
+hge_eco,cell_area_um2,15542.9
+hge_eco,core_area_um2,36976.7
+hge_eco,die_area_um2,38757.1
+hge_eco,excepted_endpoints,318
+hge_eco,exceptions,16
+hge_eco,hold_slack_ns,0.004212
+hge_eco,max_delays_ns,10.889
+hge_eco,period_ns,0.889
+hge_eco,power_mw,66.6181
+hge_eco,setup_slack_ns,0.010134
+hge_eco,synth_cells,108377
+hge_eco,timed_endpoints,71096
+hge_eco,wire_length_um,599509

@@ -3,8 +3,8 @@
 # DRC windows that hold an ECO's changed cells and wires
 # ============================================================================
 
-# A cell is changed if it is new or has another master, place or
-# orientation; a net if its routing statement differs. The changed
+# A cell, fill included, is changed if it is new or has another master,
+# place or orientation; a net if its routing statement differs. The changed
 # geometry is each changed cell's outline and each segment and via of a
 # changed net, from the final DEF. A sign-off DRC window (drc/window*.gds,
 # named as in drc_windows.py) holds a change if its local shapes' extent
@@ -134,13 +134,17 @@ def main():
 
     changed = []
     cells = 0
+    fill = 0
     for name, body in final_cells.items():
         if start_cells.get(name) == body:
             continue
         box = cell_box(body, units, sizes)
         if box:
             changed.append(box)
-            cells += 1
+            if body.split()[0].startswith(("FILLER", "DECAP", "TAPCELL")):
+                fill += 1
+            else:
+                cells += 1
     nets = 0
     for name, body in final_nets.items():
         if start_nets.get(name) == body:
@@ -149,7 +153,7 @@ def main():
         if boxes:
             changed.extend(boxes)
             nets += 1
-    print(f"changed: {cells} cells, {nets} routed nets, {len(changed)} boxes")
+    print(f"changed: {cells} cells, {fill} fill cells, {nets} routed nets, {len(changed)} boxes")
 
     tiles = set()
     for box in changed:

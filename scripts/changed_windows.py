@@ -133,6 +133,7 @@ def main():
         fail("the two DEFs have different units")
 
     changed = []
+    logic = []
     cells = 0
     fill = 0
     for name, body in final_cells.items():
@@ -145,6 +146,7 @@ def main():
                 fill += 1
             else:
                 cells += 1
+                logic.append(box)
     nets = 0
     for name, body in final_nets.items():
         if start_nets.get(name) == body:
@@ -161,20 +163,35 @@ def main():
             for ty in range(int(box[1] // TILE_UM), int(box[3] // TILE_UM) + 1):
                 tiles.add((tx, ty))
     print(f"10 um tiles holding a change: {len(tiles)}")
+    cell_tiles = set()
+    for box in logic:
+        for tx in range(int(box[0] // TILE_UM), int(box[2] // TILE_UM) + 1):
+            for ty in range(int(box[1] // TILE_UM), int(box[3] // TILE_UM) + 1):
+                cell_tiles.add((tx, ty))
+    print(f"10 um tiles holding a changed cell: {len(cell_tiles)}")
 
     judged = {}
+    judged_cells = {}
     for folder in folders:
         paths = sorted(glob.glob(f"{folder}/drc/window*.gds"))
         if not paths:
             fail(f"no windows in {folder}/drc")
         holding = 0
+        holding_cells = 0
+        draw = os.path.basename(os.path.normpath(folder))
         for path in paths:
             extent, key = drc_windows.window_extent(path)
             if any(meets(extent, box) for box in changed):
-                judged.setdefault(key, []).append(os.path.basename(os.path.normpath(folder)))
+                judged.setdefault(key, []).append(draw)
                 holding += 1
-        print(f"{folder}: {len(paths)} windows, {holding} hold a change")
+            if any(meets(extent, box) for box in logic):
+                judged_cells.setdefault(key, []).append(draw)
+                holding_cells += 1
+        print(f"{folder}: {len(paths)} windows, {holding} hold a change, {holding_cells} a changed cell")
     print(f"distinct windows judged that hold a change: {len(judged)}")
+    print(f"distinct windows judged that hold a changed cell: {len(judged_cells)}")
+    for key, draws in sorted(judged_cells.items()):
+        print(f"  window at {key[0] * 4} {key[1] * 4} um: {' '.join(draws)}")
 
 
 if __name__ == "__main__":

@@ -535,10 +535,10 @@ release 1.1 (R15) every check passes, with nothing pending, and the
 project's own checks all pass on both final databases. The following items
 are open for the chip.
 
-1. The DRC deck judges sampled windows of the die. Ten draws on R15's
-   GDS (the whole run's and seeds 2 to 10) judged 309 distinct windows of
-   420 without a violation, among them 20 that meet a cell that the ECO
-   added, and the other 111 have not been judged. Inside the windows,
+1. The DRC deck judges sampled windows of the die. Thirteen draws on
+   R15's GDS (the whole run's and seeds 2 to 13) judged 331 distinct
+   windows of 420 without a violation, among them 22 that meet a cell that
+   the ECO added, and the other 89 have not been judged. Inside the windows,
    markers in rules that stock blocks also break are not judged by
    sign-off.
 2. The routed clock report has no TT scene, so the spread over the

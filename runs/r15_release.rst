@@ -218,11 +218,11 @@ record check compared 20 figures with ``runs/signoff.csv`` and passed.
 
    SIGNOFF PASS hge_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The drc check of the whole run judged 84 of the die's 420 windows. Nine
+The drc check of the whole run judged 84 of the die's 420 windows. Twelve
 further draws on the ECO's GDS (``signoff run signoff/hge_eco.toml --only
-drc --seed N`` for N = 2 to 10, each with its own ``--out``) passed, each
-with 84 windows and no violation. Together the ten draws judged 309
-distinct windows, as ``scripts/drc_windows.py`` counts them, and 111 have
+drc --seed N`` for N = 2 to 13, each with its own ``--out``) passed, each
+with 84 windows and no violation. Together the thirteen draws judged 331
+distinct windows, as ``scripts/drc_windows.py`` counts them, and 89 have
 not been judged. ``scripts/changed_windows.py`` compares the final DEF
 with release 1.1's and finds the windows that meet a change. Its lines
 follow.
@@ -242,15 +242,19 @@ follow.
    signoff_eco_drc8: 84 windows, 26 hold a change, 3 a changed cell
    signoff_eco_drc9: 84 windows, 31 hold a change, 7 a changed cell
    signoff_eco_drc10: 84 windows, 34 hold a change, 4 a changed cell
-   distinct windows judged that hold a change: 108
-   distinct windows judged that hold a changed cell: 20
+   signoff_eco_drc11: 84 windows, 29 hold a change, 5 a changed cell
+   signoff_eco_drc12: 84 windows, 31 hold a change, 6 a changed cell
+   signoff_eco_drc13: 84 windows, 26 hold a change, 7 a changed cell
+   distinct windows judged that hold a change: 115
+   distinct windows judged that hold a changed cell: 22
 
-Each of the 20 windows that meet a new cell was judged by one to six
+Each of the 22 windows that meet a new cell was judged by one to eight
 draws, and the whole run's draw judged 11 of them. After seven draws 18
-such windows had been judged, and draws 8 to 10 added two. The script
+such windows had been judged, draws 8 to 10 added two and draws 11 to 13
+two more. The script
 cannot list the windows that no draw chose, so it is not known whether
 every window with a new cell was judged. Rerouted wires reach 114 tiles,
-and 108 judged windows meet a change of any kind. A window is taken to
+and 115 judged windows meet a change of any kind. A window is taken to
 hold a change when its layout's extent meets a changed cell's outline or
 a changed wire's segment, so the counts lean high. Without a window to
 read, ``changed_windows.py`` stops (``no windows in /tmp/drc``).

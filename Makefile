@@ -319,6 +319,133 @@ eco-frozen-table: $(ECO_FINAL_STAMP)
 	git -C $(ROOT) --no-pager diff --stat -- signoff/hge_eco.frozen.toml
 
 # ---------------------------------------------------------------------------
+# Release 1.3: power recovery on release 1.2's database
+# ---------------------------------------------------------------------------
+
+# Release 1.2's RTL, patch and database stay as they are. Scripted stages
+# on its final database change threshold flavours, sizes and the clock
+# network where every endpoint keeps its slack or the margins, then the
+# repair rounds and the final stage run as in release 1.2.
+PWR_BUILD    := $(ROOT)/build/pwr/flow
+PWR_RESULTS  := $(PWR_BUILD)/results/asap7/hge/base
+PWR_REPORTS  := $(PWR_BUILD)/reports/asap7/hge/base
+PWR_STAMPS   := $(PWR_BUILD)/stamps
+# Recovery margin (setup) and hold margin in ps, at both corners on the
+# stage's own extraction (run record R16)
+PWR_MARGINS  := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
+# Timing threads of the flavour stage; the routed stages use ROUTE_CORES
+PWR_CORES    ?= 4
+PWR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+PWR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(PWR_BUILD) \
+           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(ECO_SOURCE)/rtl $(ORFS_ARGS)
+
+PWR_COMMON        := $(ROOT)/eco/power_common.tcl $(ROOT)/scripts/power_extract.tcl
+PWR_START_HASH    := $(call hash,$(ROOT)/scripts/power_extract.tcl $(ROOT)/eco/power_slack.tcl $(ROOT)/eco/power_common.tcl,$(ECO_FINAL_HASH))
+PWR_FLAVOUR_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_flavour.tcl,$(PWR_START_HASH) $(PWR_MARGINS) $(PWR_CORES))
+PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_FLAVOUR_HASH) $(ROUTE_CORES))
+PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_SIZE_HASH) $(ROUTE_CORES))
+PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
+PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_REPAIR_HASH))
+
+PWR_START_STAMP   := $(PWR_STAMPS)/start-$(PWR_START_HASH)
+PWR_FLAVOUR_STAMP := $(PWR_STAMPS)/flavour-$(PWR_FLAVOUR_HASH)
+PWR_SIZE_STAMP    := $(PWR_STAMPS)/size-$(PWR_SIZE_HASH)
+PWR_CLOCK_STAMP   := $(PWR_STAMPS)/clock-$(PWR_CLOCK_HASH)
+PWR_REPAIR_STAMP  := $(PWR_STAMPS)/repair-$(PWR_REPAIR_HASH)
+PWR_FINAL_STAMP   := $(PWR_STAMPS)/final-$(PWR_FINAL_HASH)
+
+define pwr_stamp
+	rm -f $(PWR_STAMPS)/$(1)-*
+	mkdir -p $(PWR_STAMPS)
+	echo $(2) > $(PWR_STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: pwr-start pwr-flavour pwr-size pwr-clock pwr-repair pwr-final
+pwr-start: $(PWR_START_STAMP)
+pwr-flavour: $(PWR_FLAVOUR_STAMP)
+pwr-size: $(PWR_SIZE_STAMP)
+pwr-clock: $(PWR_CLOCK_STAMP)
+pwr-repair: $(PWR_REPAIR_STAMP)
+pwr-final: $(PWR_FINAL_STAMP)
+
+# Parasitics of a database in RESULTS, each in a session of its own:
+# $(1) database, $(2) SPEF
+pwr_extract = HGE_DATABASE=$(PWR_RESULTS)/$(1) HGE_SPEF=$(PWR_RESULTS)/$(2).partial HGE_PLATFORM=$(PWR_PLATFORM) \
+  timeout 3600 openroad -exit -no_splash -threads 4 $(ROOT)/scripts/power_extract.tcl \
+  > $(PWR_BUILD)/logs/asap7/hge/base/$(basename $(2))_extract.log 2>&1 && \
+  mv $(PWR_RESULTS)/$(2).partial $(PWR_RESULTS)/$(2)
+
+# One stage script: $(1) input database, $(2) its SPEF, $(3) output
+# database, $(4) log and report name, $(5) threads, $(6) script
+pwr_step = $(PWR_MARGINS) HGE_PWR_INPUT=$(1) HGE_PWR_SPEF=$(PWR_RESULTS)/$(2) HGE_PWR_OUTPUT=$(3) \
+  HGE_PWR_REPORT=$(PWR_REPORTS)/$(4).txt HGE_PWR_CHANGES=$(PWR_REPORTS)/$(4)_changes.txt HGE_PWR_LOG=$(4) \
+  $(PWR_ORFS) NUM_CORES=$(5) run RUN_SCRIPT=$(ROOT)/eco/$(6) RUN_LOG_NAME_STEM=$(4)
+
+# Slack, slew and gate delay figures of a database: $(1) database, $(2) SPEF, $(3) name
+pwr_slack = HGE_PWR_INPUT=$(1) HGE_PWR_SPEF=$(PWR_RESULTS)/$(2) HGE_PWR_REPORT=$(PWR_REPORTS)/$(3).txt \
+  $(PWR_ORFS) NUM_CORES=$(PWR_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=$(3)
+
+$(PWR_START_STAMP): | $(ECO_FINAL_STAMP)
+	mkdir -p $(PWR_RESULTS) $(PWR_REPORTS) $(PWR_BUILD)/logs/asap7/hge/base
+	cp $(ECO_RESULTS)/6_final.odb $(PWR_RESULTS)/8_0_start.odb
+	cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_route.sdc $(PWR_RESULTS)/
+	$(call pwr_extract,8_0_start.odb,8_0_start.spef)
+	$(call pwr_slack,8_0_start.odb,8_0_start.spef,8_0_slack)
+	$(call pwr_stamp,start,$(PWR_START_HASH))
+
+# Flavours share footprint and pins, so the start's parasitics stand
+$(PWR_FLAVOUR_STAMP): | $(PWR_START_STAMP)
+	$(call pwr_step,8_0_start.odb,8_0_start.spef,8_1_flavour.odb,8_1_flavour,$(PWR_CORES),power_flavour.tcl)
+	$(call pwr_stamp,flavour,$(PWR_FLAVOUR_HASH))
+
+# A routed stage that stops on pins without access point lists them and is
+# run again, up to four attempts
+pwr_size = $(call pwr_step,8_1_flavour.odb,8_0_start.spef,8_2_size.odb,8_2_size,$(ROUTE_CORES),power_size.tcl)
+
+$(PWR_SIZE_STAMP): | $(PWR_FLAVOUR_STAMP)
+	rm -f $(PWR_RESULTS)/8_2_size_access.txt
+	$(pwr_size) || $(pwr_size) || $(pwr_size) || $(pwr_size)
+	$(call pwr_extract,8_2_size.odb,8_2_size.spef)
+	$(call pwr_stamp,size,$(PWR_SIZE_HASH))
+
+pwr_clock = $(call pwr_step,8_2_size.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)
+
+$(PWR_CLOCK_STAMP): | $(PWR_SIZE_STAMP)
+	rm -f $(PWR_RESULTS)/8_3_clock_access.txt
+	$(pwr_clock) || $(pwr_clock) || $(pwr_clock) || $(pwr_clock)
+	$(call pwr_stamp,clock,$(PWR_CLOCK_HASH))
+
+# Hold and slew repair in two rounds, as in release 1.2
+pwr_repair_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) \
+  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
+
+$(PWR_REPAIR_STAMP): | $(PWR_CLOCK_STAMP)
+	$(foreach input,8_3_clock 5_4_eco,\
+	  $(call pwr_repair_step,$(input),extract) && \
+	  ( $(call pwr_repair_step,$(input),repair) || $(call pwr_repair_step,$(input),repair) || \
+	    $(call pwr_repair_step,$(input),repair) || $(call pwr_repair_step,$(input),repair) ) &&) \
+	$(ECO_MARGINS) HGE_ECO_STEP=report $(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) \
+	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	$(call pwr_stamp,repair,$(PWR_REPAIR_HASH))
+
+$(PWR_FINAL_STAMP): | $(PWR_REPAIR_STAMP)
+	cp $(PWR_RESULTS)/5_4_eco.odb $(PWR_RESULTS)/5_route.odb
+	$(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
+	$(call pwr_extract,6_final.odb,6_final_pwr.spef)
+	$(call pwr_slack,6_final.odb,6_final_pwr.spef,8_9_slack)
+	$(call pwr_stamp,final,$(PWR_FINAL_HASH))
+
+# The sign-off configuration's frozen table of release 1.3, generated from
+# the build into signoff/ and committed
+.PHONY: pwr-frozen-table
+pwr-frozen-table: $(PWR_FINAL_STAMP)
+	python3 $(ROOT)/eco/power_frozen_table.py $(ECO_RESULTS)/6_final.def $(PWR_RESULTS)/6_final.def \
+	  $(PWR_REPORTS)/8_3_clock_changes.txt build/eco/flow/results/asap7/hge/base/6_final.odb \
+	  $(ROOT)/signoff/hge_pwr.frozen.toml
+	git -C $(ROOT) --no-pager diff --stat -- signoff/hge_pwr.frozen.toml
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -401,27 +528,60 @@ define own_checks
 	exit $$status
 endef
 
-.PHONY: own-checks own-checks-eco
+.PHONY: own-checks own-checks-eco own-checks-pwr
 own-checks: $(FINAL_STAMP)
 	$(call own_checks,$(FINAL_DATABASE),$(ROOT)/build/own_checks,$(ROOT)/design.json,$(ROOT)/build/power)
 
 own-checks-eco: $(ECO_FINAL_STAMP)
 	$(call own_checks,$(ECO_FINAL_DATABASE),$(ROOT)/build/own_checks_eco,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_eco)
 
-# Every stage whose inputs changed is rebuilt first, so in a clean checkout
-# this builds release 1.1 and then the ECO of release 1.2. Each release's
-# own checks run beside its sign-off.
-.PHONY: signoff
-signoff: $(FINAL_STAMP) $(ECO_FINAL_STAMP)
-	$(MAKE) --no-print-directory eco-frozen-table
+# Release 1.3 adds its power breakdown and targets against release 1.2,
+# whose own checks give the activity of its breakdown
+PWR_FINAL_DATABASE := $(PWR_RESULTS)/6_final.odb
+
+own-checks-pwr: $(PWR_FINAL_STAMP)
 	status=0; \
-	$(MAKE) --no-print-directory own-checks > $(ROOT)/build/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/hge.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(call own_checks,$(PWR_FINAL_DATABASE),$(ROOT)/build/own_checks_pwr,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_pwr) \
+	  || status=1; \
+	HGE_DESIGN=$(ECO_SOURCE)/design.json bash scripts/power_breakdown.sh $(ECO_FINAL_DATABASE) \
+	  $(ROOT)/build/power_eco/6_final.spef $(ROOT)/build/own_checks_eco/power $(ROOT)/build/breakdown_eco \
+	  > $(ROOT)/build/own_checks_pwr/breakdown_eco.log 2>&1 || status=1; \
+	HGE_DESIGN=$(ECO_SOURCE)/design.json bash scripts/power_breakdown.sh $(PWR_FINAL_DATABASE) \
+	  $(ROOT)/build/power_pwr/6_final.spef $(ROOT)/build/own_checks_pwr/power $(ROOT)/build/breakdown_pwr \
+	  > $(ROOT)/build/own_checks_pwr/breakdown_pwr.log 2>&1 || status=1; \
+	python3 scripts/power_targets.py $(ROOT)/build/own_checks_eco/power.log $(ROOT)/build/breakdown_eco \
+	  $(PWR_REPORTS)/8_0_slack.txt $(ROOT)/build/own_checks_pwr/power.log $(ROOT)/build/breakdown_pwr \
+	  $(PWR_REPORTS)/8_9_slack.txt > $(ROOT)/build/own_checks_pwr/targets.log 2>&1 || status=1; \
+	tail -n 3 $(ROOT)/build/own_checks_pwr/breakdown_eco.log $(ROOT)/build/own_checks_pwr/breakdown_pwr.log; \
+	cat $(ROOT)/build/own_checks_pwr/targets.log; \
+	exit $$status
+
+# Every stage whose inputs changed is rebuilt first, so in a clean checkout
+# this builds release 1.1, then 1.2 and then 1.3. Each release's sign-off
+# and own checks run beside the next release's build, with fewer sign-off
+# jobs so that both fit in memory.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: $(FINAL_STAMP)
+	status=0; \
+	( $(MAKE) --no-print-directory own-checks > $(ROOT)/build/own_checks.log 2>&1 & own=$$!; \
+	  signoff run signoff/hge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge.log 2>&1; \
+	  code=$$?; wait $$own || code=1; exit $$code ) & first=$$!; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	wait $$first || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-table || status=1; \
+	( $(MAKE) --no-print-directory own-checks-eco > $(ROOT)/build/own_checks_eco.log 2>&1 & own=$$!; \
+	  signoff run signoff/hge_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_eco.log 2>&1; \
+	  code=$$?; wait $$own || code=1; exit $$code ) & second=$$!; \
+	$(MAKE) --no-print-directory pwr-final || status=1; \
+	wait $$second || status=1; \
+	$(MAKE) --no-print-directory pwr-frozen-table || status=1; \
+	$(MAKE) --no-print-directory own-checks-pwr > $(ROOT)/build/own_checks_pwr.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_pwr.toml -j 8 $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_pwr.log 2>&1 || status=1; \
 	wait $$own || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco > $(ROOT)/build/own_checks_eco.log 2>&1 & own=$$!; \
-	signoff run signoff/hge_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	wait $$own || status=1; \
-	cat $(ROOT)/build/own_checks.log $(ROOT)/build/own_checks_eco.log; \
+	tail -n 1 $(ROOT)/build/signoff_hge.log $(ROOT)/build/signoff_hge_eco.log $(ROOT)/build/signoff_hge_pwr.log; \
+	cat $(ROOT)/build/own_checks.log $(ROOT)/build/own_checks_eco.log $(ROOT)/build/own_checks_pwr.log; \
 	exit $$status
 
 -include $(ROOT)/murphi/model.mk

@@ -539,10 +539,15 @@ own-checks-eco: $(ECO_FINAL_STAMP)
 # whose own checks give the activity of its breakdown
 PWR_FINAL_DATABASE := $(PWR_RESULTS)/6_final.odb
 
+.PHONY: own-checks-pwr-base
+own-checks-pwr-base: $(PWR_FINAL_STAMP)
+	$(call own_checks,$(PWR_FINAL_DATABASE),$(ROOT)/build/own_checks_pwr,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_pwr)
+
+# The own checks' recipe ends the shell it runs in, so it is a make call of
+# its own here
 own-checks-pwr: $(PWR_FINAL_STAMP)
 	status=0; \
-	$(call own_checks,$(PWR_FINAL_DATABASE),$(ROOT)/build/own_checks_pwr,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_pwr) \
-	  || status=1; \
+	$(MAKE) --no-print-directory own-checks-pwr-base || status=1; \
 	HGE_DESIGN=$(ECO_SOURCE)/design.json bash scripts/power_breakdown.sh $(ECO_FINAL_DATABASE) \
 	  $(ROOT)/build/power_eco/6_final.spef $(ROOT)/build/own_checks_eco/power $(ROOT)/build/breakdown_eco \
 	  > $(ROOT)/build/own_checks_pwr/breakdown_eco.log 2>&1 || status=1; \
@@ -552,6 +557,7 @@ own-checks-pwr: $(PWR_FINAL_STAMP)
 	python3 scripts/power_targets.py $(ROOT)/build/own_checks_eco/power.log $(ROOT)/build/breakdown_eco \
 	  $(PWR_REPORTS)/8_0_slack.txt $(ROOT)/build/own_checks_pwr/power.log $(ROOT)/build/breakdown_pwr \
 	  $(PWR_REPORTS)/8_9_slack.txt > $(ROOT)/build/own_checks_pwr/targets.log 2>&1 || status=1; \
+	grep -q -x "power_targets: PASS" $(ROOT)/build/own_checks_pwr/targets.log || status=1; \
 	tail -n 3 $(ROOT)/build/own_checks_pwr/breakdown_eco.log $(ROOT)/build/own_checks_pwr/breakdown_pwr.log; \
 	cat $(ROOT)/build/own_checks_pwr/targets.log; \
 	exit $$status

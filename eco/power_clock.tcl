@@ -14,7 +14,8 @@
 # the other stages, a change is undone where a gate's delay at SS leaves
 # 20 to 60 ps, where a register clock pin's slew at SS rises above the
 # larger of its value before and 60 ps, or, for trunk changes, where the
-# clock skew at SS rises.
+# spread of the register clock arrivals on clk at SS rises. A gate that
+# starts outside 20 to 60 ps is tried in another flavour or size first.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HGE_PWR_INPUT) 5_1_grt.sdc
@@ -49,19 +50,49 @@ set drc_report $::env(REPORTS_DIR)/8_3_clock_drc.rpt
 # Clock figures
 # ---------------------------------------------------------------------------
 
-# Worst setup skew of clk over both corners, as report_clock_skew gives it
-proc clock_skew {} {
-  set worst 0.0
-  foreach scene [sta::scenes] {
-    sta::redirect_string_begin
-    report_clock_skew -setup -clocks clk -scenes $scene -digits 3
-    set text [sta::redirect_string_end]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+setup skew} $text -> skew]} {
-      error "power clock: no setup skew in report_clock_skew:\n$text"
+# Clock pins of the registers on clk, through trunk buffers and gates
+proc clk_register_pins {timing} {
+  set pins {}
+  set frontier [list [[$::block findBTerm clk] getNet]]
+  array set seen {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[info exists seen($net)]} continue
+      set seen($net) 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set kind [master_kind [[$inst getMaster] getName]]
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq "buffer"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } elseif {$kind eq "gate" && $pin eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } elseif {$kind eq "flop" && $pin eq "CLK"} {
+          lappend pins [get_pins -of_objects [dict get $timing $inst] -filter "name==CLK"]
+        }
+      }
     }
-    set worst [expr {max($worst, $skew)}]
+    set frontier $next
   }
-  return $worst
+  return $pins
+}
+
+# Spread of the registers' clock arrivals on clk at SS, the skew over all
+# registers that the clock report gives (the late arrival over both
+# corners is the slow one's)
+proc clock_skew {} {
+  set earliest 1e30
+  set latest -1e30
+  foreach pin $::clk_pins {
+    set time [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $time)}]
+    set latest [expr {max($latest, $time)}]
+  }
+  return [expr {$latest - $earliest}]
 }
 
 # Slew at SS of each register and SRAM clock pin
@@ -110,10 +141,11 @@ figures "clock before"
 set before [endpoints_below $setup_margin $hold_margin]
 set allowed [slew_near_pins]
 set start [placement_state]
-set skew_before [clock_skew]
-set slews_before [sink_slews]
 lassign [clock_network] trunk gates sram_gates
 set timing [timing_instances]
+set clk_pins [clk_register_pins $timing]
+set skew_before [clock_skew]
+set slews_before [sink_slews]
 array set gate_delay_before {}
 array set gate_object {}
 foreach gate $gates {
@@ -123,8 +155,8 @@ foreach gate $gates {
 }
 set delays [lsort -real [lmap {name delay} [array get gate_delay_before] {set delay}]]
 note "Recovery margin $setup_margin ps setup, hold margin $hold_margin ps, at both corners"
-note [format "Skew of clk %.2f ps, gate delays %.1f to %.1f ps at SS, %d trunk cells, %d gates of which %d clock an SRAM" \
-  $skew_before [lindex $delays 0] [lindex $delays end] [llength $trunk] [llength $gates] [llength $sram_gates]]
+note [format "Spread of %d register clock arrivals on clk %.2f ps, gate delays %.1f to %.1f ps at SS, %d trunk cells, %d gates of which %d clock an SRAM" \
+  [llength $clk_pins] $skew_before [lindex $delays 0] [lindex $delays end] [llength $trunk] [llength $gates] [llength $sram_gates]]
 
 remove_fillers
 global_route -start_incremental
@@ -148,7 +180,8 @@ while {1} {
   }
   if {[llength $loads] != 1} break
   set inst [[lindex $loads 0] getInst]
-  if {[master_kind [[$inst getMaster] getName]] ne "buffer"} break
+  # Buffers only: an inverter on the way changes the polarity
+  if {![string match BUF* [[$inst getMaster] getName]]} break
   lappend chain $inst
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} break
@@ -191,6 +224,48 @@ foreach gate $gates {
   if {$gate ni $sram_gates} { lappend register_gates [dict get $timing $gate] }
 }
 
+# A gate outside 20 to 60 ps is tried in the other flavour, then one size
+# up (too slow) or down (too fast), and keeps the first that lands inside
+# the range under the rule
+set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+foreach cell $register_gates {
+  set name [get_full_name $cell]
+  set delay [gate_delay $cell]
+  if {$delay >= 20.0 && $delay <= 60.0} continue
+  set master [get_property $cell ref_name]
+  regexp {^(ICG[^_]*)_ASAP7_75t_(L|R|SL)$} $master -> size flavour
+  set tries {}
+  set other [expr {$delay > 60.0 ? "L" : "R"}]
+  if {$other ne $flavour} { lappend tries ${size}_ASAP7_75t_$other }
+  set index [lsearch $sizes $size]
+  if {$index >= 0} {
+    set step [expr {$delay > 60.0 ? 1 : -1}]
+    set next [lindex $sizes [expr {$index + $step}]]
+    if {$next ne "" && $index + $step >= 0} {
+      lappend tries ${next}_ASAP7_75t_$flavour
+      if {$other ne $flavour} { lappend tries ${next}_ASAP7_75t_$other }
+    }
+  }
+  set placed 0
+  foreach new $tries {
+    set kept [apply_batch [list [list $cell $master $new]] $before $allowed "clock gate range" clock_check]
+    set now [gate_delay $cell]
+    if {[llength $kept] && $now >= 20.0 && $now <= 60.0} {
+      lappend all_kept {*}$kept
+      set gate_delay_before($name) $now
+      note [format "gate %s outside the range: %s to %s, %.1f to %.1f ps at SS, kept" $name $master $new $delay $now]
+      set placed 1
+      break
+    }
+    if {[llength $kept]} { replace_cell $cell $master }
+    note [format "gate %s outside the range: %s to %s gives %.1f ps or breaks the rule, undone" $name $master $new $now]
+  }
+  if {!$placed} {
+    note [format "gate %s stays at %.1f ps at SS: no flavour or size tried lands inside 20 to 60 ps under the rule" $name $delay]
+  }
+}
+figures "clock after the gates outside the range"
+
 set changes {}
 foreach cell $register_gates {
   set master [get_property $cell ref_name]
@@ -218,30 +293,51 @@ figures "clock after gates in RVT"
 # Trunk
 # ---------------------------------------------------------------------------
 
-set trunk_cells [lmap inst $trunk {dict get $timing $inst}]
-set changes {}
-foreach cell $trunk_cells {
-  set master [get_property $cell ref_name]
-  if {[flavour_name $master] ni {LVT SLVT}} continue
-  set new [flavour_of $master R]
-  if {$new ne ""} { lappend changes [list $cell $master $new] }
+# Trunk buffers by their depth from the clock port, one level a batch, so
+# that every branch at a level changes alike
+set level_of [dict create]
+set frontier [list [[$block findBTerm clk] getNet] [[$block findBTerm cfg_clk] getNet]]
+set depth 0
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {$inst ni $trunk || [dict exists $level_of $inst]} continue
+      dict set level_of $inst $depth
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend next $output }
+    }
+  }
+  set frontier $next
+  incr depth
 }
-set kept [apply_batch $changes $before $allowed "clock trunk RVT" trunk_check]
-lappend all_kept {*}$kept
-note "trunk buffers in RVT: [llength $changes] tried, [llength $kept] kept"
-figures "clock after trunk in RVT"
-
 set smaller [smaller_masters]
-set changes {}
-foreach cell $trunk_cells {
-  set master [get_property $cell ref_name]
-  if {![dict exists $smaller $master] || ![llength [dict get $smaller $master]]} continue
-  lappend changes [list $cell $master [lindex [dict get $smaller $master] 0]]
+foreach step {flavour size} {
+  for {set level 0} {$level < $depth} {incr level} {
+    set changes {}
+    dict for {inst inst_level} $level_of {
+      if {$inst_level != $level} continue
+      set cell [dict get $timing $inst]
+      set master [get_property $cell ref_name]
+      if {$step eq "flavour"} {
+        if {[flavour_name $master] ni {LVT SLVT}} continue
+        set new [flavour_of $master R]
+        if {$new eq ""} continue
+      } else {
+        if {![dict exists $smaller $master] || ![llength [dict get $smaller $master]]} continue
+        set new [lindex [dict get $smaller $master] 0]
+      }
+      lappend changes [list $cell $master $new]
+    }
+    if {![llength $changes]} continue
+    set kept [apply_batch $changes $before $allowed "clock trunk $step level $level" trunk_check]
+    lappend all_kept {*}$kept
+    note "trunk level $level, $step: [llength $changes] tried, [llength $kept] kept"
+  }
+  figures "clock after trunk $step"
 }
-set kept [apply_batch $changes $before $allowed "clock trunk size" trunk_check]
-lappend all_kept {*}$kept
-note "trunk buffers one size down: [llength $changes] tried, [llength $kept] kept"
-figures "clock after trunk sizes"
 
 # ---------------------------------------------------------------------------
 # Result
@@ -251,7 +347,7 @@ set skew_after [clock_skew]
 set delays {}
 foreach {name cell} [array get gate_object] { lappend delays [gate_delay $cell] }
 set delays [lsort -real $delays]
-note [format "Skew of clk %.2f ps (before %.2f), gate delays %.1f to %.1f ps at SS" \
+note [format "Spread of register clock arrivals on clk %.2f ps (before %.2f), gate delays %.1f to %.1f ps at SS" \
   $skew_after $skew_before [lindex $delays 0] [lindex $delays end]]
 set changes_file [open $::env(HGE_PWR_CHANGES) w]
 foreach item $all_kept {

@@ -12,6 +12,9 @@ set ::setup_margin $::env(HGE_PWR_SETUP_MARGIN)
 set ::hold_margin  $::env(HGE_PWR_HOLD_MARGIN)
 # A pin at or above this slew counts as near the 320 ps limit
 set ::slew_near 310.0
+# Incremental timing after a change and its undo can differ from a full
+# update by a few femtoseconds; drops below this are not counted, in ps
+set ::slack_noise 0.01
 set ::block [ord::get_db_block]
 # Endpoint pins by name (names hold brackets, which patterns would read)
 array set ::pin_object {}
@@ -184,7 +187,7 @@ proc rule_breaks {before} {
     lassign $key scene check pin
     set margin [expr {$check eq "setup" ? $::setup_margin : $::hold_margin}]
     set floor [expr {[dict exists $before $key] ? min([dict get $before $key], $margin) : $margin}]
-    if {$slack < $floor} {
+    if {$slack < $floor - $::slack_noise} {
       lappend breaks [list $scene $check $pin $floor $slack]
     }
   }
@@ -390,15 +393,15 @@ proc slew_sources {pin depth} {
   return $cells
 }
 
-# Pins at or above the near-limit slew that were not listed before, each
-# as {name pin slew}
+# Pins at or above the near-limit slew that were not listed before, or
+# whose slew rose above their listed value, each as {name pin slew}
 proc new_slew_pins {allowed} {
   set found {}
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
     if {$slew < $::slew_near} continue
     set name [get_full_name $pin]
-    if {[dict exists $allowed $name]} continue
+    if {[dict exists $allowed $name] && $slew <= [dict get $allowed $name] + $::slack_noise} continue
     lappend found [list $name $pin $slew]
   }
   return $found
@@ -518,6 +521,9 @@ proc apply_batch {changes before allowed_slews label {check_procedure ""}} {
       puts "power $label: [llength $breaks] endpoints break the rule with no changed cell on their paths; the batch is undone"
       foreach item $breaks { puts "power $label:   $item" }
       set undo [array names change]
+      if {![llength $undo]} {
+        error "power $label: [llength $breaks] endpoints break the rule with every change of the batch undone"
+      }
     }
     foreach name $undo {
       replace_cell $object($name) $change($name)
@@ -574,6 +580,15 @@ proc drive_value {master} {
   return [list $base $flavour $value]
 }
 
+# The flow's list of cells not to use, by pattern
+proc dont_use {master} {
+  if {![info exists ::env(DONT_USE_CELLS)]} { return 0 }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
 # Smaller masters of the same family, flavour and pins that are allowed,
 # largest first, for every master in the database's libraries
 proc smaller_masters {} {
@@ -584,8 +599,8 @@ proc smaller_masters {} {
       set parsed [drive_value $name]
       if {$parsed eq ""} continue
       lassign $parsed base flavour value
-      set lib_cell [get_lib_cells -quiet */$name]
-      if {$lib_cell eq "" || [get_property [lindex $lib_cell 0] dont_use]} continue
+      if {[dont_use $name]} continue
+      if {[get_lib_cells -quiet */$name] eq ""} continue
       set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
       dict lappend families [list $base $flavour $pins] [list $value $name [$master getWidth]]
     }
@@ -635,15 +650,21 @@ proc legalize_changed {before} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
   set moved 0
+  set resized_moved 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    if {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-      puts "power: start cell $name moved"
+    if {[lrange [dict get $before $name] 1 2] eq [$inst getLocation]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      puts "power: resized cell $name moved"
+      incr resized_moved
+    } else {
+      puts "power: unchanged start cell $name moved"
       incr moved
     }
   }
-  if {$moved} { error "power: $moved start cells moved in legalization" }
+  puts "power: $resized_moved resized cells moved in legalization"
+  if {$moved} { error "power: $moved unchanged start cells moved in legalization" }
 }
 
 # Nets of new and changed cells, and of cells in the same row within

@@ -72,7 +72,14 @@ foreach inst [$block getInsts] {
   set flavour [flavour_name $master]
   dict incr counts "$kind $flavour"
   set cell [dict get $timing $inst]
-  if {$flavour in {LVT SLVT} && ![info exists protected([get_full_name $cell])]} {
+  set name [get_full_name $cell]
+  # The kit gives no resolution time for any flavour, so synchronizer
+  # stages keep theirs
+  if {[string match -nocase *sync* $name]} {
+    dict incr counts "synchronizer kept"
+    continue
+  }
+  if {$flavour in {LVT SLVT} && ![info exists protected($name)]} {
     lappend candidates $cell
   }
 }
@@ -95,6 +102,8 @@ set done [dict create]
 set kept_changes {}
 
 foreach {pass target from} {1 R {LVT SLVT} 2 L {SLVT}} {
+  # A cell undone in RVT is tried in LVT in the second pass
+  set done [dict create]
   foreach tier $tiers {
     set remaining {}
     foreach cell $candidates {

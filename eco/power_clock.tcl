@@ -35,6 +35,37 @@ foreach scene [sta::scenes] {
 source [file join [file dirname [info script]] power_common.tcl]
 set clock_attribution 1
 
+# The shared procedure walks only the drivers of a register's clock; here
+# every other load of those clock nets counts as well, since a gate or
+# buffer of another size loads the net differently and moves its siblings
+proc clock_cells {cell} {
+  set found {}
+  set pins [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lappend found [get_full_name [get_cells -of_objects $load]]
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set driver_cell [get_cells -of_objects $driver]
+        set kind [master_kind [get_property $driver_cell ref_name]]
+        if {$kind eq "buffer"} {
+          lappend found [get_full_name $driver_cell]
+          lappend next {*}[get_pins -of_objects $driver_cell -filter "direction==input"]
+        } elseif {$kind eq "gate"} {
+          lappend found [get_full_name $driver_cell]
+          lappend next {*}[get_pins -of_objects $driver_cell -filter "name==CLK"]
+        }
+      }
+    }
+    set pins $next
+  }
+  return [lsort -unique $found]
+}
+
 set report [open $::env(HGE_PWR_REPORT) w]
 proc note {text} {
   puts "power clock: $text"
@@ -168,30 +199,31 @@ set rewired {}
 # Reset delay buffers
 # ---------------------------------------------------------------------------
 
-# From the port, the first buffer is the port buffer; buffers after it
-# that drive one input each, up to the synchronizer, are delay buffers
-set port_net [[$block findBTerm rst_n] getNet]
-set chain {}
-set net $port_net
+# Walking back from the synchronizer's first stage, each buffer with one
+# load is a delay buffer; the walk stops at the inverter after the port
+# buffer, so the polarity stays
+set first ""
+foreach inst [$block getInsts] {
+  if {[string match {u_reset.u_sync.meta*} [$inst getName]]} { set first $inst }
+}
+if {$first eq ""} { error "power clock: no reset synchronizer first stage" }
+set delay_buffers {}
+set net [[$first findITerm D] getNet]
 while {1} {
-  set loads {}
+  set drivers {}
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm }
+    if {[$iterm getIoType] eq "INPUT"} { incr loads }
   }
-  if {[llength $loads] != 1} break
-  set inst [[lindex $loads 0] getInst]
-  # Buffers only: an inverter on the way changes the polarity
+  if {[llength $drivers] != 1 || $loads != 1} break
+  set inst [[lindex $drivers 0] getInst]
   if {![string match BUF* [[$inst getMaster] getName]]} break
-  lappend chain $inst
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} break
+  lappend delay_buffers $inst
+  set net [[$inst findITerm A] getNet]
 }
-set delay_buffers [lrange $chain 1 end]
-set sink_names {}
-foreach iterm [$net getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} { lappend sink_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-}
-note "rst_n: port buffer [[lindex $chain 0] getName], [llength $delay_buffers] delay buffers, then $sink_names"
+set names [lmap inst $delay_buffers {$inst getName}]
+note "reset synchronizer [$first getName]: [llength $delay_buffers] delay buffers ahead of D ($names), then [$net getName]"
 foreach inst $delay_buffers {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -202,12 +234,12 @@ foreach inst $delay_buffers {
     $iterm disconnect
     $iterm connect $input
   }
-  lappend rewired $input
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   lappend removed [list $name $master]
   note "removed $name ($master)"
 }
+if {[llength $delay_buffers]} { lappend rewired $net }
 set breaks [rule_breaks $before]
 if {[llength $breaks]} {
   foreach item $breaks { note "  $item" }

@@ -344,13 +344,15 @@ PWR_COMMON        := $(ROOT)/eco/power_common.tcl $(ROOT)/scripts/power_extract.
 PWR_START_HASH    := $(call hash,$(ROOT)/scripts/power_extract.tcl $(ROOT)/eco/power_slack.tcl $(ROOT)/eco/power_common.tcl,$(ECO_FINAL_HASH))
 PWR_FLAVOUR_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_flavour.tcl,$(PWR_START_HASH) $(PWR_MARGINS) $(PWR_CORES))
 PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_FLAVOUR_HASH) $(ROUTE_CORES))
-PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_SIZE_HASH) $(ROUTE_CORES))
+PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CORES))
+PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES))
 PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
 PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_REPAIR_HASH))
 
 PWR_START_STAMP   := $(PWR_STAMPS)/start-$(PWR_START_HASH)
 PWR_FLAVOUR_STAMP := $(PWR_STAMPS)/flavour-$(PWR_FLAVOUR_HASH)
 PWR_SIZE_STAMP    := $(PWR_STAMPS)/size-$(PWR_SIZE_HASH)
+PWR_CONES_STAMP   := $(PWR_STAMPS)/cones-$(PWR_CONES_HASH)
 PWR_CLOCK_STAMP   := $(PWR_STAMPS)/clock-$(PWR_CLOCK_HASH)
 PWR_REPAIR_STAMP  := $(PWR_STAMPS)/repair-$(PWR_REPAIR_HASH)
 PWR_FINAL_STAMP   := $(PWR_STAMPS)/final-$(PWR_FINAL_HASH)
@@ -361,10 +363,11 @@ define pwr_stamp
 	echo $(2) > $(PWR_STAMPS)/$(1)-$(2)
 endef
 
-.PHONY: pwr-start pwr-flavour pwr-size pwr-clock pwr-repair pwr-final
+.PHONY: pwr-start pwr-flavour pwr-size pwr-cones pwr-clock pwr-repair pwr-final
 pwr-start: $(PWR_START_STAMP)
 pwr-flavour: $(PWR_FLAVOUR_STAMP)
 pwr-size: $(PWR_SIZE_STAMP)
+pwr-cones: $(PWR_CONES_STAMP)
 pwr-clock: $(PWR_CLOCK_STAMP)
 pwr-repair: $(PWR_REPAIR_STAMP)
 pwr-final: $(PWR_FINAL_STAMP)
@@ -409,9 +412,15 @@ $(PWR_SIZE_STAMP): | $(PWR_FLAVOUR_STAMP)
 	$(call pwr_extract,8_2_size.odb,8_2_size.spef)
 	$(call pwr_stamp,size,$(PWR_SIZE_HASH))
 
-pwr_clock = $(call pwr_step,8_2_size.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)
+# Flavours inside the cones that the flavour stage kept, on the size
+# stage's wires
+$(PWR_CONES_STAMP): | $(PWR_SIZE_STAMP)
+	$(call pwr_step,8_2_size.odb,8_2_size.spef,8_2_cones.odb,8_2_cones,$(PWR_CORES),power_cones.tcl)
+	$(call pwr_stamp,cones,$(PWR_CONES_HASH))
 
-$(PWR_CLOCK_STAMP): | $(PWR_SIZE_STAMP)
+pwr_clock = $(call pwr_step,8_2_cones.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)
+
+$(PWR_CLOCK_STAMP): | $(PWR_CONES_STAMP)
 	rm -f $(PWR_RESULTS)/8_3_clock_access.txt
 	$(pwr_clock) || $(pwr_clock) || $(pwr_clock) || $(pwr_clock)
 	$(call pwr_stamp,clock,$(PWR_CLOCK_HASH))

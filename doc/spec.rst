@@ -692,6 +692,32 @@ release 1.2 compares the result with release 1.1's database: pins, pin
 order, outline, clock tree and placement must be unchanged except for the
 removed cells, which are listed.
 
+8.6 Power recovery of release 1.3
+----------------------------------
+
+Release 1.3 recovers standard-cell power from release 1.2's final database
+in scripted stages, with the RTL, the bench and release 1.2's patch
+unchanged. A threshold flavour stage puts LVT and SLVT cells in RVT, and
+SLVT cells that RVT cannot take in LVT, in batches from the largest slack
+down. A size stage tries each logic cell and buffer one allowed size down.
+A clock stage removes the two reset delay buffers ahead of the reset
+synchronizer, brings gates outside 20 to 60 ps back into that range where
+it can, and tries ICGx8DC clones as ICGx4, gate clones in RVT and trunk
+buffers in RVT and one size down, one level of the trunk at a time. The
+SRAMs and their clock gates are left as they are, and so are the
+synchronizer stages, whose resolution time the kit does not give.
+
+Each change is kept only where no setup endpoint falls below the lower of
+its slack before and the recovery margin of 15 ps, and no hold endpoint
+below the lower of its slack before and the hold margin of 5 ps, at SS and
+FF on the stage's own extraction. Pins near the 320 ps slew limit may not
+rise, gates may not leave 20 to 60 ps, register clock pins may not pass
+the larger of their slew before and 60 ps, and trunk changes may not widen
+the spread of register clock arrivals. A change of size keeps the cell's
+place, and only its nets and those of its neighbours are routed again.
+Release 1.2's two repair rounds and the final stage follow. Sign-off
+compares the result with release 1.2's database.
+
 9. Timing budgets
 =================
 

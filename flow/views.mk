@@ -3,9 +3,10 @@
 # Hand-off views of hge_top
 # ============================================================================
 
-# Views of the current release, 1.2, from the ECO's database and RTL
-VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_GDS      ?= $(ECO_RESULTS)/6_final.gds
+# Views of the current release, 1.3, from its database and release 1.2's
+# RTL, which 1.3 keeps
+VIEWS_DATABASE ?= $(PWR_RESULTS)/6_final.odb
+VIEWS_GDS      ?= $(PWR_RESULTS)/6_final.gds
 VIEWS_DESIGN   ?= $(ECO_SOURCE)/design.json
 VIEWS_RTL      ?= $(ECO_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 VIEWS_SDC      ?= $(VIEWS_DATABASE:.odb=.sdc)

@@ -333,8 +333,10 @@ PWR_STAMPS   := $(PWR_BUILD)/stamps
 # Recovery margin (setup) and hold margin in ps, at both corners on the
 # stage's own extraction (run record R16)
 PWR_MARGINS  := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
-# Timing threads of the flavour stage; the routed stages use ROUTE_CORES
-PWR_CORES    ?= 4
+# Timing threads of the flavour and cones stages; the routed stages use
+# ROUTE_CORES
+PWR_CORES       ?= 4
+PWR_CONES_CORES ?= 8
 PWR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 PWR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(PWR_BUILD) \
@@ -344,7 +346,7 @@ PWR_COMMON        := $(ROOT)/eco/power_common.tcl $(ROOT)/scripts/power_extract.
 PWR_START_HASH    := $(call hash,$(ROOT)/scripts/power_extract.tcl $(ROOT)/eco/power_slack.tcl $(ROOT)/eco/power_common.tcl,$(ECO_FINAL_HASH))
 PWR_FLAVOUR_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_flavour.tcl,$(PWR_START_HASH) $(PWR_MARGINS) $(PWR_CORES))
 PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_FLAVOUR_HASH) $(ROUTE_CORES))
-PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CORES))
+PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CONES_CORES))
 PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES))
 PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
 PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_REPAIR_HASH))
@@ -415,7 +417,7 @@ $(PWR_SIZE_STAMP): | $(PWR_FLAVOUR_STAMP)
 # Flavours inside the cones that the flavour stage kept, on the size
 # stage's wires
 $(PWR_CONES_STAMP): | $(PWR_SIZE_STAMP)
-	$(call pwr_step,8_2_size.odb,8_2_size.spef,8_2_cones.odb,8_2_cones,$(PWR_CORES),power_cones.tcl)
+	$(call pwr_step,8_2_size.odb,8_2_size.spef,8_2_cones.odb,8_2_cones,$(PWR_CONES_CORES),power_cones.tcl)
 	$(call pwr_stamp,cones,$(PWR_CONES_HASH))
 
 pwr_clock = $(call pwr_step,8_2_cones.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)

@@ -338,6 +338,10 @@ PWR_MARGINS  := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
 PWR_CORES       ?= 4
 PWR_CONES_CORES ?= 8
 PWR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+# PWR_CLOCK_ROUTED = 1 adds the clock stage's changes of footprint and
+# netlist (reset delay buffers, ICGx8DC clones, trunk sizes), which need
+# routing; run R16 left them out (run record R16, section 8)
+PWR_CLOCK_ROUTED ?= 0
 
 PWR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(PWR_BUILD) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(ECO_SOURCE)/rtl $(ORFS_ARGS)
@@ -347,7 +351,7 @@ PWR_START_HASH    := $(call hash,$(ROOT)/scripts/power_extract.tcl $(ROOT)/eco/p
 PWR_FLAVOUR_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_flavour.tcl,$(PWR_START_HASH) $(PWR_MARGINS) $(PWR_CORES))
 PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_FLAVOUR_HASH) $(ROUTE_CORES))
 PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CONES_CORES))
-PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES))
+PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES) $(PWR_CLOCK_ROUTED))
 PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
 PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_REPAIR_HASH))
 
@@ -420,7 +424,8 @@ $(PWR_CONES_STAMP): | $(PWR_SIZE_STAMP)
 	$(call pwr_step,8_2_size.odb,8_2_size.spef,8_2_cones.odb,8_2_cones,$(PWR_CONES_CORES),power_cones.tcl)
 	$(call pwr_stamp,cones,$(PWR_CONES_HASH))
 
-pwr_clock = $(call pwr_step,8_2_cones.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)
+pwr_clock = HGE_PWR_CLOCK_ROUTED=$(PWR_CLOCK_ROUTED) \
+  $(call pwr_step,8_2_cones.odb,8_2_size.spef,8_3_clock.odb,8_3_clock,$(ROUTE_CORES),power_clock.tcl)
 
 $(PWR_CLOCK_STAMP): | $(PWR_CONES_STAMP)
 	rm -f $(PWR_RESULTS)/8_3_clock_access.txt

@@ -4,7 +4,10 @@
 # ============================================================================
 
 # HGE_PWR_INPUT is the database in RESULTS_DIR, HGE_PWR_SPEF its
-# parasitics, HGE_PWR_OUTPUT the database written. In order:
+# parasitics, HGE_PWR_OUTPUT the database written. HGE_PWR_CLOCK_ROUTED
+# set to 0 leaves out every change of footprint or netlist (steps 1 and
+# 2, the size tries of gates and the trunk sizes), so that nothing is
+# routed again. In order:
 #   1. the delay buffers between the rst_n port buffer and the reset
 #      synchronizer are removed;
 #   2. register gate clones of ICGx8DC are tried as ICGx4;
@@ -73,6 +76,7 @@ proc note {text} {
   flush $::report
 }
 
+set routed [expr {![info exists ::env(HGE_PWR_CLOCK_ROUTED)] || $::env(HGE_PWR_CLOCK_ROUTED)}]
 set access_list $::env(RESULTS_DIR)/8_3_clock_access.txt
 set log_file [file join $::env(LOG_DIR) "$::env(HGE_PWR_LOG).log"]
 set drc_report $::env(REPORTS_DIR)/8_3_clock_drc.rpt
@@ -189,8 +193,12 @@ note "Recovery margin $setup_margin ps setup, hold margin $hold_margin ps, at bo
 note [format "Spread of %d register clock arrivals on clk %.2f ps, gate delays %.1f to %.1f ps at SS, %d trunk cells, %d gates of which %d clock an SRAM" \
   [llength $clk_pins] $skew_before [lindex $delays 0] [lindex $delays end] [llength $trunk] [llength $gates] [llength $sram_gates]]
 
-remove_fillers
-global_route -start_incremental
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+} else {
+  note "Changes of footprint and netlist are left out: nothing is routed again"
+}
 set all_kept {}
 set removed {}
 set rewired {}
@@ -208,22 +216,28 @@ foreach inst [$block getInsts] {
 }
 if {$first eq ""} { error "power clock: no reset synchronizer first stage" }
 set delay_buffers {}
-set net [[$first findITerm D] getNet]
-while {1} {
-  set drivers {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm }
-    if {[$iterm getIoType] eq "INPUT"} { incr loads }
+if {$routed} {
+  set net [[$first findITerm D] getNet]
+  while {1} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm }
+      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    if {[llength $drivers] != 1 || $loads != 1} break
+    set inst [[lindex $drivers 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend delay_buffers $inst
+    set net [[$inst findITerm A] getNet]
   }
-  if {[llength $drivers] != 1 || $loads != 1} break
-  set inst [[lindex $drivers 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} break
-  lappend delay_buffers $inst
-  set net [[$inst findITerm A] getNet]
 }
 set names [lmap inst $delay_buffers {$inst getName}]
-note "reset synchronizer [$first getName]: [llength $delay_buffers] delay buffers ahead of D ($names), then [$net getName]"
+if {$routed} {
+  note "reset synchronizer [$first getName]: [llength $delay_buffers] delay buffers ahead of D ($names), then [$net getName]"
+} else {
+  note "reset delay buffers left in place"
+}
 foreach inst $delay_buffers {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -270,7 +284,7 @@ foreach cell $register_gates {
   set other [expr {$delay > 60.0 ? "L" : "R"}]
   if {$other ne $flavour} { lappend tries ${size}_ASAP7_75t_$other }
   set index [lsearch $sizes $size]
-  if {$index >= 0} {
+  if {$index >= 0 && $routed} {
     set step [expr {$delay > 60.0 ? 1 : -1}]
     set next [lindex $sizes [expr {$index + $step}]]
     if {$next ne "" && $index + $step >= 0} {
@@ -298,16 +312,20 @@ foreach cell $register_gates {
 }
 figures "clock after the gates outside the range"
 
-set changes {}
-foreach cell $register_gates {
-  set master [get_property $cell ref_name]
-  if {![regexp {^ICGx8DC_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
-  lappend changes [list $cell $master ICGx4_ASAP7_75t_$flavour]
+if {$routed} {
+  set changes {}
+  foreach cell $register_gates {
+    set master [get_property $cell ref_name]
+    if {![regexp {^ICGx8DC_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+    lappend changes [list $cell $master ICGx4_ASAP7_75t_$flavour]
+  }
+  set kept [apply_batch $changes $before $allowed "clock gates x8DC" clock_check]
+  lappend all_kept {*}$kept
+  note "ICGx8DC clones as ICGx4: [llength $changes] tried, [llength $kept] kept"
+  figures "clock after ICGx8DC"
+} else {
+  note "ICGx8DC clones left as they are"
 }
-set kept [apply_batch $changes $before $allowed "clock gates x8DC" clock_check]
-lappend all_kept {*}$kept
-note "ICGx8DC clones as ICGx4: [llength $changes] tried, [llength $kept] kept"
-figures "clock after ICGx8DC"
 
 set changes {}
 foreach cell $register_gates {
@@ -346,7 +364,9 @@ while {[llength $frontier]} {
   incr depth
 }
 set smaller [smaller_masters]
-foreach step {flavour size} {
+set steps {flavour}
+if {$routed} { lappend steps size }
+foreach step $steps {
   for {set level 0} {$level < $depth} {incr level} {
     set changes {}
     dict for {inst inst_level} $level_of {
@@ -396,8 +416,10 @@ if {[llength $breaks]} {
   error "power clock: [llength $breaks] endpoints break the rule before routing"
 }
 
-legalize_changed $start
-set nets [route_changed $start $access_list $log_file $drc_report $rewired]
-note "$nets nets routed again, no router violation"
+if {$routed} {
+  legalize_changed $start
+  set nets [route_changed $start $access_list $log_file $drc_report $rewired]
+  note "$nets nets routed again, no router violation"
+}
 close $report
 orfs_write_db $::env(RESULTS_DIR)/$::env(HGE_PWR_OUTPUT)

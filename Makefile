@@ -353,7 +353,8 @@ PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_
 PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CONES_CORES))
 PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES) $(PWR_CLOCK_ROUTED))
 PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
-PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_REPAIR_HASH))
+PWR_TOUCHUP_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_touchup.tcl,$(PWR_REPAIR_HASH) $(PWR_CONES_CORES))
+PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_TOUCHUP_HASH))
 
 PWR_START_STAMP   := $(PWR_STAMPS)/start-$(PWR_START_HASH)
 PWR_FLAVOUR_STAMP := $(PWR_STAMPS)/flavour-$(PWR_FLAVOUR_HASH)
@@ -361,6 +362,7 @@ PWR_SIZE_STAMP    := $(PWR_STAMPS)/size-$(PWR_SIZE_HASH)
 PWR_CONES_STAMP   := $(PWR_STAMPS)/cones-$(PWR_CONES_HASH)
 PWR_CLOCK_STAMP   := $(PWR_STAMPS)/clock-$(PWR_CLOCK_HASH)
 PWR_REPAIR_STAMP  := $(PWR_STAMPS)/repair-$(PWR_REPAIR_HASH)
+PWR_TOUCHUP_STAMP := $(PWR_STAMPS)/touchup-$(PWR_TOUCHUP_HASH)
 PWR_FINAL_STAMP   := $(PWR_STAMPS)/final-$(PWR_FINAL_HASH)
 
 define pwr_stamp
@@ -369,13 +371,14 @@ define pwr_stamp
 	echo $(2) > $(PWR_STAMPS)/$(1)-$(2)
 endef
 
-.PHONY: pwr-start pwr-flavour pwr-size pwr-cones pwr-clock pwr-repair pwr-final
+.PHONY: pwr-start pwr-flavour pwr-size pwr-cones pwr-clock pwr-repair pwr-touchup pwr-final
 pwr-start: $(PWR_START_STAMP)
 pwr-flavour: $(PWR_FLAVOUR_STAMP)
 pwr-size: $(PWR_SIZE_STAMP)
 pwr-cones: $(PWR_CONES_STAMP)
 pwr-clock: $(PWR_CLOCK_STAMP)
 pwr-repair: $(PWR_REPAIR_STAMP)
+pwr-touchup: $(PWR_TOUCHUP_STAMP)
 pwr-final: $(PWR_FINAL_STAMP)
 
 # Parasitics of a database in RESULTS, each in a session of its own:
@@ -432,21 +435,33 @@ $(PWR_CLOCK_STAMP): | $(PWR_CONES_STAMP)
 	$(pwr_clock) || $(pwr_clock) || $(pwr_clock) || $(pwr_clock)
 	$(call pwr_stamp,clock,$(PWR_CLOCK_HASH))
 
-# Hold and slew repair in two rounds, as in release 1.2
+# Setup, hold and slew repair in one round, as in release 1.2. In R16 the
+# second round stopped in every attempt on RSZ-0074 (a net whose
+# incremental global routes reach two of its five pins), so the
+# touch-up stage follows instead.
 pwr_repair_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) \
   run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
 
 $(PWR_REPAIR_STAMP): | $(PWR_CLOCK_STAMP)
-	$(foreach input,8_3_clock 5_4_eco,\
+	$(foreach input,8_3_clock,\
 	  $(call pwr_repair_step,$(input),extract) && \
 	  ( $(call pwr_repair_step,$(input),repair) || $(call pwr_repair_step,$(input),repair) || \
 	    $(call pwr_repair_step,$(input),repair) || $(call pwr_repair_step,$(input),repair) ) &&) \
-	$(ECO_MARGINS) HGE_ECO_STEP=report $(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	true
 	$(call pwr_stamp,repair,$(PWR_REPAIR_HASH))
 
-$(PWR_FINAL_STAMP): | $(PWR_REPAIR_STAMP)
-	cp $(PWR_RESULTS)/5_4_eco.odb $(PWR_RESULTS)/5_route.odb
+# Faster flavours on the paths of endpoints still below the repair's setup
+# margin, with the repair's margins
+$(PWR_TOUCHUP_STAMP): | $(PWR_REPAIR_STAMP)
+	$(call pwr_extract,5_4_eco.odb,8_4_repair.spef)
+	HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=5 HGE_PWR_INPUT=5_4_eco.odb \
+	  HGE_PWR_SPEF=$(PWR_RESULTS)/8_4_repair.spef HGE_PWR_OUTPUT=8_5_touchup.odb \
+	  HGE_PWR_REPORT=$(PWR_REPORTS)/8_5_touchup.txt HGE_PWR_CHANGES=$(PWR_REPORTS)/8_5_touchup_changes.txt \
+	  $(PWR_ORFS) NUM_CORES=$(PWR_CONES_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_touchup.tcl RUN_LOG_NAME_STEM=8_5_touchup
+	$(call pwr_stamp,touchup,$(PWR_TOUCHUP_HASH))
+
+$(PWR_FINAL_STAMP): | $(PWR_TOUCHUP_STAMP)
+	cp $(PWR_RESULTS)/8_5_touchup.odb $(PWR_RESULTS)/5_route.odb
 	$(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call pwr_extract,6_final.odb,6_final_pwr.spef)
 	$(call pwr_slack,6_final.odb,6_final_pwr.spef,8_9_slack)

@@ -740,3 +740,272 @@ are listed in the following table.
      - none
      - None needed.
      - the reference model's self-test (37 cases)
+
+3. Review of release 1.3
+========================
+
+Release 1.3 recovers standard-cell power from release 1.2's routed database
+in scripted stages, without a change to the RTL: threshold flavours, then
+sizes, then the clock network, then release 1.2's repair rounds and final
+stage (run record R16). The stage scripts, their shared procedures and the
+make targets were reviewed against the specification (sections 8.2 to 8.4)
+and release 1.2's power breakdown by group. Each case was worked through the
+scripts and measured by static timing of a copy of release 1.2's final
+database with the parasitics that the stages start from, in sessions set up
+as the stages' own (functional constraints with the stages' false paths,
+slow and fast corners). The logs of development runs of the flavour stage
+were read as well. No stage was run to its end, so no figure below is a
+result of release 1.3. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PW-01
+     - A flop in RVT that launches one path and captures another.
+       ``u_binner.release_voxel[1]$_SDFFCE_PP0P_`` launches and captures
+       its own counter path, at +44.95 ps at its D pin and +52.89 ps
+       through its output at SS. In RVT its clock to output grows from
+       74.3 to 101.9 ps and its setup time from 17.2 to 20.9 ps, so both
+       fall to +19.46 ps, while hold at its chain successor's scan input
+       rises from 18.72 to 26.86 ps at FF. The rule judges both endpoints
+       at both corners. The attribution finds the flop on either path,
+       since a path's first point is its launching flop's output and its
+       endpoint's cell is the capture flop. The flop enters at the 35 ps
+       tier, its worst pin slack, and alone it is kept. No flop of release
+       1.2 has both slacks under 40 ps.
+     - none
+     - None needed.
+     - the stage's log; sign-off setup at SS and hold at FF
+   * - PW-02
+     - A driver on a net already near the 320 ps slew limit. Pins at or
+       above 310 ps before a stage (58 in release 1.2) are listed and not
+       judged again. ``eco_cell_56`` (OR3x1, +147.2 ps, outside the
+       protected cones) drives 22 pins at up to 314.4 ps, and in RVT
+       drives them at 384.9 ps. ``eco_cell_78``, the driver of
+       ``eco_cell_219/B`` (319.2 ps), gives 392.2 ps in RVT. The near-limit
+       guard sees none of these pins. A development run of the flavour
+       stage ended its 110 ps tier with 22 slew violations kept, the count
+       that ``eco_cell_56`` alone gives, because the batch procedure then
+       read its violation counts after applying the batch. The next form
+       stopped the stage at that tier. The present form names each new
+       violating pin from the timer's report and undoes the changed cells
+       that drive it, and on a copy of the database it undid
+       ``eco_cell_56``. A listed pin can still rise unreported up to the
+       limit.
+     - low
+     - Fixed before R16. Each listed pin is judged against its own slew
+       before the stage, and a change that raises it by more than 0.01 ps
+       is undone, as is one that takes any other pin to 310 ps or a pin
+       over its Liberty limit. The size stage allows no size below x1, so
+       there the case arises only through other cells.
+     - the stage's log; slew check of sign-off; own power targets (pins
+       over 320 ps, pins at or above 310 ps)
+   * - PW-03
+     - A trunk buffer downsized ahead of gates of different delay.
+       ``clkbuf_leaf_111_clk`` (BUFx12f) feeds 12 gates of 26.4 to
+       60.3 ps. As BUFx10 it clocks all 12 later by 8.4 ps at SS, raises
+       their clock slew from 41 to 48 ps and their own delays by 0.6 to
+       0.9 ps, and by 1.7 ps at the RVT clone ``u_gate_regs.u_icg_clone_36``
+       (60.33 to 62.04 ps). The rule found the two hold breaks at FF
+       (``u_issue.tag_credits[4]`` scan input from 5.08 to 4.70 ps, a lane 1
+       tag SRAM input at 4.93 ps) through the clock cells of their paths.
+       The trunk steps try all 172 trunk buffers in one batch, and the skew
+       check undoes every changed trunk cell while the skew is above its
+       value before. All 172 in RVT raised the larger of the two clocks'
+       setup skew figures from 156.3 to 189.3 ps with 205 rule breaks, and
+       all one size down to 160.1 ps with 48, so each step undoes itself in
+       its first round. The candidates also hold ``clkbuf_3_0_0_clk``, which
+       clocks the sort bank ``u_binner.g_bank[1]`` directly, and the buffers
+       ahead of the lane SRAM clones, whose inputs have the design's worst
+       hold (5.04 to 5.55 ps at FF, on the typical-only SRAM model).
+     - medium
+     - Fixed in part before R16. The trunk is changed one level at a time
+       from the port, each level judged by the rule and by the spread of
+       the register clock arrivals on ``clk`` at SS, and a break is put
+       down to every load of the clock nets of its registers. Trunk
+       buffers that clock an SRAM through its gate stay candidates; the
+       rule judges the SRAM inputs' hold at both corners. Run R16 tried
+       the trunk in RVT only; the size step needs routing and was left
+       out (``PWR_CLOCK_ROUTED`` = 0).
+     - the stage's log; sign-off clock skew goal and hold at FF
+   * - PW-04
+     - The gate delay range of 20 to 60 ps at SS (section 8.2). Release 1.2
+       has two gates outside it, the RVT clone ``u_gate_regs.u_icg_clone_36``
+       (ICGx4, 60.33 ps) and ``_197611__clone_15`` (ICGx2 with one register,
+       19.4 ps). The flavour stage tries the clone in LVT, where it takes
+       46.15 ps, but ``u_regs.misses[511]`` then falls from +10.49 to
+       -1.51 ps and three other miss counter bits fall below the margin
+       (the lowest to +3.84 ps), so the swap is undone. The clock check
+       judges only gates that were inside the range, so a trunk change can
+       move either gate further out unseen (62.04 ps in row PW-03). The own
+       targets then require that no gate lies outside the range, which no
+       stage brings about.
+     - medium
+     - Open in part. Before its other steps the clock stage tries each
+       gate outside the range in the other flavour, then one size up or
+       down. ``_197611__clone_15`` in RVT lands inside. For
+       ``u_icg_clone_36`` LVT, ICGx5 in RVT and ICGx5 in LVT each break
+       the rule at the miss counter, so it stays at 60.3 ps and the own
+       target lists it as missed (run record R16).
+     - own power targets (``scripts/power_targets.py``, gate delays);
+       clock report (``scripts/clock_report.tcl``)
+   * - PW-05
+     - The clock stage's skew figure. ``report_clock_skew -clocks clk``
+       stops in the installed OpenROAD with ``can't read "clks": no such
+       variable``, with and without ``-scenes``, so the stage fails at its
+       first figure, before any change. Without ``-clocks`` the report gives
+       each clock in turn, ``cfg_clk`` first (156.3 ps), which the stage's
+       pattern would take. The ``clk`` figure is 150.8 ps, with 27 ps of
+       uncertainty and -18.7 ps of reconvergence credit, between
+       ``u_binner.head_data[59]`` (356.6 ps) and the sort bank clock pin
+       (214.1 ps). It is not the 64.2 ps skew of release 1.2 that the
+       sign-off configuration of release 1.3 bounds at 64.16 ps.
+     - high
+     - Fixed before R16. The stage measures the spread of the clock
+       arrivals of the 16,631 registers on ``clk`` at SS (70.29 ps on the
+       start database), and sign-off's skew is bounded by a goal.
+     - the stage's log; sign-off clock skew goal
+   * - PW-06
+     - Removal of the reset delay buffers. From ``rst_n`` the database has
+       the port buffer ``input597`` (BUFx2), the inverter ``_197296_``
+       (INVx1), ``reset_hold_delay_0_0`` and ``reset_hold_delay_0_1``
+       (BUFx2, RVT) and then the D pin of ``u_reset.u_sync.meta``. The
+       stage follows single-load nets through every cell that its kind
+       table calls a buffer, and that table counts INV cells as buffers, so
+       it removes the inverter with the two buffers. The synchronizer then
+       takes ``rst_n`` uninverted and holds the core in reset while
+       ``rst_n`` is high. The rule cannot see this, since ``rst_n`` has only
+       a one-period maximum delay and no hold edge. The two buffers drive a
+       static net, so their removal saves leakage only, under 1 nW at TT
+       (release 1.2's RVT cells average 0.28 nW).
+     - high
+     - Fixed in the script. The stage walks back from the synchronizer's
+       D pin through BUF cells with one load and stops at the inverter, so
+       it finds ``reset_hold_delay_0_1`` and ``reset_hold_delay_0_0`` and
+       nothing else. Run R16 left the step out with the clock stage's
+       other routed changes (``PWR_CLOCK_ROUTED`` = 0), so the buffers
+       stand and the walk has not been run on a release.
+     - equivalence check, test=resets on the final netlist and the reset
+       four-state simulation (``scripts/reset_x.sh``) of release 1.3
+   * - PW-07
+     - Scan chain hold at FF beside a hop (row SP-28). The worst scan input
+       hold in mode ``func`` is +5.08 ps at FF, at ``u_issue.tag_credits[4]``
+       from ``u_regs.level_base[275]``, a hop between two gates whose
+       registers are clocked at 178.6 and 182.6 ps. The launch flop in RVT
+       raises it to +14.73 ps and the capture flop in RVT to +6.39 ps. The
+       other 19 registers of the launch gate in RVT make that gate 0.35 ps
+       faster and take the hop to +4.63 ps, and the capture gate in RVT
+       takes it to -0.20 ps. The stages time all 16,720 scan inputs for
+       hold at FF with the clock arrivals that shift uses, and undo each
+       such change. The sibling case has no changed cell on its path and is
+       found only through the clock siblings of the cone, which undoes every
+       changed sibling of both gates.
+     - none
+     - None needed. Run R15 gives the same worst hold in both modes.
+     - the stage's log; sign-off hold in mode ``shift`` at FF (at least
+       +4 ps in the sign-off configuration of release 1.3); scan shift
+       simulation (``scripts/scan_shift.sh``)
+   * - PW-08
+     - The idle ratio when full load falls and idle does not. Release 1.2
+       draws 42.608 mW at full load, 14.468 mW at quarter load and 5.773 mW
+       at idle at TT (13.55% and 33.96%). The clock trunk draws 4.312 mW in
+       every load, 74.7% of idle, and the flavour and size stages leave the
+       trunk and the gates as they are, so they lower mostly full load. With
+       idle unchanged the idle bound holds down to 38.49 mW of full load, a
+       cut of 4.12 mW (9.7%), and the quarter bound down to 36.17 mW
+       (15.1%). The 3% goal of 41.40 mW gives 13.94% with idle unchanged.
+     - none
+     - None needed. Idle falls only through the clock steps (row PW-03).
+     - own power check (``scripts/power_loads.sh``, idle and quarter
+       ratios)
+   * - PW-09
+     - Mode ``shift`` at 100 MHz, which the stages never time. A session of
+       the stages' kind cannot stand in for it. With the shift constraints
+       on release 1.2's database, OpenROAD disables the CLK to GCLK arc of
+       every gate under ``scan_en`` = 1 (1,446 lines ``CLK GCLK constant
+       SE=1`` from ``report_disabled_edges``), so only the 55 ungated
+       registers have a clock and 39 of the 16,720 scan inputs are timed
+       for hold. Run R15 reports the same worst hold in both modes, at
+       ``u_axi_read.r_data[6]``, a register behind a gate, so sign-off does
+       time the gated registers. Shift differs from the functional session
+       in three ways. ``cfg_rst_n`` has a hold edge to
+       ``u_cfg_reset.u_sync.meta``, which the functional constraints make a
+       false path. Port budgets count from the mean arrival that sign-off
+       measures, not from the fixed pin ``u_binner.head[554]$_DFFE_PP_/CLK``
+       of the stages' constraints. The ``scan_en`` tree is constant in both
+       modes, so its buffers have no slack, enter the first tier and are
+       judged by the slew guard alone (worst scan enable slew 222.6 ps).
+     - low
+     - None in the stages. The sign-off report of mode ``shift`` is to be
+       read for the number of timed scan inputs as well as for the worst
+       hold.
+     - sign-off hold in mode ``shift`` at FF
+   * - PW-10
+     - SLVT cells that cannot take RVT. The flavour stage marks every cell
+       tried in pass 1 as done, kept or undone, and pass 2 (SLVT to LVT)
+       skips done cells. An SLVT cell undone in RVT is therefore never tried
+       in LVT, and pass 2 reaches only SLVT cells that have no RVT form with
+       the same pins. The 6,421 SLVT cells of release 1.2 leak 70.2 of the
+       203.4 uW of standard cells at TT, 10.9 nW each against 1.34 nW for
+       LVT and 0.28 nW for RVT, so one SLVT cell in LVT saves as much as
+       nine LVT cells in RVT. The goal of at most 0.1018 mW asks for
+       101.7 uW less. All 99,143 LVT cells in RVT would save about 104 uW,
+       and the protected cones keep 16,760 cells as they are.
+     - medium
+     - Fixed before R16. Each pass has its own list of tried cells, and a
+       cones stage after the size stage tries the logic cells of the
+       protected cones under the same rule, in chunks of 400.
+     - the stage's log; sign-off leakage goal
+   * - PW-11
+     - Changes judged before their wires are routed. The size stage judges each
+       batch on the start's parasitics, then legalizes, removes the wires of
+       the changed cells' nets and of every cell within 0.3 um, and routes them
+       again. The clock stage does the same for its changed gates and buffers
+       and the reset net. Neither stage times the routed result, and the next
+       stage takes whatever slack its own extraction finds as its floor. The
+       recovery margin carries 5 ps for this (run record R16), but the 27
+       endpoints that start between +10.13 and +14.74 ps have their own slack
+       as floor and no allowance, and the size stage has no protected cones. A
+       cell within 0.3 um of such a path's cells can be resized, and the
+       path's nets are then routed again. No figure of this loss was
+       measured.
+     - medium
+     - Open. The repair rounds after the stages restore release 1.2's
+       margins of 10 ps setup and 5 ps hold on their own extraction, and
+       the sign-off configuration of release 1.3 bounds setup at SS and
+       hold at FF by goals, but no check compares each endpoint with its
+       slack at the start.
+     - the stages' logs; sign-off setup at SS and hold at FF
+   * - PW-12
+     - The release's own power targets never run. ``own-checks-pwr``
+       expands the own checks' recipe inside its one shell line, and that
+       recipe ends with ``exit``. The shell leaves there with the own
+       checks' status, before the two breakdowns and
+       ``scripts/power_targets.py``, so the target passes whenever the own
+       checks pass. A makefile of the same form with a passing inner check
+       returned 0 without reaching the line after it.
+     - high
+     - Fixed before R16. The own checks run as a make call of their own,
+       and the target fails unless the targets' log holds
+       ``power_targets: PASS``.
+     - own checks of release 1.3 (``make own-checks-pwr``)
+   * - PW-13
+     - Synchronizer flops in RVT. The flavour candidates are all flops
+       outside the clock network and the protected cones, so eight
+       synchronizer flops of ``u_cfg_reset.u_sync``,
+       ``u_cfg_bridge.u_sync_to_core`` and ``u_cfg_bridge.u_sync_to_port``
+       (+442 to +3,738 ps) go to RVT in the first tier.
+       ``u_reset.u_sync`` stays, as it lies in a protected cone. An RVT
+       SDFHx1 takes 27.6 ps longer from clock to output at SS, and a higher
+       threshold resolves a metastable state more slowly. The kit gives no
+       metastability figures, so the effect cannot be measured.
+     - low
+     - Fixed before R16. Cells whose names hold ``sync`` keep their
+       flavours.
+     - crossings check of sign-off (structure only)

@@ -634,16 +634,35 @@ whose tree runs ungated up to every gate clone, gave 19.87% at idle, over
 the bound, and 38.84% at quarter load (design review row SP-19). With
 clones per cluster of up to 32 registers, BUFx12f leaves and no dummies,
 release 1.0 (run R13) gives 13.55% and 33.96%, and release 1.1 (run R14)
-13.55% and 33.95%. The per-group figures are still to come.
+13.55% and 33.95%.
 
-=======================================  ===========  ============  =====================================
-Group                                    Idle         Quarter load  Measured
-=======================================  ===========  ============  =====================================
-Gated units (each branch)                10%          35%           to be filled from the first netlist
-Ungated flops                            3% of block  3% of block   to be filled from the first netlist
-Clock trunk up to the coarse gates       2% of block  2% of block   to be filled from the first netlist
-Block                                    15%          40%           13.55% and 33.95% (R14 routed)
-=======================================  ===========  ============  =====================================
+The per-group figures come from the bench's runs on the routed final
+netlist with extracted parasitics at TT (``scripts/power_breakdown.sh``),
+for release 1.2 (run R15) and release 1.3 (run R16), idle then quarter
+load. A unit holds its gate clones, its gated registers and the logic that
+feeds them, and the trunk is every buffer from a clock port to the gates.
+The budget and the measured shares are given in the following table.
+
+=======================================  ===========  ============  =================  =================
+Group                                    Idle         Quarter load  R15                R16
+=======================================  ===========  ============  =================  =================
+Binner                                   10%          35%           8.1%, 20.0%        7.6%, 19.4% 
+Issue                                    10%          35%           3.4%, 28.0%        3.1%, 27.8%
+Lane 0                                   10%          35%           2.2%, 27.2%        2.0%, 27.1%
+Lane 1                                   10%          35%           1.8%, 26.8%        1.5%, 26.7%
+Output                                   10%          35%           9.9%, 32.9%        10.0%, 33.0%
+Register file                            10%          35%           2.2%, 27.3%        1.9%, 27.0%    
+AXI read (ungated R input register)      10%          35%           98.6%, 99.1%       98.6%, 99.1%
+Ungated flops                            3% of block  3% of block   0.15%, 0.16%       0.15%, 0.16% 
+Clock trunk up to the gates              2% of block  2% of block   10.12%, 10.12%     10.51%, 10.51%
+Block                                    15%          40%           13.55%, 33.96%     13.69%, 34.07%
+=======================================  ===========  ============  =================  =================
+
+The clock trunk runs in every cycle and takes 4.31 mW, five times its
+share of the budget, while every gated unit but the AXI read unit stays
+inside its own. The AXI read unit, 0.17 mW, holds the R input register,
+which runs ungated, so its idle share is near its full load. The block
+meets both bounds, since the units idle far below their 10%.
 
 LVT is the primary threshold flavour. SLVT is used on critical paths only and
 stays under 32% of cells, and RVT may replace LVT where slack allows. After

@@ -9,11 +9,11 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's, R13's, R14's and R15's are the whole sign-off run's (for R11
+parasitics, R11's, R13's, R14's, R15's and R16's are the whole sign-off run's (for R11
 hold in mode shift; mode func meets hold), and R13a's are at the tree after
 repair. Overflow is the global router's, DRC the detailed router's count
-(for R08 after its first iteration). R15 routed incrementally, so it has
-no overflow figure.
+(for R08 after its first iteration). R15 and R16 routed incrementally, so
+they have no overflow figure.
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 Run    What                                      Stage reached       WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Standard-cell area
@@ -37,6 +37,8 @@ R14    release 1.1: second ECO round, flavour    sign-off, PASS      +10.1      
        swaps, whole sign-off run
 R15    release 1.2: LEVEL_RES held to range,     sign-off, PASS      +10.1      0            +4.2     n/a       0       15,543 um^2 cells
        functional ECO on R14's database
+R16    release 1.3: power recovery by flavour,  sign-off, PASS      +10.3      0            +5.2     n/a       0       15,482 um^2 cells
+       size and clock stages on R15's database
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -50,12 +52,14 @@ freeze and repaired placement", "R08 First full pass", "R09 Routed full
 pass", "R10 Pointer write through the tree", "R11 Clock tree rebuilt,
 pointer write routed", "R12 Closing routed ECO", "R13a Coarse gate clones,
 tried at the tree", "R13 Release 1.0: idle trunk and gate scan enables",
-"R14 Release 1.1: second ECO round and flavour swaps" and "R15 Release 1.2:
-LEVEL_RES held to range, functional ECO".
+"R14 Release 1.1: second ECO round and flavour swaps", "R15 Release 1.2:
+LEVEL_RES held to range, functional ECO" and "R16 Release 1.3: power
+recovery on release 1.2".
 
 The layout picture ``layout.png`` is drawn by ``make picture
-PICTURE_DATABASE=build/eco/flow/results/asap7/hge/base/6_final.odb`` from
-the final database of R15. ``signoff.csv`` is generated: the whole
-sign-off runs of R15 wrote it (``make signoff SIGNOFF_ARGS=--record``),
-with the figures of both configurations, ``hge`` and ``hge_eco``, and
-later runs compare their main figures with it.
+BUILD=build/pwr/flow PICTURE_STAGE=6_final`` from the final database of
+R16. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
+the figures of ``hge`` and ``hge_eco`` (``make signoff
+SIGNOFF_ARGS=--record``) and R16's whole run of ``signoff/hge_pwr.toml
+--record`` those of ``hge_pwr``; later runs compare their main figures
+with it.

@@ -56,3 +56,29 @@ min    = 0.004
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.06416
+
+# ---------------------------------------------------------------------------- ECO size
+
+# Bounds from the plan of run record R16: every candidate of the flavour,
+# cones, size and clock stages resized at most; nets routed again at most
+# 2.5 times the size stage's 7,904; cells added and removed by the repair
+# rounds and moved in legalization as release 1.2 allowed
+[[goal]]
+figure = "cells_resized"
+max    = 105000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 20000
+
+[[goal]]
+figure = "cells_added"
+max    = 620
+
+[[goal]]
+figure = "cells_removed"
+max    = 620
+
+[[goal]]
+figure = "cells_moved"
+max    = 40

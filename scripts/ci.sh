@@ -35,8 +35,10 @@ signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 6 
 function_job=$!
 
 step model-selftest python3 build/eco/source/model/hge_model.py --selftest
-# Release 1.3 changes no RTL or bench; its configuration's lock is compared
-step lock-pwr signoff run signoff/hge_pwr.toml --only lock --out "$out/lock_pwr"
+# Release 1.3 changes no RTL or bench; its configuration is read and its
+# lock compared. Where no lock lies beside the clone, lock alone judges
+# nothing, which fails, so the design check runs with it
+step lock-pwr signoff run signoff/hge_pwr.toml --only lock,design --out "$out/lock_pwr"
 step place make --no-print-directory ci-place NUM_CORES=6
 step early signoff run signoff/hge.toml --early "$results/3_3_place_gp.odb" -j 6 --out "$out/early"
 

@@ -340,8 +340,8 @@ PWR_CONES_CORES ?= 8
 PWR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # PWR_CLOCK_ROUTED = 1 adds the clock stage's changes of footprint and
 # netlist (reset delay buffers, ICGx8DC clones, trunk sizes), which need
-# routing; run R16 left them out (run record R16, section 8)
-PWR_CLOCK_ROUTED ?= 0
+# routing; 0 leaves them out, as run R16 did
+PWR_CLOCK_ROUTED ?= 1
 
 PWR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(PWR_BUILD) \
            NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(ECO_SOURCE)/rtl $(ORFS_ARGS)
@@ -353,7 +353,7 @@ PWR_SIZE_HASH     := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_size.tcl,$(PWR_
 PWR_CONES_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_cones.tcl,$(PWR_SIZE_HASH) $(PWR_CONES_CORES))
 PWR_CLOCK_HASH    := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_clock.tcl,$(PWR_CONES_HASH) $(ROUTE_CORES) $(PWR_CLOCK_ROUTED))
 PWR_REPAIR_HASH   := $(call hash,$(ROOT)/flow/eco.tcl,$(PWR_CLOCK_HASH) $(ECO_MARGINS))
-PWR_TOUCHUP_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_touchup.tcl,$(PWR_REPAIR_HASH) $(PWR_CONES_CORES))
+PWR_TOUCHUP_HASH  := $(call hash,$(PWR_COMMON) $(ROOT)/eco/power_touchup.tcl,$(PWR_REPAIR_HASH) $(ROUTE_CORES))
 PWR_FINAL_HASH    := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(ROOT)/eco/power_slack.tcl,$(PWR_TOUCHUP_HASH))
 
 PWR_START_STAMP   := $(PWR_STAMPS)/start-$(PWR_START_HASH)
@@ -451,13 +451,19 @@ $(PWR_REPAIR_STAMP): | $(PWR_CLOCK_STAMP)
 	$(call pwr_stamp,repair,$(PWR_REPAIR_HASH))
 
 # Faster flavours on the paths of endpoints still below the repair's setup
-# margin, with the repair's margins
+# margin, with the repair's margins, and another flavour or size for a
+# gate clone outside 20 to 60 ps at SS; a size change is routed, so the
+# stage may stop on pins without access point and is run again
+pwr_touchup = HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=5 HGE_PWR_INPUT=5_4_eco.odb \
+  HGE_PWR_SPEF=$(PWR_RESULTS)/8_4_repair.spef HGE_PWR_OUTPUT=8_5_touchup.odb HGE_PWR_LOG=8_5_touchup \
+  HGE_PWR_REPORT=$(PWR_REPORTS)/8_5_touchup.txt HGE_PWR_CHANGES=$(PWR_REPORTS)/8_5_touchup_changes.txt \
+  HGE_PWR_GATE_CHANGES=$(PWR_REPORTS)/8_5_touchup_gate_changes.txt \
+  $(PWR_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_touchup.tcl RUN_LOG_NAME_STEM=8_5_touchup
+
 $(PWR_TOUCHUP_STAMP): | $(PWR_REPAIR_STAMP)
 	$(call pwr_extract,5_4_eco.odb,8_4_repair.spef)
-	HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=5 HGE_PWR_INPUT=5_4_eco.odb \
-	  HGE_PWR_SPEF=$(PWR_RESULTS)/8_4_repair.spef HGE_PWR_OUTPUT=8_5_touchup.odb \
-	  HGE_PWR_REPORT=$(PWR_REPORTS)/8_5_touchup.txt HGE_PWR_CHANGES=$(PWR_REPORTS)/8_5_touchup_changes.txt \
-	  $(PWR_ORFS) NUM_CORES=$(PWR_CONES_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_touchup.tcl RUN_LOG_NAME_STEM=8_5_touchup
+	rm -f $(PWR_RESULTS)/8_5_touchup_access.txt
+	$(pwr_touchup) || $(pwr_touchup) || $(pwr_touchup) || $(pwr_touchup)
 	$(call pwr_stamp,touchup,$(PWR_TOUCHUP_HASH))
 
 $(PWR_FINAL_STAMP): | $(PWR_TOUCHUP_STAMP)
@@ -472,8 +478,8 @@ $(PWR_FINAL_STAMP): | $(PWR_TOUCHUP_STAMP)
 .PHONY: pwr-frozen-table
 pwr-frozen-table: $(PWR_FINAL_STAMP)
 	python3 $(ROOT)/eco/power_frozen_table.py $(ECO_RESULTS)/6_final.def $(PWR_RESULTS)/6_final.def \
-	  $(PWR_REPORTS)/8_3_clock_changes.txt build/eco/flow/results/asap7/hge/base/6_final.odb \
-	  $(ROOT)/signoff/hge_pwr.frozen.toml
+	  build/eco/flow/results/asap7/hge/base/6_final.odb $(ROOT)/signoff/hge_pwr.frozen.toml \
+	  $(PWR_REPORTS)/8_3_clock_changes.txt $(PWR_REPORTS)/8_5_touchup_gate_changes.txt
 	git -C $(ROOT) --no-pager diff --stat -- signoff/hge_pwr.frozen.toml
 
 # ---------------------------------------------------------------------------

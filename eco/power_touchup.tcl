@@ -11,8 +11,16 @@
 # path of each endpoint below the setup margin go one flavour faster (RVT
 # to LVT, LVT to SLVT), under the rule of the other stages with the
 # repair's margins, until no endpoint is below the margin or no cell on
-# those paths has a faster flavour. Flavours share outline and pins, so
-# the wires stand.
+# those paths has a faster flavour. A register gate clone still outside
+# 20 to 60 ps at SS then goes one flavour faster (or slower), and the
+# rounds run again on the endpoints that its registers' new clock puts
+# below the margin; the attempt stays only where the gate lands inside
+# the range and, at its end, no endpoint breaks the rule against the
+# timing before it. Flavours share outline and pins, so the wires stand.
+# A gate that is still outside is tried one size up (too slow) or down
+# (too fast), in its flavour and then in the other, under the rule;
+# where one is kept, its nets and those of its neighbours are routed
+# again, judged as in the size stage on the wires before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HGE_PWR_INPUT) 5_1_grt.sdc
@@ -49,43 +57,209 @@ set timing [timing_instances]
 array set timing_of {}
 dict for {inst cell} $timing { set timing_of([get_full_name $cell]) $cell }
 
-set kept_changes {}
-for {set round 1} {$round <= 6} {incr round} {
-  # Cells on each worst path, the capture flop included
-  set low 0
-  set names {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $setup_margin] {
-    incr low
-    foreach point [get_property $path points] {
-      set point_pin [get_property $point pin]
-      if {[get_property $point_pin is_port]} continue
-      lappend names [get_full_name [get_cells -of_objects $point_pin]]
+# Rounds of faster flavours on the worst paths of the endpoints below the
+# setup margin at SS; the rule is judged against the timing before each
+# round. Returns the kept changes.
+proc touchup_rounds {label} {
+  set kept_changes {}
+  for {set round 1} {$round <= 6} {incr round} {
+    # Cells on each worst path, the capture flop included
+    set low 0
+    set names {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $::setup_margin] {
+      incr low
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port]} continue
+        lappend names [get_full_name [get_cells -of_objects $point_pin]]
+      }
+    }
+    if {!$low} break
+    set changes {}
+    set seen [dict create]
+    foreach name $names {
+      if {[dict exists $seen $name] || ![info exists ::timing_of($name)]} continue
+      dict set seen $name 1
+      set cell $::timing_of($name)
+      set inst [sta::sta_to_db_inst $cell]
+      if {[info exists ::clock_cell([$inst getName])] || [[$inst getMaster] isBlock]} continue
+      set master [get_property $cell ref_name]
+      set flavour [flavour_name $master]
+      if {$flavour ni {RVT LVT}} continue
+      set new [flavour_of $master [dict get {RVT L LVT SL} $flavour]]
+      if {$new ne ""} { lappend changes [list $cell $master $new] }
+    }
+    note "$label round $round: $low endpoints below $::setup_margin ps at SS, [llength $changes] cells on their paths with a faster flavour"
+    if {![llength $changes]} break
+    set before [endpoints_below $::setup_margin $::hold_margin]
+    set kept [apply_batch $changes $before $::allowed "$label round $round"]
+    lappend kept_changes {*}$kept
+    note "$label round $round: [llength $changes] tried, [llength $kept] kept"
+    if {![llength $kept]} break
+  }
+  return $kept_changes
+}
+
+set kept_changes [touchup_rounds "touchup"]
+
+# ---------------------------------------------------------------------------
+# Gates outside the delay range
+# ---------------------------------------------------------------------------
+
+set gate_changes {}
+foreach gate $gates {
+  if {$gate in $sram_gates} continue
+  set cell [dict get $timing $gate]
+  set name [get_full_name $cell]
+  set delay [gate_delay $cell]
+  if {$delay >= 20.0 && $delay <= 60.0} continue
+  set master [get_property $cell ref_name]
+  set flavour [flavour_name $master]
+  set step [expr {$delay > 60.0 ? {RVT L LVT SL} : {SLVT L LVT R}}]
+  set new ""
+  if {[dict exists $step $flavour]} { set new [flavour_of $master [dict get $step $flavour]] }
+  if {$new eq ""} {
+    note [format "gate %s stays at %.1f ps at SS: %s has no flavour to try" $name $delay $master]
+    continue
+  }
+  set attempt_before [endpoints_below $setup_margin $hold_margin]
+  set violators_before [electrical_violators]
+  replace_cell $cell $new
+  set now [gate_delay $cell]
+  set breaks [rule_breaks $attempt_before]
+  note [format "gate %s: %s to %s, %.1f to %.1f ps at SS, %d endpoints then break the rule" \
+          $name $master $new $delay $now [llength $breaks]]
+  foreach item $breaks { note "  $item" }
+  set kept {}
+  if {$now >= 20.0 && $now <= 60.0 && [llength $breaks]} {
+    set kept [touchup_rounds "gate $name"]
+    set breaks [rule_breaks $attempt_before]
+  }
+  set new_slews [new_slew_pins $allowed]
+  set violators {}
+  foreach violator [electrical_violators] {
+    if {$violator ni $violators_before} { lappend violators $violator }
+  }
+  set now [gate_delay $cell]
+  if {$now < 20.0 || $now > 60.0 || [llength $breaks] || [llength $new_slews] || [llength $violators]} {
+    foreach item [lreverse $kept] {
+      lassign $item changed old
+      replace_cell $changed $old
+    }
+    replace_cell $cell $master
+    note [format "gate %s undone with %d path changes: %.1f ps, %d endpoints below the rule, %d new pins near the slew limit, %d new violations" \
+            $name [llength $kept] $now [llength $breaks] [llength $new_slews] [llength $violators]]
+    continue
+  }
+  lappend kept_changes {*}$kept
+  lappend gate_changes [list $cell $master $new]
+  note [format "gate %s kept at %.1f ps at SS with %d path changes" $name $now [llength $kept]]
+}
+# Gates still outside the range, one size up or down
+set outside {}
+foreach gate $gates {
+  if {$gate in $sram_gates} continue
+  set cell [dict get $timing $gate]
+  set delay [gate_delay $cell]
+  if {$delay < 20.0 || $delay > 60.0} { lappend outside $cell }
+}
+array set gate_delay_before {}
+array set load_slew_before {}
+foreach gate $gates {
+  if {$gate in $sram_gates} continue
+  set cell [dict get $timing $gate]
+  set name [get_full_name $cell]
+  set gate_delay_before($name) [gate_delay $cell]
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name==GCLK"]] \
+                  -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  set load_slew_before($name) $worst
+}
+
+# Changed gates to undo: one outside the range, any gate that was inside
+# and left it, and the changed gates while a register clock pin behind
+# one of them rises above the larger of its slew before and 60 ps
+proc gate_size_check {changed} {
+  set undo {}
+  foreach {name delay} [array get ::gate_delay_before] {
+    set now [gate_delay $::timing_of($name)]
+    if {$now < 20.0 || $now > 60.0} {
+      if {$name in $changed || ($delay >= 20.0 && $delay <= 60.0)} { set undo $changed }
     }
   }
-  if {!$low} break
-  set changes {}
-  set seen [dict create]
-  foreach name $names {
-    if {[dict exists $seen $name] || ![info exists timing_of($name)]} continue
-    dict set seen $name 1
-    set cell $timing_of($name)
-    set inst [sta::sta_to_db_inst $cell]
-    if {[info exists clock_cell([$inst getName])] || [[$inst getMaster] isBlock]} continue
-    set master [get_property $cell ref_name]
-    set flavour [flavour_name $master]
-    if {$flavour ni {RVT LVT}} continue
-    set new [flavour_of $master [dict get {RVT L LVT SL} $flavour]]
-    if {$new ne ""} { lappend changes [list $cell $master $new] }
+  foreach name $changed {
+    set cell $::timing_of($name)
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name==GCLK"]] \
+                    -filter "direction==input"] {
+      if {[get_property $load slew_max] > max($::load_slew_before($name), 60.0) + 0.01} { set undo $changed }
+    }
   }
-  note "round $round: $low endpoints below $setup_margin ps at SS, [llength $changes] cells on their paths with a faster flavour"
-  if {![llength $changes]} break
-  set kept [apply_batch $changes $before $allowed "touchup round $round"]
-  lappend kept_changes {*}$kept
-  note "round $round: [llength $changes] tried, [llength $kept] kept"
-  if {![llength $kept]} break
-  set before [endpoints_below $setup_margin $hold_margin]
+  return [lsort -unique $undo]
 }
+
+set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set sized {}
+if {[llength $outside]} {
+  set start [placement_state]
+  remove_fillers
+  global_route -start_incremental
+  foreach cell $outside {
+    set name [get_full_name $cell]
+    set delay [gate_delay $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(ICG[^_]*)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+      note [format "gate %s stays at %.1f ps at SS: %s has no size to try" $name $delay $master]
+      continue
+    }
+    set index [lsearch $sizes $size]
+    set next [expr {$index < 0 ? "" : [lindex $sizes [expr {$index + ($delay > 60.0 ? 1 : -1)}]]}]
+    if {$next eq "" || ($delay < 20.0 && $index == 0)} {
+      note [format "gate %s stays at %.1f ps at SS: %s has no size to try" $name $delay $master]
+      continue
+    }
+    set other [expr {$delay > 60.0 ? [dict get {R L L SL SL SL} $flavour] : [dict get {SL L L R R R} $flavour]}]
+    set tries [list ${next}_ASAP7_75t_$flavour]
+    if {$other ne $flavour} { lappend tries ${next}_ASAP7_75t_$other }
+    set placed 0
+    foreach new $tries {
+      set before [endpoints_below $setup_margin $hold_margin]
+      set kept [apply_batch [list [list $cell $master $new]] $before $allowed "gate $name size" gate_size_check]
+      set now [gate_delay $cell]
+      if {[llength $kept]} {
+        lappend sized {*}$kept
+        lappend gate_changes {*}$kept
+        set gate_delay_before($name) $now
+        note [format "gate %s: %s to %s, %.1f to %.1f ps at SS, kept" $name $master $new $delay $now]
+        set placed 1
+        break
+      }
+      note [format "gate %s: %s to %s breaks the rule or leaves the range, undone" $name $master $new]
+    }
+    if {!$placed} {
+      note [format "gate %s stays at %.1f ps at SS: no size tried lands inside 20 to 60 ps under the rule" $name $delay]
+    }
+  }
+  if {[llength $sized]} {
+    legalize_changed $start
+    set nets [route_changed $start $::env(RESULTS_DIR)/8_5_touchup_access.txt \
+                [file join $::env(LOG_DIR) "$::env(HGE_PWR_LOG).log"] $::env(REPORTS_DIR)/8_5_touchup_drc.rpt]
+    note "[llength $sized] gates in another size: $nets nets routed again, no router violation"
+  } else {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+  }
+}
+
+set changes_file [open $::env(HGE_PWR_GATE_CHANGES) w]
+foreach item $gate_changes {
+  lassign $item cell old new
+  puts $changes_file [list [get_full_name $cell] $old $new]
+}
+close $changes_file
 
 set changes_file [open $::env(HGE_PWR_CHANGES) w]
 foreach item $kept_changes {

@@ -204,8 +204,6 @@ set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set sized {}
 if {[llength $outside]} {
   set start [placement_state]
-  remove_fillers
-  global_route -start_incremental
   foreach cell $outside {
     set name [get_full_name $cell]
     set delay [gate_delay $cell]
@@ -242,15 +240,24 @@ if {[llength $outside]} {
       note [format "gate %s stays at %.1f ps at SS: no size tried lands inside 20 to 60 ps under the rule" $name $delay]
     }
   }
+  # The tries ran outside incremental global routing, which takes the
+  # wires of every net that a try touched; the kept sizes are made again
+  # inside it
   if {[llength $sized]} {
+    foreach item $sized {
+      lassign $item cell old new
+      replace_cell $cell $old
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach item $sized {
+      lassign $item cell old new
+      replace_cell $cell $new
+    }
     legalize_changed $start
     set nets [route_changed $start $::env(RESULTS_DIR)/8_5_touchup_access.txt \
                 [file join $::env(LOG_DIR) "$::env(HGE_PWR_LOG).log"] $::env(REPORTS_DIR)/8_5_touchup_drc.rpt]
     note "[llength $sized] gates in another size: $nets nets routed again, no router violation"
-  } else {
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    global_connect
   }
 }
 

@@ -16,7 +16,10 @@
 # rounds run again on the endpoints that its registers' new clock puts
 # below the margin; the attempt stays only where the gate lands inside
 # the range and, at its end, no endpoint breaks the rule against the
-# timing before it. Flavours share outline and pins, so the wires stand.
+# timing before it; then the trunk buffer that drives the gate goes one
+# flavour faster, under the same terms and as long as the spread of the
+# register clock arrivals does not rise and no other gate leaves the
+# range. Flavours share outline and pins, so the wires stand.
 # A gate that is still outside is tried one size up (too slow) or down
 # (too fast), in its flavour and then in the other, under the rule;
 # where one is kept, its nets and those of its neighbours are routed
@@ -107,54 +110,138 @@ set kept_changes [touchup_rounds "touchup"]
 # Gates outside the delay range
 # ---------------------------------------------------------------------------
 
-set gate_changes {}
-foreach gate $gates {
-  if {$gate in $sram_gates} continue
-  set cell [dict get $timing $gate]
-  set name [get_full_name $cell]
-  set delay [gate_delay $cell]
-  if {$delay >= 20.0 && $delay <= 60.0} continue
-  set master [get_property $cell ref_name]
-  set flavour [flavour_name $master]
-  set step [expr {$delay > 60.0 ? {RVT L LVT SL} : {SLVT L LVT R}}]
-  set new ""
-  if {[dict exists $step $flavour]} { set new [flavour_of $master [dict get $step $flavour]] }
-  if {$new eq ""} {
-    note [format "gate %s stays at %.1f ps at SS: %s has no flavour to try" $name $delay $master]
-    continue
+# Clock pins of the registers on clk, through trunk buffers and gates,
+# and the spread of their arrivals at SS, as in the clock stage
+proc clk_register_pins {} {
+  set pins {}
+  set frontier [list [[$::block findBTerm clk] getNet]]
+  array set seen {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[info exists seen($net)]} continue
+      set seen($net) 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set kind [master_kind [[$inst getMaster] getName]]
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq "buffer"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } elseif {$kind eq "gate" && $pin eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } elseif {$kind eq "flop" && $pin eq "CLK"} {
+          lappend pins [get_pins -of_objects [dict get $::timing $inst] -filter "name==CLK"]
+        }
+      }
+    }
+    set frontier $next
   }
-  set attempt_before [endpoints_below $setup_margin $hold_margin]
+  return $pins
+}
+set clk_pins [clk_register_pins]
+
+proc clock_spread {} {
+  set earliest 1e30
+  set latest -1e30
+  foreach pin $::clk_pins {
+    set time [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $time)}]
+    set latest [expr {max($latest, $time)}]
+  }
+  return [expr {$latest - $earliest}]
+}
+
+set register_gates {}
+foreach gate $gates {
+  if {$gate ni $sram_gates} { lappend register_gates [dict get $timing $gate] }
+}
+
+# One clock cell in another flavour for a gate outside the range. Where
+# endpoints then break the rule, the rounds run on the endpoints below the
+# margin. The attempt is undone unless, at its end, the gate lies inside
+# 20 to 60 ps, no other gate has left the range, the spread of the
+# register clock arrivals has not risen, no endpoint breaks the rule
+# against the timing before the attempt, and no pin is newly near or over
+# its slew limit. Returns 1 where the attempt is kept.
+proc clock_attempt {gate cell new label} {
+  set master [get_property $cell ref_name]
+  set attempt_before [endpoints_below $::setup_margin $::hold_margin]
   set violators_before [electrical_violators]
+  set spread_before [clock_spread]
+  array set delays_before {}
+  foreach other $::register_gates { set delays_before([get_full_name $other]) [gate_delay $other] }
+  set delay $delays_before([get_full_name $gate])
   replace_cell $cell $new
-  set now [gate_delay $cell]
+  set now [gate_delay $gate]
   set breaks [rule_breaks $attempt_before]
-  note [format "gate %s: %s to %s, %.1f to %.1f ps at SS, %d endpoints then break the rule" \
-          $name $master $new $delay $now [llength $breaks]]
+  note [format "%s: %s to %s, gate %.1f to %.1f ps at SS, %d endpoints then break the rule" \
+          $label $master $new $delay $now [llength $breaks]]
   foreach item $breaks { note "  $item" }
   set kept {}
   if {$now >= 20.0 && $now <= 60.0 && [llength $breaks]} {
-    set kept [touchup_rounds "gate $name"]
+    set kept [touchup_rounds $label]
     set breaks [rule_breaks $attempt_before]
   }
-  set new_slews [new_slew_pins $allowed]
+  set new_slews [new_slew_pins $::allowed]
   set violators {}
   foreach violator [electrical_violators] {
     if {$violator ni $violators_before} { lappend violators $violator }
   }
-  set now [gate_delay $cell]
-  if {$now < 20.0 || $now > 60.0 || [llength $breaks] || [llength $new_slews] || [llength $violators]} {
+  set now [gate_delay $gate]
+  set left 0
+  foreach other $::register_gates {
+    set before $delays_before([get_full_name $other])
+    set after [gate_delay $other]
+    if {$before >= 20.0 && $before <= 60.0 && ($after < 20.0 || $after > 60.0)} { incr left }
+  }
+  set spread [clock_spread]
+  if {$now < 20.0 || $now > 60.0 || $left || $spread > $spread_before + 0.01 || [llength $breaks] \
+        || [llength $new_slews] || [llength $violators]} {
     foreach item [lreverse $kept] {
       lassign $item changed old
       replace_cell $changed $old
     }
     replace_cell $cell $master
-    note [format "gate %s undone with %d path changes: %.1f ps, %d endpoints below the rule, %d new pins near the slew limit, %d new violations" \
-            $name [llength $kept] $now [llength $breaks] [llength $new_slews] [llength $violators]]
-    continue
+    note [format "%s undone with %d path changes: gate %.1f ps, %d other gates out of range, spread %.2f ps (%.2f before), %d endpoints below the rule, %d new pins near the slew limit, %d new violations" \
+            $label [llength $kept] $now $left $spread $spread_before [llength $breaks] [llength $new_slews] [llength $violators]]
+    return 0
   }
-  lappend kept_changes {*}$kept
-  lappend gate_changes [list $cell $master $new]
-  note [format "gate %s kept at %.1f ps at SS with %d path changes" $name $now [llength $kept]]
+  lappend ::kept_changes {*}$kept
+  lappend ::gate_changes [list $cell $master $new]
+  note [format "%s kept: gate %.1f ps at SS, spread %.2f ps (%.2f before), %d path changes" \
+          $label $now $spread $spread_before [llength $kept]]
+  return 1
+}
+
+# The gate one flavour over, then the trunk buffer that drives its clock
+# pin one flavour faster (for a gate too slow)
+set gate_changes {}
+foreach cell $register_gates {
+  set name [get_full_name $cell]
+  set delay [gate_delay $cell]
+  if {$delay >= 20.0 && $delay <= 60.0} continue
+  set slow [expr {$delay > 60.0}]
+  set step [expr {$slow ? {RVT L LVT SL} : {SLVT L LVT R}}]
+  set master [get_property $cell ref_name]
+  set flavour [flavour_name $master]
+  set new ""
+  if {[dict exists $step $flavour]} { set new [flavour_of $master [dict get $step $flavour]] }
+  if {$new ne "" && [clock_attempt $cell $cell $new "gate $name"]} continue
+  if {!$slow} continue
+  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name==CLK"]] \
+                    -filter "direction==output"]
+  if {[llength $driver_pin] != 1} continue
+  set driver [get_cells -of_objects $driver_pin]
+  set driver_master [get_property $driver ref_name]
+  if {[master_kind $driver_master] ne "buffer"} continue
+  set driver_flavour [flavour_name $driver_master]
+  if {![dict exists $step $driver_flavour]} continue
+  set new [flavour_of $driver_master [dict get $step $driver_flavour]]
+  if {$new eq ""} continue
+  clock_attempt $cell $driver $new "gate $name, driver [get_full_name $driver]"
 }
 # Gates still outside the range, one size up or down
 set outside {}

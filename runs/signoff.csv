@@ -40,18 +40,18 @@ hge_pwr,bench_hit_cycles_per_sample,8
 hge_pwr,bench_hit_latency_cycles,15
 hge_pwr,bench_window_end_ns,11525.4
 hge_pwr,bench_window_start_ns,6291.01
-hge_pwr,cell_area_um2,15482.4
+hge_pwr,cell_area_um2,15478.1
 hge_pwr,core_area_um2,36976.7
 hge_pwr,die_area_um2,38757.1
 hge_pwr,excepted_endpoints,318
 hge_pwr,exceptions,16
-hge_pwr,hold_slack_ns,0.005172
+hge_pwr,hold_slack_ns,0.00505
 hge_pwr,max_delays_ns,10.889
 hge_pwr,period_ns,0.889
-hge_pwr,power_mw,64.9296
-hge_pwr,setup_slack_ns,0.010314
-hge_pwr,standard_cell_leakage_mw,0.0943221
-hge_pwr,standard_cell_power_mw,40.9967
+hge_pwr,power_mw,64.8691
+hge_pwr,setup_slack_ns,0.010085
+hge_pwr,standard_cell_leakage_mw,0.094399
+hge_pwr,standard_cell_power_mw,40.9361
 hge_pwr,synth_cells,108377
 hge_pwr,timed_endpoints,71096
-hge_pwr,wire_length_um,599123
+hge_pwr,wire_length_um,599261

@@ -406,8 +406,8 @@ the following table.
        select their scan inputs, so the shift constraints give ``rst_n`` no
        hold edge, with that reason, as the functional constraints do. The
        two buffers stay in the flow of release 1.0, where they add under
-       50 ps to a path bounded to one period; their removal waits for the
-       next run.
+       50 ps to a path bounded to one period. Release 1.3's clock stage
+       removes them (run R17, row PW-06).
      - sign-off hold in mode ``shift`` at FF
    * - SP-23
      - Clones of 21 to 32 registers are ICGx8DC. Its clock pin is 6.17 fF
@@ -426,7 +426,10 @@ the following table.
        of this change is measured. Clusters
        capped at 20 registers, each on ICGx4 at most, would save about
        75 uW net of the added clones. ICGx4 up to 32 registers would save
-       the whole 0.21 mW but adds about 25 ps of gate delay there.
+       the whole 0.21 mW but adds about 25 ps of gate delay there. Release
+       1.3's clock stage tries the 72 clones as ICGx4 under its rule; run
+       R17 kept 7, and the other 65 broke setup on the paths that their
+       registers launch.
      - own power check (``scripts/power_loads.sh``, idle ratio)
    * - SP-24
      - The specification states that a gate leads its registers by its own
@@ -457,9 +460,10 @@ the following table.
        more setup at ENA: the enable slack of this gate falls from 547.9 to
        523.1 ps at SS.
      - low
-     - Open. R14 keeps the one RVT gate at 60.3 ps, 0.3 ps over the stated
-       range, and the specification (sections 8.2 and 8.3) names it. The
-       step is to reject a gate swap whose delay at SS would pass 60 ps.
+     - Fixed in release 1.3 (run R17). R14 to R16 kept the gate at 60.3
+       to 60.4 ps. The touch-up stage of release 1.3 puts the trunk buffer
+       on its clock pin in SLVT, which takes it to 59.6 ps under the rule,
+       and every gate lies within 20.3 to 59.8 ps in the final report.
      - sign-off setup at SS; clock report (``scripts/clock_report.tcl``),
        which lists gate delays but does not fail on them
    * - SP-26
@@ -755,7 +759,9 @@ database with the parasitics that the stages start from, in sessions set up
 as the stages' own (functional constraints with the stages' false paths,
 slow and fast corners). The logs of development runs of the flavour stage
 were read as well. No stage was run to its end, so no figure below is a
-result of release 1.3. The findings are listed in the following table.
+result of release 1.3. Rows PW-14 and PW-15 were found later, in the
+build of run R17, not by that review. The findings are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -831,8 +837,11 @@ result of release 1.3. The findings are listed in the following table.
        down to every load of the clock nets of its registers. Trunk
        buffers that clock an SRAM through its gate stay candidates; the
        rule judges the SRAM inputs' hold at both corners. Run R16 tried
-       the trunk in RVT only; the size step needs routing and was left
-       out (``PWR_CLOCK_ROUTED`` = 0).
+       the trunk in RVT only (``PWR_CLOCK_ROUTED`` = 0). Run R17 ran the
+       size step too: 13 trunk buffers of levels 0 to 4 and 8 went from
+       BUFx24 to BUFx16f and no leaf buffer changed; the spread of the
+       register clock arrivals fell from 70.63 to 67.31 ps and sign-off's
+       skew is 62.7 ps.
      - the stage's log; sign-off clock skew goal and hold at FF
    * - PW-04
      - The gate delay range of 20 to 60 ps at SS (section 8.2). Release 1.2
@@ -847,12 +856,19 @@ result of release 1.3. The findings are listed in the following table.
        targets then require that no gate lies outside the range, which no
        stage brings about.
      - medium
-     - Open in part. Before its other steps the clock stage tries each
-       gate outside the range in the other flavour, then one size up or
-       down. ``_197611__clone_15`` in RVT lands inside. For
+     - Fixed in run R17. Before its other steps the clock stage tries
+       each gate outside the range in the other flavour, then one size up
+       or down. ``_197611__clone_15`` in RVT lands inside. For
        ``u_icg_clone_36`` LVT, ICGx5 in RVT and ICGx5 in LVT each break
-       the rule at the miss counter, so it stays at 60.3 ps and the own
-       target lists it as missed (run record R16).
+       the rule at the miss counter. After the repair round the touch-up
+       stage tries each gate outside the range again: in the other
+       flavour with the faster path flavours on the endpoints it breaks,
+       then with the trunk buffer on its clock pin one flavour faster,
+       then one size over (routed), and undoes a try where another gate
+       leaves the range or the spread of the register clock arrivals
+       rises. ``_197614__clone_12`` (60.2 ps after the clock stage's
+       routing) takes LVT, and ``u_icg_clone_36`` (60.9 ps) stays RVT
+       behind ``clkbuf_leaf_111_clk`` in SLVT at 59.6 ps (run record R17).
      - own power targets (``scripts/power_targets.py``, gate delays);
        clock report (``scripts/clock_report.tcl``)
    * - PW-05
@@ -889,8 +905,9 @@ result of release 1.3. The findings are listed in the following table.
        D pin through BUF cells with one load and stops at the inverter, so
        it finds ``reset_hold_delay_0_1`` and ``reset_hold_delay_0_0`` and
        nothing else. Run R16 left the step out with the clock stage's
-       other routed changes (``PWR_CLOCK_ROUTED`` = 0), so the buffers
-       stand and the walk has not been run on a release.
+       other routed changes (``PWR_CLOCK_ROUTED`` = 0). In run R17 the
+       walk found the two buffers and stopped at the inverter; ``equiv``
+       of sign-off and the four-state reset simulation (8 of 8) passed.
      - equivalence check, test=resets on the final netlist and the reset
        four-state simulation (``scripts/reset_x.sh``) of release 1.3
    * - PW-07
@@ -980,7 +997,9 @@ result of release 1.3. The findings are listed in the following table.
        margins of 10 ps setup and 5 ps hold on their own extraction, and
        the sign-off configuration of release 1.3 bounds setup at SS and
        hold at FF by goals, but no check compares each endpoint with its
-       slack at the start.
+       slack at the start. In run R17 the clock stage's routing moved two
+       gates out of the 20 to 60 ps range unseen (60.4 to 60.9 ps and
+       60.2 ps), which the touch-up stage took back.
      - the stages' logs; sign-off setup at SS and hold at FF
    * - PW-12
      - The release's own power targets never run. ``own-checks-pwr``
@@ -1009,3 +1028,27 @@ result of release 1.3. The findings are listed in the following table.
      - Fixed before R16. Cells whose names hold ``sync`` keep their
        flavours.
      - crossings check of sign-off (structure only)
+   * - PW-14
+     - Gate size tries inside incremental global routing. The touch-up
+       stage's first form in run R17 opened incremental global routing
+       before it tried ``u_icg_clone_36`` as ICGx5; both tries were
+       undone, but ending the incremental routing took the wires of the
+       four nets that they had touched (the gate's clock, enable, scan
+       enable and output nets). The final stage wrote the database with
+       the four nets unrouted, and the final slack report read +1.57 ps at
+       SS at ``u_regs.misses[511]``.
+     - high
+     - Fixed in run R17. The size tries run outside incremental routing;
+       a kept size is undone, made again inside it and routed.
+     - final slack report (``8_9_slack.txt``); sign-off routing and lvs
+   * - PW-15
+     - Clock cells changed back. The clock stage put ``_197614__clone_12``
+       in RVT and the touch-up stage put it back in LVT, so it ends as it
+       started. The frozen table's generator took every listed clock cell
+       that ends unchanged for a stale list and stopped.
+     - low
+     - Fixed in run R17. The generator follows each cell through the
+       stages' change lists in order, lists only cells whose final master
+       differs from the start's, and stops where a cell's final master is
+       not its last listed one (seen to stop on such a list).
+     - sign-off frozen check

@@ -598,9 +598,10 @@ stand, and a swap is kept only where the worst setup slack rises and hold
 stays at its margin. In run R14 the step put three flops in SLVT and one
 ICGx4 clone of 19 registers in RVT, which lifted the last endpoint, a miss
 counter's carry chain captured 70 ps early, from -1.8 to +10.1 ps on the
-ECO's extraction. That clone's delay is 60.3 ps at SS, 0.3 ps over the range
-above, and its two incoming scan hops now step to a later clock (design
-review rows SP-25 to SP-28).
+ECO's extraction. That clone's delay was 60.3 ps at SS, 0.3 ps over the
+range above, and its two incoming scan hops now step to a later clock
+(design review rows SP-25 to SP-28). Release 1.3 (run R17) brings it to
+59.6 ps by putting the trunk buffer on its clock pin in SLVT.
 
 In the RTL, clock gating has two levels. A coarse gate heads each unit branch (binner fill,
 binner release with issue, each lane's front end and back end, output, and
@@ -638,27 +639,28 @@ release 1.0 (run R13) gives 13.55% and 33.96%, and release 1.1 (run R14)
 
 The per-group figures come from the bench's runs on the routed final
 netlist with extracted parasitics at TT (``scripts/power_breakdown.sh``),
-for release 1.2 (run R15) and release 1.3 (run R16), idle then quarter
-load. A unit holds its gate clones, its gated registers and the logic that
-feeds them, and the trunk is every buffer from a clock port to the gates.
-The budget and the measured shares are given in the following table.
+for release 1.2 (run R15) and release 1.3 (runs R16 and R17), idle then
+quarter load. A unit holds its gate clones, its gated registers and the
+logic that feeds them, and the trunk is every buffer from a clock port to
+the gates. The budget and the measured shares are given in the following
+table.
 
-=======================================  ===========  ============  =================  =================
-Group                                    Idle         Quarter load  R15                R16
-=======================================  ===========  ============  =================  =================
-Binner                                   10%          35%           8.1%, 20.0%        7.6%, 19.4% 
-Issue                                    10%          35%           3.4%, 28.0%        3.1%, 27.8%
-Lane 0                                   10%          35%           2.2%, 27.2%        2.0%, 27.1%
-Lane 1                                   10%          35%           1.8%, 26.8%        1.5%, 26.7%
-Output                                   10%          35%           9.9%, 32.9%        10.0%, 33.0%
-Register file                            10%          35%           2.2%, 27.3%        1.9%, 27.0%    
-AXI read (ungated R input register)      10%          35%           98.6%, 99.1%       98.6%, 99.1%
-Ungated flops                            3% of block  3% of block   0.15%, 0.16%       0.15%, 0.16% 
-Clock trunk up to the gates              2% of block  2% of block   10.12%, 10.12%     10.51%, 10.51%
-Block                                    15%          40%           13.55%, 33.96%     13.69%, 34.07%
-=======================================  ===========  ============  =================  =================
+=======================================  ===========  ============  =================  =================  =================
+Group                                    Idle         Quarter load  R15                R16                R17
+=======================================  ===========  ============  =================  =================  =================
+Binner                                   10%          35%           8.1%, 20.0%        7.6%, 19.4%        7.6%, 19.4%
+Issue                                    10%          35%           3.4%, 28.0%        3.1%, 27.8%        3.1%, 27.8%
+Lane 0                                   10%          35%           2.2%, 27.2%        2.0%, 27.1%        2.0%, 27.1%
+Lane 1                                   10%          35%           1.8%, 26.8%        1.5%, 26.7%        1.5%, 26.7%
+Output                                   10%          35%           9.9%, 32.9%        10.0%, 33.0%       9.9%, 32.9%
+Register file                            10%          35%           2.2%, 27.3%        1.9%, 27.0%        1.9%, 27.0%
+AXI read (ungated R input register)      10%          35%           98.6%, 99.1%       98.6%, 99.1%       98.6%, 99.1%
+Ungated flops                            3% of block  3% of block   0.15%, 0.16%       0.15%, 0.16%       0.15%, 0.16%
+Clock trunk up to the gates              2% of block  2% of block   10.12%, 10.12%     10.51%, 10.51%     10.42%, 10.42%
+Block                                    15%          40%           13.55%, 33.96%     13.69%, 34.07%     13.59%, 34.00%
+=======================================  ===========  ============  =================  =================  =================
 
-The clock trunk runs in every cycle and takes 4.31 mW, five times its
+The clock trunk runs in every cycle and takes 4.26 to 4.31 mW, five times its
 share of the budget, while every gated unit but the AXI read unit stays
 inside its own. The AXI read unit, 0.17 mW, holds the R input register,
 which runs ungated, so its idle share is near its full load. The block
@@ -722,7 +724,11 @@ down. A size stage tries each logic cell and buffer one allowed size down.
 A clock stage removes the two reset delay buffers ahead of the reset
 synchronizer, brings gates outside 20 to 60 ps back into that range where
 it can, and tries ICGx8DC clones as ICGx4, gate clones in RVT and trunk
-buffers in RVT and one size down, one level of the trunk at a time. The
+buffers in RVT and one size down, one level of the trunk at a time.
+After the repair round a touch-up stage puts the cells on the worst
+paths of endpoints below 10 ps one flavour faster, and brings a gate
+still outside 20 to 60 ps back into the range by its flavour, by the
+flavour of the trunk buffer on its clock pin, or by its size. The
 SRAMs and their clock gates are left as they are, and so are the
 synchronizer stages, whose resolution time the kit does not give.
 
@@ -734,8 +740,8 @@ rise, gates may not leave 20 to 60 ps, register clock pins may not pass
 the larger of their slew before and 60 ps, and trunk changes may not widen
 the spread of register clock arrivals. A change of size keeps the cell's
 place, and only its nets and those of its neighbours are routed again.
-Release 1.2's two repair rounds and the final stage follow. Sign-off
-compares the result with release 1.2's database.
+One repair round with release 1.2's margins, the touch-up and the final
+stage follow. Sign-off compares the result with release 1.2's database.
 
 9. Timing budgets
 =================

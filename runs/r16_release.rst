@@ -35,6 +35,9 @@ Stage               Commit      Started
 ``pwr-final``       432e2de     18:33, 7 minutes with GDS, extraction and slack report
 ==================  ==========  ==================================================
 
+Run R17 later ran the clock stage again with its routed changes, and the
+stages after it; its record gives release 1.3 as released.
+
 A single ``make signoff`` from an empty build folder was not run. At the
 pinned thread counts it would take about 146 minutes for release 1.1,
 60 for release 1.2 beside release 1.1's sign-off, and about 230 minutes

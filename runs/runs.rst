@@ -9,10 +9,10 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's, R13's, R14's, R15's and R16's are the whole sign-off run's (for R11
+parasitics, R11's and R13's to R17's are the whole sign-off run's (for R11
 hold in mode shift; mode func meets hold), and R13a's are at the tree after
 repair. Overflow is the global router's, DRC the detailed router's count
-(for R08 after its first iteration). R15 and R16 routed incrementally, so
+(for R08 after its first iteration). R15 to R17 routed incrementally, so
 they have no overflow figure.
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
@@ -39,6 +39,8 @@ R15    release 1.2: LEVEL_RES held to range,     sign-off, PASS      +10.1      
        functional ECO on R14's database
 R16    release 1.3: power recovery by flavour,  sign-off, PASS      +10.3      0            +5.2     n/a       0       15,482 um^2 cells
        size and clock stages on R15's database
+R17    release 1.3: R16 with the clock stage's   sign-off, PASS      +10.1      0            +5.05    n/a       0       15,478 um^2 cells
+       routed changes and every gate in range
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -53,13 +55,14 @@ pass", "R10 Pointer write through the tree", "R11 Clock tree rebuilt,
 pointer write routed", "R12 Closing routed ECO", "R13a Coarse gate clones,
 tried at the tree", "R13 Release 1.0: idle trunk and gate scan enables",
 "R14 Release 1.1: second ECO round and flavour swaps", "R15 Release 1.2:
-LEVEL_RES held to range, functional ECO" and "R16 Release 1.3: power
-recovery on release 1.2".
+LEVEL_RES held to range, functional ECO", "R16 Release 1.3: power
+recovery on release 1.2" and "R17 Release 1.3: clock network changes and
+the gate delay range".
 
 The layout picture ``layout.png`` is drawn by ``make picture
-BUILD=build/pwr/flow PICTURE_STAGE=6_final`` from the final database of
-R16. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
+PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
+from the final database of R17. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
-SIGNOFF_ARGS=--record``) and R16's whole run of ``signoff/hge_pwr.toml
---record`` those of ``hge_pwr``; later runs compare their main figures
-with it.
+SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
+--record`` those of ``hge_pwr`` (replacing R16's); later runs compare
+their main figures with it.

@@ -1,0 +1,206 @@
+=====================================================================
+R17 Release 1.3: clock network changes and the gate delay range
+=====================================================================
+
+1. Run
+======
+
+Run R17 is release 1.3 as released. It takes run R16's stages up to the
+cones stage as they were built, runs the clock stage with its changes of
+footprint and netlist (``PWR_CLOCK_ROUTED`` = 1, now the default), and
+brings every register gate clone inside the specification's 20 to 60 ps
+at SS in the touch-up stage. The RTL, the ECO patch of release 1.2, the
+bench, the recovery margins and the flavour, size and cones stages are
+R16's (run record R16, sections 2 to 5).
+
+R17 was built in R16's clone. Its build folder held releases 1.1 and 1.2
+from R15 and the stages of R16; the stages up to ``pwr-cones`` have the
+same hashes at the release commit and were not run again. The later
+stages ran at the commits given in the following table; each later
+commit changed only inputs of stages not yet run or the frozen table's
+generator, so the hashes of the stages built match those of the release
+commit.
+
+==================  ==========  ==================================================
+Stage               Commit      Started
+==================  ==========  ==================================================
+``pwr-clock``       432e2de     20:04, with ``PWR_CLOCK_ROUTED`` = 1; 32 minutes,
+                                of which 16 in detailed routing at 12 threads
+``pwr-repair``      432e2de     20:37, one round; the make was held for six
+                                minutes during its extraction, and the round
+                                took 20 minutes
+``pwr-touchup``     5a7ed82     21:30, 3 minutes with its extraction; two
+                                earlier forms are given in section 4
+``pwr-final``       5a7ed82     21:33, 8 minutes with GDS, then extraction and
+                                slack report
+==================  ==========  ==================================================
+
+A single ``make signoff`` from an empty build folder was not run. From
+the stage times of R14 to R17 it would take about 146 minutes for
+release 1.1, 60 for release 1.2 beside release 1.1's sign-off, about
+230 minutes for release 1.3 beside release 1.2's (R16's stages to the
+cones stage, then R17's), then 21 for release 1.3's sign-off: about
+seven and a half hours, more than a session allows.
+
+2. Clock stage
+==============
+
+The clock stage (``eco/power_clock.tcl``) works on the cones stage's
+database with the size stage's parasitics and the recovery margins of
+15 ps (setup) and 5 ps (hold). Its steps and counts are given in the
+following table.
+
+==================================  ========  ========  ===========================
+Step                                Tried     Kept      Change
+==================================  ========  ========  ===========================
+Reset delay buffers                 2         2         removed
+Gates outside 20 to 60 ps           2         1         ``_197611__clone_15`` in RVT
+ICGx8DC register clones as ICGx4    72        7         one size down
+Register gate clones in RVT         1,437     136       flavour
+Trunk buffers in RVT, by level      172       7         flavour
+Trunk buffers one size down         172       13        BUFx24 to BUFx16f
+==================================  ========  ========  ===========================
+
+The walk back from the synchronizer's first stage found
+``reset_hold_delay_0_1`` and ``reset_hold_delay_0_0`` (BUFx2, RVT) and
+stopped at the inverter after the port buffer, so the synchronizer keeps
+its polarity (design review row PW-06). 65 of the 72 ICGx8DC clones broke
+the rule as ICGx4: each clocks 21 to 32 registers and is slower as
+ICGx4, so its registers capture later and the paths they launch lose
+setup. Of the trunk, only levels 0 to 4 and 8 kept a smaller size; no
+leaf buffer did. The spread of the register clock arrivals on ``clk`` at
+SS fell from 70.63 to 67.31 ps. ``u_gate_regs.u_icg_clone_36`` broke the
+rule in LVT, as ICGx5 in RVT and as ICGx5 in LVT, and stayed at 60.4 ps.
+
+157 changed cells were legalized with every other cell locked (none
+moved), and the wires of 923 nets, those of the changed cells and of
+their neighbours within 0.3 um, were routed again with no router
+violation in the first attempt.
+
+3. Repair round
+===============
+
+The repair round (``flow/eco.tcl``, release 1.2's margins of 10 ps setup
+and 5 ps hold) found setup at +0.3 ps and hold at +4.3 ps on its own
+extraction, and two pins over their slew limit. It inserted two buffers
+for slew, resized 23 cells (2 up, 21 to a faster flavour), swapped pins
+on 2, inserted 2 hold buffers and routed 161 nets again with no router
+violation. The clock stage judged its changes on the old wires: on the
+repair's extraction ``u_icg_clone_36`` takes 60.9 ps and
+``_197614__clone_12``, inside the range in R16, 60.2 ps (design review
+row PW-11).
+
+4. Touch-up and the gate delay range
+====================================
+
+The touch-up stage (``eco/power_touchup.tcl``) has the repair's margins.
+On the repair's database setup at SS read +7.89 ps with three endpoints
+below 10 ps; 29 cells on their worst paths went one flavour faster and
+were kept. Then each register gate clone outside 20 to 60 ps at SS was
+tried as follows.
+
+- ``_197614__clone_12`` in LVT takes 46.3 ps and breaks no endpoint: kept.
+- ``u_gate_regs.u_icg_clone_36`` in LVT takes 46.7 ps, and three bits of
+  the miss counter fall below 10 ps, the lowest ``u_regs.misses[446]``
+  to +5.40 ps. Six cells on their paths went one flavour faster; one
+  endpoint stayed below, its path being all SLVT, so the attempt was
+  undone.
+- The trunk buffer on its clock pin, ``clkbuf_leaf_111_clk`` (BUFx12f),
+  in SLVT sharpens the clock slew at the gate from 40.8 to 36.5 ps and
+  takes the gate to 59.6 ps. ``u_regs.misses[415]`` fell to +9.57 ps;
+  three cells on its path went one flavour faster, and the attempt was
+  kept with no endpoint below the rule, no other gate out of range and
+  the spread of the register clock arrivals unchanged at 67.69 ps.
+- The size step (ICGx5, routed) was not needed.
+
+Setup at SS read +10.09 ps and hold at FF +5.05 ps on the stage's
+extraction. Two earlier forms of the stage were run first. The first
+tried the gate sizes inside incremental global routing, which took the
+wires of the four nets that an undone try had touched; the final slack
+report then read +1.57 ps at SS at ``u_regs.misses[511]``, and the four
+nets had no wires. The sizes are now tried outside it, and a kept size is
+made again inside it and routed. The second form, without the trunk
+buffer step, ended with ``u_icg_clone_36`` at 60.9 ps (setup +10.58 ps).
+
+5. Results against the targets
+==============================
+
+The final database's figures against release 1.3's targets are given in
+the following table, from the whole sign-off run, ``make
+own-checks-pwr`` and the final slack report (``8_9_slack.txt``, on the
+final stage's extraction), with R16's for comparison.
+
+==================================  ==========================  ==========================  ==========================  ==========================
+Figure                              Release 1.2 (R15)           Target                      R16                         Release 1.3 (R17)
+==================================  ==========================  ==========================  ==========================  ==========================
+Standard cells, full load, TT       42.605 mW                   at most 41.327 mW           40.925 mW (-3.9%)           40.864 mW (-4.1%)
+Standard-cell leakage, SS           1.494 mW                    at most 0.747 mW            0.709 mW (-52.6%)           0.709 mW (-52.6%)
+Sign-off standard-cell power        42.684 mW                   at most 41.404 mW           40.997 mW                   40.936 mW
+Sign-off standard-cell leakage      0.2035 mW                   at most 0.1018 mW           0.0943 mW                   0.0944 mW
+Idle, TT                            5.773 mW, 13.55%            not above; at most 15%      5.601 mW, 13.69%            5.554 mW, 13.59%
+Quarter load / full load            33.96%                      at most 40%                 34.07%                      34.00%
+Setup SS / TT / FF                  +10.1 / +111.4 / +159.0 ps  >= +10.0 / 0 / 0 ps         +10.3 / +107.0 / +154.1 ps  +10.1 / +106.4 / +154.2 ps
+Hold at FF, func / shift            +4.2 / +4.2 ps              at least +4.0 ps            +5.2 / +5.2 ps              +5.05 / +5.05 ps
+Slew, worst; pins >= 310 ps         319.2 ps; 58                none over 320; <= 58        309.9 ps; 0                 309.7 ps; 0
+Clock skew (sign-off)               64.2 ps                     not above 64.2 ps           62.5 ps                     62.7 ps
+Gate delays at SS                   19.4 to 60.3 ps             20 to 60 ps                 20.4 to 60.4 ps             20.3 to 59.8 ps
+Setup endpoints under 20 ps, SS     66                          reported                    317                         220
+IR drop, SLVT, gated                1.65%, 5.9%, 99.7%          2%, 32%, 85%                1.63%, 3.9%, 99.7%          1.63%, 3.9%, 99.7%
+==================================  ==========================  ==========================  ==========================  ==========================
+
+Every target is met. The own-check power targets
+(``scripts/power_targets.py``) passed. The clock trunk draws 4.259 mW
+at every load (R15: 4.312 mW) and the closed gate clones 0.735 mW at
+idle (0.754 mW); the clock stage's routed changes saved 0.047 mW at idle
+and 0.061 mW at full load against R16. The reset delay buffers drove a
+static net, so their removal saves leakage only.
+
+6. Sign-off
+===========
+
+The whole sign-off run ``signoff run signoff/hge_pwr.toml -j 8 --record``
+in the clone, at commit a03abfb with the generated frozen table in the
+working tree, took 21 minutes beside ``make own-checks-pwr`` and ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_pwr: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``frozen`` compared the layout with release 1.2's final database and
+passed with the two reset delay buffers removed, one start cell moved
+and 157 clock cells resized listed under ``except``
+(``eco/power_frozen_table.py``). The generator follows each clock cell
+through the clock stage's and the touch-up's change lists, so
+``_197614__clone_12``, put in RVT by the one and back in LVT by the
+other, is no exception; fed a change list whose last master differs from
+the final layout's, it stopped with an error. ``equiv`` compared the
+final netlist with release 1.2's synthesis of its patched RTL and passed,
+with the two reset delay buffers gone, and the four-state reset
+simulation passed 8 of 8. The ECO's figures were 82,181 cells resized,
+4 added, 2 removed, 1 moved and 9,672 nets routed again, against goals
+of 105,000, 620, 620, 40 and 20,000. Wire length is 599,261 um and cell
+area 15,478 um^2. Hold at SS and TT is +13.1 and +11.2 ps.
+
+The release run of release 1.3 was not made.
+
+7. What failed or went unchecked
+================================
+
+The following failed, was left out or went unchecked.
+
+- The clock stage judged its changes on the old wires, as the size stage
+  does (PW-11): after its routing and the repair round two gates had
+  moved out of the range (``u_icg_clone_36`` from 60.4 to 60.9 ps,
+  ``_197614__clone_12`` to 60.2 ps), which the touch-up brought back.
+- ``u_icg_clone_36`` is inside the range by 0.4 ps (59.6 ps in the stage,
+  59.8 ps at the most over all gates in the final report). Its 19
+  registers lie on the miss counter, whose ripple path
+  ``u_regs.misses[481]`` to ``u_regs.misses[511]`` is all SLVT; a later
+  change that slows the gate's clock pin again takes it out.
+- The touch-up's first form left four nets without wires; the final
+  slack report showed it, but no stage checks for nets without wires
+  before the final stage. Sign-off's ``routing`` and ``lvs`` checks
+  would fail on it.
+- The second repair round is still left out (RSZ-0074 in R16).
+- ``make views`` on release 1.3's database and a single ``make signoff``
+  from an empty build folder: see section 6 and the README.

@@ -595,8 +595,12 @@ own-checks-pwr: $(PWR_FINAL_STAMP)
 	  $(PWR_REPORTS)/8_0_slack.txt $(ROOT)/build/own_checks_pwr/power.log $(ROOT)/build/breakdown_pwr \
 	  $(PWR_REPORTS)/8_9_slack.txt > $(ROOT)/build/own_checks_pwr/targets.log 2>&1 || status=1; \
 	grep -q -x "power_targets: PASS" $(ROOT)/build/own_checks_pwr/targets.log || status=1; \
+	HGE_DATABASE=$(PWR_FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
+	  > $(ROOT)/build/own_checks_pwr/routed_nets.log 2>&1 || status=1; \
+	grep -q -x "routed_nets: PASS" $(ROOT)/build/own_checks_pwr/routed_nets.log || status=1; \
 	tail -n 3 $(ROOT)/build/own_checks_pwr/breakdown_eco.log $(ROOT)/build/own_checks_pwr/breakdown_pwr.log; \
 	cat $(ROOT)/build/own_checks_pwr/targets.log; \
+	grep "^routed_nets" $(ROOT)/build/own_checks_pwr/routed_nets.log; \
 	exit $$status
 
 # Every stage whose inputs changed is rebuilt first, so in a clean checkout

@@ -198,9 +198,11 @@ The following failed, was left out or went unchecked.
   ``u_regs.misses[481]`` to ``u_regs.misses[511]`` is all SLVT; a later
   change that slows the gate's clock pin again takes it out.
 - The touch-up's first form left four nets without wires; the final
-  slack report showed it, but no stage checks for nets without wires
-  before the final stage. Sign-off's ``routing`` and ``lvs`` checks
-  would fail on it.
+  slack report showed it. ``scripts/routed_nets.tcl`` now runs in ``make
+  own-checks-pwr``; it was added after R17's own checks and run alone on
+  R17's final database (0 of 109,088 signal nets without wires, PASS),
+  and on a copy with the wire of ``regs_clock_on`` taken it failed. No
+  stage checks its own output for it.
 - The second repair round is still left out (RSZ-0074 in R16).
 - ``make views`` on release 1.3's database and a single ``make signoff``
   from an empty build folder: see section 6 and the README.

@@ -181,7 +181,15 @@ simulation passed 8 of 8. The ECO's figures were 82,181 cells resized,
 of 105,000, 620, 620, 40 and 20,000. Wire length is 599,261 um and cell
 area 15,478 um^2. Hold at SS and TT is +13.1 and +11.2 ps.
 
-The release run of release 1.3 was not made.
+The release run ``signoff run signoff/hge_pwr.toml -j 8 --release --out
+build/signoff/hge_pwr_release`` on the same build and commit took 25
+minutes beside ``make ci`` in a clean clone and ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_pwr: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``record`` comparing its 22 figures with ``runs/signoff.csv``.
 
 7. What failed or went unchecked
 ================================

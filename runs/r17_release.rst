@@ -182,7 +182,7 @@ of 105,000, 620, 620, 40 and 20,000. Wire length is 599,261 um and cell
 area 15,478 um^2. Hold at SS and TT is +13.1 and +11.2 ps.
 
 The release run ``signoff run signoff/hge_pwr.toml -j 8 --release --out
-build/signoff/hge_pwr_release`` on the same build and commit took 25
+build/signoff/hge_pwr_release`` on the same build, at commit 984fe9e, took 25
 minutes beside ``make ci`` in a clean clone and ended in
 
 .. code-block:: text

@@ -35,6 +35,7 @@ VIEW_POWER   := $(VIEWS_LOADS:%=$(VIEWS_FOLDER)/hge_top_power_%.rpt) $(VIEWS_FOL
 VIEW_READ    := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDC)
 VIEW_FILES   := $(VIEW_READ) $(VIEW_POWER)
 VIEW_PORTS   := $(VIEWS_READ)/hge_top.ports
+VIEW_POWER_READ := $(VIEW_POWER:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt)
 
 # The hashes of the database and the GDS take seconds, so they and the
 # rules below exist only for the views' own targets. make views runs them
@@ -83,6 +84,7 @@ $(foreach mode,$(VIEWS_MODES), \
                       $(VIEWS_HASH_hge_top_slow.spef) $(VIEWS_HASH_hge_top_fast.spef))))
 
 VIEWS_HASH_hge_top_power := $(call views_hash,$(POWER_SOURCES) $(VIEWS_SDC),$(VIEWS_HASH_hge_top_slow.spef))
+VIEWS_HASH_read_power    := $(call views_hash,$(VIEWS_SCRIPTS)/readback_power.py,$(VIEWS_HASH_hge_top_power))
 
 # The SPEF and SDC are read against the netlist view
 $(foreach view,$(notdir $(VIEW_READ)), \
@@ -132,7 +134,7 @@ views-spef:     $(VIEW_SPEF)
 views-liberty:  $(VIEW_LIBERTY)
 views-sdc:      $(VIEW_SDC)
 views-power:    $(VIEW_POWER)
-views-readback: $(VIEW_READ:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt)
+views-readback: $(VIEW_READ:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt) $(VIEW_POWER_READ)
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -227,6 +229,14 @@ $(VIEW_PORTS): $(call views_stamp,hge_top.ports)
 	  yosys -q -l $(VIEWS_FOLDER)/logs/views_ports.log -c $(VIEWS_SCRIPTS)/ports.tcl
 	$(views_keep)
 
+# The power reports against the views' database and SPEF, and the ratios
+# against the reports
+$(VIEW_POWER_READ) &: $(call views_stamp,read_power) | $(VIEW_POWER)
+	mkdir -p $(VIEWS_READ) $(VIEWS_FOLDER)/logs
+	rm -f $(VIEW_POWER_READ)
+	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/readback_power.py $(VIEWS_FOLDER) $(VIEWS_DATABASE) \
+	  $(VIEWS_FOLDER)/hge_top_slow.spef $(VIEWS_READ) 2>&1 | tee $(VIEWS_FOLDER)/logs/views_read_power.log
+
 views_read_args = HGE_VIEW=$(1) HGE_PORTS=$(VIEW_PORTS) HGE_SUPPLIES="$(VIEWS_SUPPLIES)" HGE_RESULT=$(2).partial
 
 $(VIEWS_READ)/hge_top.gds.txt: $(call views_stamp,read_hge_top.gds) \
@@ -261,7 +271,8 @@ $(foreach mode,$(VIEWS_MODES), \
 # Written on every run, since it names the checkout's commit. Power comes
 # first in the list, so that it starts as soon as the slow SPEF is there.
 .PHONY: views-manifest
-$(VIEWS_FOLDER)/manifest.txt: views-manifest $(VIEW_POWER) $(VIEW_FILES) $(VIEW_READ:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt)
+$(VIEWS_FOLDER)/manifest.txt: views-manifest $(VIEW_POWER) $(VIEW_FILES) $(VIEW_READ:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt) \
+                              $(VIEW_POWER_READ)
 	$(views_start)
 	commit=$$(git -C $(ROOT) rev-parse --short=7 HEAD 2> /dev/null || echo unknown); \
 	changes=$$(git -C $(ROOT) --no-optional-locks status --porcelain --untracked-files=no 2> /dev/null | wc -l); \
@@ -280,7 +291,7 @@ $(VIEWS_FOLDER)/manifest.txt: views-manifest $(VIEW_POWER) $(VIEW_FILES) $(VIEW_
 	  for file in $(notdir $(VIEW_FILES)); do \
 	    case $$file in *.gds) source=$$gds;; *) source=$$database;; esac; \
 	    seconds=$$(cat $(VIEWS_FOLDER)/logs/$$file.seconds 2> /dev/null || echo -); \
-	    case $$file in *power*) read="a report, not read back";; *) read=$$(cat $(VIEWS_READ)/$$file.txt);; esac; \
+	    read=$$(cat $(VIEWS_READ)/$$file.txt); \
 	    printf '%-28s %10s  %-16s  %-28s %7s  %s\n' $$file $$(stat -c %s $(VIEWS_FOLDER)/$$file) \
 	      $$(sha256sum < $(VIEWS_FOLDER)/$$file | cut -c1-16) "$$source" "$$seconds" "$$read"; \
 	  done; } > $@.partial

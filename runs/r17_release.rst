@@ -191,7 +191,40 @@ minutes beside ``make ci`` in a clean clone and ended in
 
 with ``record`` comparing its 22 figures with ``runs/signoff.csv``.
 
-7. What failed or went unchecked
+7. Views
+========
+
+``make views`` built every view of release 1.3 from R17's final database
+in 20 minutes (three jobs of four threads) and read each back. The power
+reports and the ratios file are read back too
+(``flow/views/readback_power.py``, added after that call; a second call
+at commit 0f2fc6f ran only the read-back and the manifest). The
+manifest's excerpt follows.
+
+.. code-block:: text
+
+   file                              bytes  built from                   read back
+   hge_top.gds                   144345590  6_final.gds 50baef28f9396a2a  KLayout, top cell hge_top, 276.048 x 140.400 um, 1448248 instances, 395 port labels as the RTL, 3 empty SRAM cells
+   hge_top.lef                       63033  6_final.odb 8d181df311c12d2d  OpenROAD, 395 ports as the RTL, supplies VSS and VDD, 276.048 x 140.400 um
+   hge_top_slow.lib                 309660  6_final.odb 8d181df311c12d2d  OpenSTA, 395 ports as the RTL, 577 timing arc sets
+   hge_top_fast.lib                 308870  6_final.odb 8d181df311c12d2d  OpenSTA, 395 ports as the RTL, 577 timing arc sets
+   hge_top.v                      13517759  6_final.odb 8d181df311c12d2d  OpenSTA on the slow libraries, 395 ports as the RTL, 108456 instances
+   hge_top_slow.spef             170566047  6_final.odb 8d181df311c12d2d  OpenSTA against the netlist, 395 ports as the RTL, every loaded driver annotated (18 unloaded without)
+   hge_top_fast.spef             170566047  6_final.odb 8d181df311c12d2d  OpenSTA against the netlist, 395 ports as the RTL, every loaded driver annotated (18 unloaded without)
+   hge_top_func.sdc                 176790  6_final.odb 8d181df311c12d2d  OpenSTA against the netlist, without warnings, clocks cfg_clk and clk
+   hge_top_shift.sdc                180206  6_final.odb 8d181df311c12d2d  OpenSTA against the netlist, without warnings, clocks cfg_clk and clk
+   hge_top_power_workload.rpt         2291  6_final.odb 8d181df311c12d2d  Python, database and slow SPEF as the views', 402031 pins annotated, groups and six SRAMs add up, standard cells 40.864 mW as the ratios file
+   hge_top_power_quarter.rpt          2289  6_final.odb 8d181df311c12d2d  Python, ..., standard cells 13.892 mW as the ratios file
+   hge_top_power_idle.rpt             2278  6_final.odb 8d181df311c12d2d  Python, ..., standard cells 5.554 mW as the ratios file
+   hge_top_power_ratios.txt           1124  6_final.odb 8d181df311c12d2d  Python, ratios 34.00% and 13.59% follow from the three reports
+
+The views' power reports give the same figures as the own checks:
+40.864, 13.892 and 5.554 mW of standard-cell power, 34.00% and 13.59%.
+The power read-back failed, as it should, on a report with one group
+line changed, on a ratios file with one figure changed, against another
+database and with a report missing.
+
+8. What failed or went unchecked
 ================================
 
 The following failed, was left out or went unchecked.
@@ -212,5 +245,7 @@ The following failed, was left out or went unchecked.
   and on a copy with the wire of ``regs_clock_on`` taken it failed. No
   stage checks its own output for it.
 - The second repair round is still left out (RSZ-0074 in R16).
-- ``make views`` on release 1.3's database and a single ``make signoff``
-  from an empty build folder: see section 6 and the README.
+- A single ``make signoff`` from an empty build folder was not run
+  (section 1).
+- The DRC check of the whole sign-off run judged 84 of the die's 420
+  windows; no further draws were made on release 1.3's GDS.

@@ -244,6 +244,9 @@ The following failed, was left out or went unchecked.
   R17's final database (0 of 109,088 signal nets without wires, PASS),
   and on a copy with the wire of ``regs_clock_on`` taken it failed. No
   stage checks its own output for it.
+- The touch-up's rounds take the worst paths of at most 1,000 endpoints
+  below the margin a round and do not say when more are below; R17 had
+  three.
 - The second repair round is still left out (RSZ-0074 in R16).
 - A single ``make signoff`` from an empty build folder was not run
   (section 1).

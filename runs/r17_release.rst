@@ -191,6 +191,16 @@ minutes beside ``make ci`` in a clean clone and ended in
 
 with ``record`` comparing its 22 figures with ``runs/signoff.csv``.
 
+The drc check of the whole run judged 84 of the die's 420 windows.
+Twelve further draws on the final GDS (``signoff run
+signoff/hge_pwr.toml --only drc --seed N`` for N = 2 to 13, each with its
+own ``--out``, three to five side by side, 12 to 17 minutes each) passed,
+each with 84 windows and no violation. Together the thirteen draws
+judged 332 distinct windows, as ``scripts/drc_windows.py`` counts them,
+and 88 have not been judged. Release 1.3 changed the flavour of most
+cells, and so the threshold implant layers across the whole die, so
+every window holds a change.
+
 7. Views
 ========
 
@@ -250,5 +260,5 @@ The following failed, was left out or went unchecked.
 - The second repair round is still left out (RSZ-0074 in R16).
 - A single ``make signoff`` from an empty build folder was not run
   (section 1).
-- The DRC check of the whole sign-off run judged 84 of the die's 420
-  windows; no further draws were made on release 1.3's GDS.
+- 88 of the die's 420 DRC windows were judged by none of the thirteen
+  draws (section 6).

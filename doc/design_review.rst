@@ -428,8 +428,7 @@ the following table.
        75 uW net of the added clones. ICGx4 up to 32 registers would save
        the whole 0.21 mW but adds about 25 ps of gate delay there. Release
        1.3's clock stage tries the 72 clones as ICGx4 under its rule; run
-       R17 kept 7, and the other 65 broke setup on the paths that their
-       registers launch.
+       R17 kept 7, and the other 65 broke the rule.
      - own power check (``scripts/power_loads.sh``, idle ratio)
    * - SP-24
      - The specification states that a gate leads its registers by its own

@@ -65,9 +65,8 @@ The walk back from the synchronizer's first stage found
 ``reset_hold_delay_0_1`` and ``reset_hold_delay_0_0`` (BUFx2, RVT) and
 stopped at the inverter after the port buffer, so the synchronizer keeps
 its polarity (design review row PW-06). 65 of the 72 ICGx8DC clones broke
-the rule as ICGx4: each clocks 21 to 32 registers and is slower as
-ICGx4, so its registers capture later and the paths they launch lose
-setup. Of the trunk, only levels 0 to 4 and 8 kept a smaller size; no
+the rule as ICGx4, which drives their 21 to 32 registers more slowly and
+clocks them later. Of the trunk, only levels 0 to 4 and 8 kept a smaller size; no
 leaf buffer did. The spread of the register clock arrivals on ``clk`` at
 SS fell from 70.63 to 67.31 ps. ``u_gate_regs.u_icg_clone_36`` broke the
 rule in LVT, as ICGx5 in RVT and as ICGx5 in LVT, and stayed at 60.4 ps.
@@ -197,9 +196,9 @@ signoff/hge_pwr.toml --only drc --seed N`` for N = 2 to 13, each with its
 own ``--out``, three to five side by side, 12 to 17 minutes each) passed,
 each with 84 windows and no violation. Together the thirteen draws
 judged 332 distinct windows, as ``scripts/drc_windows.py`` counts them,
-and 88 have not been judged. Release 1.3 changed the flavour of most
-cells, and so the threshold implant layers across the whole die, so
-every window holds a change.
+and 88 have not been judged. Release 1.3 changed the flavour of
+82,181 cells, and so the threshold implant layers across most of the
+die.
 
 7. Views
 ========

@@ -580,6 +580,13 @@ PWR_FINAL_DATABASE := $(PWR_RESULTS)/6_final.odb
 own-checks-pwr-base: $(PWR_FINAL_STAMP)
 	$(call own_checks,$(PWR_FINAL_DATABASE),$(ROOT)/build/own_checks_pwr,$(ECO_SOURCE)/design.json,$(ROOT)/build/power_pwr)
 
+# Every setup endpoint at SS and hold endpoint at FF of a database in
+# mode func: $(1) database, $(2) SPEF, $(3) name
+pwr_endpoints = HGE_PWR_INPUT=$(1) HGE_PWR_SPEF=$(PWR_RESULTS)/$(2) \
+  HGE_ENDPOINTS=$(ROOT)/build/own_checks_pwr/endpoints_$(3).txt \
+  $(PWR_ORFS) NUM_CORES=$(PWR_CORES) run RUN_SCRIPT=$(ROOT)/scripts/endpoint_slacks.tcl RUN_LOG_NAME_STEM=8_9_endpoints_$(3) \
+  > $(ROOT)/build/own_checks_pwr/endpoints_$(3).log 2>&1
+
 # The own checks' recipe ends the shell it runs in, so it is a make call of
 # its own here
 own-checks-pwr: $(PWR_FINAL_STAMP)
@@ -598,9 +605,14 @@ own-checks-pwr: $(PWR_FINAL_STAMP)
 	HGE_DATABASE=$(PWR_FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
 	  > $(ROOT)/build/own_checks_pwr/routed_nets.log 2>&1 || status=1; \
 	grep -q -x "routed_nets: PASS" $(ROOT)/build/own_checks_pwr/routed_nets.log || status=1; \
+	$(call pwr_endpoints,8_0_start.odb,8_0_start.spef,start) || status=1; \
+	$(call pwr_endpoints,6_final.odb,6_final_pwr.spef,final) || status=1; \
+	python3 scripts/endpoint_compare.py $(ROOT)/build/own_checks_pwr/endpoints_start.txt \
+	  $(ROOT)/build/own_checks_pwr/endpoints_final.txt > $(ROOT)/build/own_checks_pwr/endpoints.log 2>&1 || status=1; \
 	tail -n 3 $(ROOT)/build/own_checks_pwr/breakdown_eco.log $(ROOT)/build/own_checks_pwr/breakdown_pwr.log; \
 	cat $(ROOT)/build/own_checks_pwr/targets.log; \
 	grep "^routed_nets" $(ROOT)/build/own_checks_pwr/routed_nets.log; \
+	cat $(ROOT)/build/own_checks_pwr/endpoints.log; \
 	exit $$status
 
 # Every stage whose inputs changed is rebuilt first, so in a clean checkout

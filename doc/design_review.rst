@@ -995,11 +995,15 @@ following table.
      - Open. The repair rounds after the stages restore release 1.2's
        margins of 10 ps setup and 5 ps hold on their own extraction, and
        the sign-off configuration of release 1.3 bounds setup at SS and
-       hold at FF by goals, but no check compares each endpoint with its
-       slack at the start. In run R17 the clock stage's routing moved two
-       gates out of the 20 to 60 ps range unseen (60.4 to 60.9 ps and
-       60.2 ps), which the touch-up stage took back.
-     - the stages' logs; sign-off setup at SS and hold at FF
+       hold at FF by goals. In run R17 the clock stage's routing moved
+       two gates out of the 20 to 60 ps range unseen (60.4 to 60.9 ps
+       and 60.2 ps), which the touch-up stage took back. The own checks
+       of release 1.3 compare each endpoint of mode func at the end with
+       its slack at the start: in R17 none is below the lower of its
+       slack before and sign-off's margins, and 53 setup endpoints are
+       below the lower of their slack before and the stages' 15 ps.
+     - the stages' logs; sign-off setup at SS and hold at FF; endpoint
+       comparison of the own checks (``scripts/endpoint_compare.py``)
    * - PW-12
      - The release's own power targets never run. ``own-checks-pwr``
        expands the own checks' recipe inside its one shell line, and that

@@ -154,6 +154,28 @@ idle (0.754 mW); the clock stage's routed changes saved 0.047 mW at idle
 and 0.061 mW at full load against R16. The reset delay buffers drove a
 static net, so their removal saves leakage only.
 
+Each endpoint of mode func was compared with its slack at the start
+(release 1.2's final database on its extraction) by ``make
+own-checks-pwr`` at commit ec56050 (``scripts/endpoint_slacks.tcl`` on
+both databases, ``scripts/endpoint_compare.py``). Its lines follow.
+
+.. code-block:: text
+
+   endpoint_compare: setup: 18828 endpoints in both, 17730 lost slack, at most 265.00 ps
+   endpoint_compare: hold: 35500 endpoints in both, 4634 lost slack, at most 23.82 ps
+   endpoint_compare: setup: 53 below the lower of their slack before and 15 ps (the stages' margin)
+   endpoint_compare: hold: 0 below the lower of their slack before and 5 ps (the stages' margin)
+   endpoint_compare: 0 endpoints below the lower of their slack before and 10 ps setup or 4 ps hold, 0 not timed after
+   endpoint_compare: PASS
+
+No endpoint lies below the lower of its slack before and sign-off's
+margins. 53 setup endpoints lie below the lower of their slack before
+and the stages' recovery margin of 15 ps: the stages judged each change
+against that margin on their own extraction, but the routing of the size
+and clock stages and the repair round moved them after. Fed a list with
+one endpoint's slack lowered, one endpoint left out and an unreadable
+line, the comparison failed each time.
+
 6. Sign-off
 ===========
 
@@ -249,10 +271,9 @@ The following failed, was left out or went unchecked.
   change that slows the gate's clock pin again takes it out.
 - The touch-up's first form left four nets without wires; the final
   slack report showed it. ``scripts/routed_nets.tcl`` now runs in ``make
-  own-checks-pwr``; it was added after R17's own checks and run alone on
-  R17's final database (0 of 109,088 signal nets without wires, PASS),
-  and on a copy with the wire of ``regs_clock_on`` taken it failed. No
-  stage checks its own output for it.
+  own-checks-pwr``; at commit ec56050 it found 0 of 109,088 signal nets
+  without wires, and on a copy with the wire of ``regs_clock_on`` taken
+  it failed. No stage checks its own output for it.
 - The touch-up's rounds take the worst paths of at most 1,000 endpoints
   below the margin a round and do not say when more are below; R17 had
   three.

@@ -40,7 +40,7 @@ the stage times of R14 to R17 it would take about 146 minutes for
 release 1.1, 60 for release 1.2 beside release 1.1's sign-off, about
 230 minutes for release 1.3 beside release 1.2's (R16's stages to the
 cones stage, then R17's), then 21 for release 1.3's sign-off: about
-seven and a half hours, more than a session allows.
+seven and a half hours.
 
 2. Clock stage
 ==============

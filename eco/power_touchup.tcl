@@ -23,7 +23,8 @@
 # A gate that is still outside is tried one size up (too slow) or down
 # (too fast), in its flavour and then in the other, under the rule;
 # where one is kept, its nets and those of its neighbours are routed
-# again, judged as in the size stage on the wires before.
+# again, judged as in the size stage on the wires before. A signal net
+# left without wires stops the stage before the database is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HGE_PWR_INPUT) 5_1_grt.sdc
@@ -69,7 +70,7 @@ proc touchup_rounds {label} {
     # Cells on each worst path, the capture flop included
     set low 0
     set names {}
-    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
                     -endpoint_path_count 1 -slack_max $::setup_margin] {
       incr low
       foreach point [get_property $path points] {
@@ -361,6 +362,18 @@ foreach item $kept_changes {
   puts $changes_file [list [get_full_name $cell] $old $new]
 }
 close $changes_file
+
+# Every signal net with two or more connections keeps its wires
+set open 0
+foreach net [$::block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open
+    note "net [$net getName] has no wires"
+  }
+}
+if {$open} { error "power touchup: $open signal nets without wires" }
 lassign [figures "touchup after"] setup hold tns
 note [format "%d changes kept; setup %.2f ps, hold %.2f ps" [llength $kept_changes] $setup $hold]
 close $report

@@ -29,9 +29,9 @@ Stage               Commit      Started
 ``pwr-repair``      432e2de     20:37, one round; the make was held for six
                                 minutes during its extraction, and the round
                                 took 20 minutes
-``pwr-touchup``     5a7ed82     21:30, 3 minutes with its extraction; two
+``pwr-touchup``     6342637     00:27, 3 minutes with its extraction; three
                                 earlier forms are given in section 4
-``pwr-final``       5a7ed82     21:33, 8 minutes with GDS, then extraction and
+``pwr-final``       6342637     00:30, 8 minutes with GDS, then extraction and
                                 slack report
 ==================  ==========  ==================================================
 
@@ -120,6 +120,16 @@ report then read +1.57 ps at SS at ``u_regs.misses[511]``, and the four
 nets had no wires. The sizes are now tried outside it, and a kept size is
 made again inside it and routed. The second form, without the trunk
 buffer step, ended with ``u_icg_clone_36`` at 60.9 ps (setup +10.58 ps).
+The third (commit 5a7ed82, 21:30) is the stage above but for two
+additions of the fourth: its rounds took the worst paths of at most
+1,000 endpoints a round without saying when more were below, and it did
+not look for nets without wires. The fourth form takes every endpoint
+below the margin and stops on a net without wires. Its database is
+equal to the third's (sha256 8d181df311c12d2d, the same for the final
+database), and its GDS differs from the third's only in the dates of
+the library and of its 236 structures. The sign-off runs, the own checks
+and the views of sections 5 to 7 ran on the third form's final database
+unless said otherwise.
 
 5. Results against the targets
 ==============================
@@ -202,8 +212,14 @@ simulation passed 8 of 8. The ECO's figures were 82,181 cells resized,
 of 105,000, 620, 620, 40 and 20,000. Wire length is 599,261 um and cell
 area 15,478 um^2. Hold at SS and TT is +13.1 and +11.2 ps.
 
+The same whole run at commit 6342637, on the fourth form's final
+database and GDS, took 26 minutes beside ``make own-checks-pwr`` and
+ended in SIGNOFF PASS with 28 passed, with the same figures: its
+``--record`` left ``runs/signoff.csv`` unchanged, and the frozen table's
+generator wrote the same table.
+
 The release run ``signoff run signoff/hge_pwr.toml -j 8 --release --out
-build/signoff/hge_pwr_release`` on the same build, at commit 984fe9e, took 25
+build/signoff/hge_pwr_release`` on the third form's build, at commit 984fe9e, took 25
 minutes beside ``make ci`` in a clean clone and ended in
 
 .. code-block:: text
@@ -274,9 +290,6 @@ The following failed, was left out or went unchecked.
   own-checks-pwr``; at commit ec56050 it found 0 of 109,088 signal nets
   without wires, and on a copy with the wire of ``regs_clock_on`` taken
   it failed. No stage checks its own output for it.
-- The touch-up's rounds take the worst paths of at most 1,000 endpoints
-  below the margin a round and do not say when more are below; R17 had
-  three.
 - The second repair round is still left out (RSZ-0074 in R16).
 - A single ``make signoff`` from an empty build folder was not run
   (section 1).

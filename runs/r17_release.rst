@@ -289,7 +289,8 @@ The following failed, was left out or went unchecked.
   slack report showed it. ``scripts/routed_nets.tcl`` now runs in ``make
   own-checks-pwr``; at commit ec56050 it found 0 of 109,088 signal nets
   without wires, and on a copy with the wire of ``regs_clock_on`` taken
-  it failed. No stage checks its own output for it.
+  it failed. The touch-up stage now stops on a net without wires; the
+  size and clock stages do not check their own output for it.
 - The second repair round is still left out (RSZ-0074 in R16).
 - A single ``make signoff`` from an empty build folder was not run
   (section 1).

@@ -166,7 +166,8 @@ static net, so their removal saves leakage only.
 
 Each endpoint of mode func was compared with its slack at the start
 (release 1.2's final database on its extraction) by ``make
-own-checks-pwr`` at commit ec56050 (``scripts/endpoint_slacks.tcl`` on
+own-checks-pwr`` at commits ec56050 and 6342637, with the same lines
+(``scripts/endpoint_slacks.tcl`` on
 both databases, ``scripts/endpoint_compare.py``). Its lines follow.
 
 .. code-block:: text

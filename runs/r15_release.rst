@@ -177,27 +177,27 @@ The project's own checks passed on both final databases. Those of release
 The following table compares release 1.2 with release 1.1, each from its
 whole sign-off run in R15 and its own checks.
 
-======================================  ======================  ======================
-Figure                                  Release 1.1             Release 1.2
-======================================  ======================  ======================
-Setup WNS at SS / TT / FF (ps)          +10.1 / +111.1 / +159.3 +10.1 / +111.4 / +159.0
-Hold WNS, both modes, SS / TT / FF      +13.0 / +10.4 / +4.4    +13.0 / +10.4 / +4.2
-Worst slew                              318.0 ps (FF)           319.2 ps (SS)
-Cells added / removed                   n/a                     415 / 450
-Cells resized / moved                   n/a                     0 / 0
-Nets rerouted                           n/a                     1,569
-Placed cells                            108,483                 108,448
-Cell area                               15,543.7 um^2           15,542.9 um^2
-Wire length                             597,134 um              599,509 um
-Vias                                    1,119,119               1,122,239
-Power, ``test=workload`` at TT          66.61 mW                66.62 mW
-Standard cells, full / quarter / idle   42.602 / 14.465 /       42.605 / 14.467 /
-                                        5.772 mW                5.773 mW
-Idle / quarter ratios                   13.55% / 33.95%         13.55% / 33.96%
-IR drop, VDD / VSS                      1.17% / 1.65%           1.17% / 1.65%
-Clock arrival mean at SS, skew          316.6 ps, 63.4 ps       316.7 ps, 64.2 ps
-Router violations / DRC in 84 windows   0 / 0                   0 / 0
-======================================  ======================  ======================
+======================================  =========================  =========================
+Figure                                  Release 1.1                Release 1.2
+======================================  =========================  =========================
+Setup WNS at SS / TT / FF (ps)          +10.1 / +111.1 / +159.3    +10.1 / +111.4 / +159.0
+Hold WNS, both modes, SS / TT / FF      +13.0 / +10.4 / +4.4       +13.0 / +10.4 / +4.2
+Worst slew                              318.0 ps (FF)              319.2 ps (SS)
+Cells added / removed                   n/a                        415 / 450
+Cells resized / moved                   n/a                        0 / 0
+Nets rerouted                           n/a                        1,569
+Placed cells                            108,483                    108,448
+Cell area                               15,543.7 um^2              15,542.9 um^2
+Wire length                             597,134 um                 599,509 um
+Vias                                    1,119,119                  1,122,239
+Power, ``test=workload`` at TT          66.61 mW                   66.62 mW
+Standard cells, full / quarter / idle   42.602 / 14.465 /          42.605 / 14.467 /
+                                        5.772 mW                   5.773 mW
+Idle / quarter ratios                   13.55% / 33.95%            13.55% / 33.96%
+IR drop, VDD / VSS                      1.17% / 1.65%              1.17% / 1.65%
+Clock arrival mean at SS, skew          316.6 ps, 63.4 ps          316.7 ps, 64.2 ps
+Router violations / DRC in 84 windows   0 / 0                      0 / 0
+======================================  =========================  =========================
 
 The worst setup path at SS is release 1.1's, from
 ``g_lane[1].u_lane.line_read.line_data[24]$_DFFE_PP_`` to

@@ -112,13 +112,13 @@ Leakage is 0.203 mW at TT and 1.494 mW at SS (0.63 V, 100 C), 7.3 times
 as much. Leakage and cell count by threshold flavour are given in the
 following table.
 
-======  ======  ==============  ==============
-Flavour Cells   Leakage TT, uW  Leakage SS, uW
-======  ======  ==============  ==============
-LVT     99,143  132.4           1,097.5
-RVT      2,884    0.8               6.2
-SLVT     6,421   70.2             390.3
-======  ======  ==============  ==============
+=======  ======  ==============  ==============
+Flavour  Cells   Leakage TT, uW  Leakage SS, uW
+=======  ======  ==============  ==============
+LVT      99,143  132.4           1,097.5
+RVT       2,884    0.8               6.2
+SLVT      6,421   70.2             390.3
+=======  ======  ==============  ==============
 
 A cell's slack is the worst setup slack over its pins, which is the slow
 corner's, on the start's extraction (``eco/power_slack.tcl``, report

@@ -37,8 +37,9 @@ R14    release 1.1: second ECO round, flavour    sign-off, PASS      +10.1      
        swaps, whole sign-off run
 R15    release 1.2: LEVEL_RES held to range,     sign-off, PASS      +10.1      0            +4.2     n/a       0       15,543 um^2 cells
        functional ECO on R14's database
-R16    release 1.3: power recovery by flavour,  sign-off, PASS      +10.3      0            +5.2     n/a       0       15,482 um^2 cells
-       size and clock stages on R15's database
+R16    release 1.3: power recovery by             sign-off, PASS      +10.3      0            +5.2     n/a       0       15,482 um^2 cells
+       flavour, size and clock stages on R15's
+       database
 R17    release 1.3: R16 with the clock stage's   sign-off, PASS      +10.1      0            +5.05    n/a       0       15,478 um^2 cells
        routed changes and every gate in range
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================

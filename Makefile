@@ -20,7 +20,21 @@ ECO_MARGINS := HGE_ECO_SETUP_MARGIN=10 HGE_ECO_HOLD_MARGIN=5 HGE_ECO_MODE=$(ECO_
 # Two rounds: the second repairs what the first one's routing left
 ECO_ROUNDS  := 5_3_fillcell 5_4_eco
 
-CONFIG  := $(ROOT)/flow/config.mk
+# Release 2.0, the 1.25 GHz speed grade (GRADE = fast), runs the same
+# stages from its own source copy, settings and build folder
+GRADE       ?= base
+FAST_SOURCE := $(ROOT)/build/fast/source
+ifeq ($(GRADE),fast)
+BUILD           := $(ROOT)/build/fast/flow
+CONFIG          := $(ROOT)/fast/config.mk
+RTL_DIR         := $(FAST_SOURCE)/rtl
+FUNC_SDC        := $(ROOT)/constraints/hge_fast_func.sdc
+NUM_CORES       := 8
+ORFS_ARGS       += HGE_RTL=$(FAST_SOURCE)/rtl
+SYNTH_EXTRA     := $(ROOT)/flow/config.mk
+endif
+
+CONFIG  ?= $(ROOT)/flow/config.mk
 RESULTS := $(BUILD)/results/asap7/hge/base
 REPORTS := $(BUILD)/reports/asap7/hge/base
 LOGS    := $(BUILD)/logs/asap7/hge/base
@@ -50,15 +64,29 @@ run = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 # the files' dates
 hash = $(firstword $(shell (cat $(1); echo '$(2)') | sha256sum))
 
-RTL_FILES  := $(ROOT)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+# A derived build (release 2.0) names its own RTL folder, constraints and
+# stage additions; release 1.x leaves every addition empty, which keeps its
+# hashes as they were
+RTL_DIR         ?= $(ROOT)/rtl
+FUNC_SDC        ?= $(ROOT)/constraints/hge_func.sdc
+SYNTH_EXTRA     ?=
+FLOORPLAN_EXTRA ?=
+GPL_EXTRA       ?=
+REPAIR_EXTRA    ?=
+CTS_EXTRA       ?=
+GRT_EXTRA       ?=
+ECO_EXTRA       ?=
+FINAL_EXTRA     ?=
+
+RTL_FILES  := $(RTL_DIR)/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SETTINGS   := $(DONT_USE) $(NUM_CORES) $(ORFS_ARGS)
 
-SYNTH_HASH     := $(call hash,$(RTL_FILES) $(ROOT)/constraints/hge_func.sdc $(CONFIG) $(ROOT)/flow/synth.tcl,$(SETTINGS))
-FLOORPLAN_HASH := $(call hash,$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl scan_replace.tcl),$(SYNTH_HASH))
-GPL_HASH       := $(call hash,$(ROOT)/flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
+SYNTH_HASH     := $(call hash,$(RTL_FILES) $(FUNC_SDC) $(CONFIG) $(ROOT)/flow/synth.tcl $(SYNTH_EXTRA),$(SETTINGS))
+FLOORPLAN_HASH := $(call hash,$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl scan_replace.tcl) $(FLOORPLAN_EXTRA),$(SYNTH_HASH))
+GPL_HASH       := $(call hash,$(ROOT)/flow/scan_stitch.tcl $(GPL_EXTRA),$(FLOORPLAN_HASH))
 PLACE_HASH     := $(call hash,$(CONFIG),$(GPL_HASH))
-REPAIR_HASH    := $(call hash,$(ROOT)/flow/place_repair.tcl,$(PLACE_HASH))
-CTS_HASH       := $(call hash,$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl),$(REPAIR_HASH) $(CTS_CORES))
+REPAIR_HASH    := $(call hash,$(ROOT)/flow/place_repair.tcl $(REPAIR_EXTRA),$(PLACE_HASH))
+CTS_HASH       := $(call hash,$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl) $(CTS_EXTRA),$(REPAIR_HASH) $(CTS_CORES))
 # Before global routing the scan chains are reordered by clock branch and
 # hold is repaired with a 5 ps margin and at most 3% of cells in buffers;
 # after it, setup is repaired on global-route parasitics, bounded in
@@ -67,11 +95,11 @@ ROUTE_ARGS     := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pr
                   POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/post_grt.tcl \
                   HGE_RESTITCH_REPORT=$(REPORTS)/5_1_scan_chains.txt \
                   HGE_HOLD_MARGIN=5 HGE_HOLD_BUFFER_PERCENT=3
-GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
+GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.tcl pre_grt.tcl post_grt.tcl) $(GRT_EXTRA),$(CTS_HASH) $(ROUTE_CORES) $(ROUTE_ARGS))
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
-ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl,$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
+ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl $(ECO_EXTRA),$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
 FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
-FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(FLAVOR_HASH))
+FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FLAVOR_HASH))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -483,6 +511,82 @@ pwr-frozen-table: $(PWR_FINAL_STAMP)
 	git -C $(ROOT) --no-pager diff --stat -- signoff/hge_pwr.frozen.toml
 
 # ---------------------------------------------------------------------------
+# Release 2.0: the 1.25 GHz speed grade, a new layout in the same outline
+# ---------------------------------------------------------------------------
+
+# Release 1.2's source copy with the speed grade's patch, synthesized and
+# laid out afresh by the stages above (GRADE = fast)
+FAST_PATCH       := $(ROOT)/fast/speed_grade.patch
+FAST_STAMPS      := $(ROOT)/build/fast/stamps
+FAST_PERIOD_NS   := 0.800
+FAST_SOURCE_HASH := $(call hash,$(FAST_PATCH) $(ROOT)/fast/design_json.py,$(ECO_SOURCE_HASH) $(FAST_PERIOD_NS))
+FAST_SOURCE_STAMP := $(FAST_STAMPS)/source-$(FAST_SOURCE_HASH)
+FAST_STAGES      := synth floorplan global-place place place-repair cts grt route eco flavor final ci-place
+
+.PHONY: fast-source $(addprefix fast-,$(FAST_STAGES))
+fast-source: $(FAST_SOURCE_STAMP)
+
+$(FAST_SOURCE_STAMP): | $(ECO_SOURCE_STAMP)
+	rm -rf $(FAST_SOURCE)
+	mkdir -p $(FAST_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(FAST_SOURCE)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAST_SOURCE) < $(FAST_PATCH)
+	python3 $(ROOT)/fast/design_json.py $(ECO_SOURCE)/design.json $(FAST_SOURCE)/design.json \
+	  --period-ns $(FAST_PERIOD_NS) --config fast/config.mk --sdc constraints/hge_fast_func.sdc
+	rm -f $(FAST_STAMPS)/source-*
+	mkdir -p $(FAST_STAMPS)
+	echo $(FAST_SOURCE_HASH) > $@
+
+# The source copy must exist before its files are hashed, so each stage is
+# a make call of its own
+$(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast $*
+
+# Own checks of release 2.0 on its final database, run with GRADE = fast:
+# scan shift, four-state reset, power at three loads and the shares, then
+# slack, slew and gate delays on the power check's extraction, the spare
+# cells, nets without wires and the own targets
+SPEED_CHECKS := $(ROOT)/build/own_checks_fast
+SPEED_POWER  := $(ROOT)/build/power_fast
+
+.PHONY: own-checks-speed-base own-checks-speed fast-own-checks
+own-checks-speed-base: $(FINAL_STAMP)
+	$(call own_checks,$(FINAL_DATABASE),$(SPEED_CHECKS),$(FAST_SOURCE)/design.json,$(SPEED_POWER))
+
+own-checks-speed: $(FINAL_STAMP)
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=fast own-checks-speed-base || status=1; \
+	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(SPEED_POWER)/6_final.spef HGE_PWR_REPORT=$(SPEED_CHECKS)/slack.txt \
+	  $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
+	  > $(SPEED_CHECKS)/slack.log 2>&1 || status=1; \
+	HGE_DATABASE=$(FINAL_DATABASE) HGE_SPARE_PLAN=$(REPORTS)/3_3_spare_cells.txt \
+	  openroad -exit -no_splash -threads 1 $(ROOT)/fast/check_spares.tcl > $(SPEED_CHECKS)/spares.log 2>&1 || status=1; \
+	HGE_DATABASE=$(FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
+	  > $(SPEED_CHECKS)/routed_nets.log 2>&1 || status=1; \
+	grep -q -x "routed_nets: PASS" $(SPEED_CHECKS)/routed_nets.log || status=1; \
+	python3 $(ROOT)/fast/fast_targets.py $(SPEED_CHECKS)/power.log $(SPEED_CHECKS)/shares.log \
+	  $(SPEED_CHECKS)/slack.txt $(SPEED_CHECKS)/spares.log > $(SPEED_CHECKS)/targets.log 2>&1 || status=1; \
+	cat $(SPEED_CHECKS)/targets.log; \
+	grep "^routed_nets" $(SPEED_CHECKS)/routed_nets.log; \
+	exit $$status
+
+fast-own-checks: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast own-checks-speed
+
+# Release 2.0 from an empty build folder: its stages, then its sign-off
+# run beside its own checks
+.PHONY: fast-signoff
+fast-signoff: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast final
+	status=0; \
+	$(MAKE) --no-print-directory fast-own-checks > $(ROOT)/build/own_checks_fast.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_fast.toml -j 8 $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_fast.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	tail -n 1 $(ROOT)/build/signoff_hge_fast.log; \
+	cat $(ROOT)/build/own_checks_fast.log; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -520,6 +624,18 @@ slack-groups:
 	HGE_STAGE=$(SLACK_STAGE) HGE_PARASITICS=$(SLACK_PARASITICS) \
 	HGE_REPORT=$(REPORTS)/$(SLACK_STAGE)_slack_groups.txt \
 	  $(call run,scripts/slack_groups.tcl,$(SLACK_STAGE)_slack_groups)
+
+# Setup endpoints of a stage below a slack, by register group, with the
+# worst path's depth and flavours, and the SRAM and port paths
+PATHS_STAGE       ?= 3_place
+PATHS_PARASITICS  ?= placement
+PATHS_LIMIT       ?= 0
+
+.PHONY: path-classes
+path-classes:
+	HGE_STAGE=$(PATHS_STAGE) HGE_PARASITICS=$(PATHS_PARASITICS) HGE_SLACK_LIMIT=$(PATHS_LIMIT) \
+	HGE_REPORT=$(REPORTS)/$(PATHS_STAGE)_path_classes.txt \
+	  $(call run,scripts/path_classes.tcl,$(PATHS_STAGE)_path_classes)
 
 # Clock arrivals of a stage by branch, gate and SRAM, per scene.
 # HGE_SPEF_SLOW and HGE_SPEF_FAST, if set, replace the estimate

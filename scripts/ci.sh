@@ -26,32 +26,54 @@ step() {
 }
 
 # The released RTL, bench and model are release 1.2's: release 1.1's with
-# the ECO patch applied to a copy
+# the ECO patch applied to a copy. Release 2.0's are that copy with the
+# speed grade's patch.
 step eco-source make --no-print-directory eco-source
+step fast-source make --no-print-directory fast-source
 
-# Function checks beside the flow, six cores each
-signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
+# Function checks of both RTLs beside the flows, five jobs each
+signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 5 \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
+signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out "$out/function_fast" > "$out/function_fast.log" 2>&1 &
+function_fast_job=$!
 
 step model-selftest python3 build/eco/source/model/hge_model.py --selftest
 # Release 1.3 changes no RTL or bench; its configuration is read and its
 # lock compared. Where no lock lies beside the clone, lock alone judges
 # nothing, which fails, so the design check runs with it
 step lock-pwr signoff run signoff/hge_pwr.toml --only lock,design --out "$out/lock_pwr"
+
+# Release 2.0's flow through global placement and its early sign-off,
+# beside release 1.1's
+fast_results=build/fast/flow/results/asap7/hge/base
+( make --no-print-directory fast-ci-place > "$out/place_fast.log" 2>&1 &&
+  signoff run signoff/hge_fast.toml --early "$fast_results/3_3_place_gp.odb" -j 4 \
+    --out "$out/early_fast" >> "$out/place_fast.log" 2>&1 ) &
+place_fast_job=$!
+
 step place make --no-print-directory ci-place NUM_CORES=6
 step early signoff run signoff/hge.toml --early "$results/3_3_place_gp.odb" -j 6 --out "$out/early"
 
-echo "=== function"
-if wait "$function_job"; then
-  cat "$out/function.log"
-  echo "=== function: pass"
-  passed=$((passed + 1))
-else
-  cat "$out/function.log"
-  echo "=== function: FAIL"
-  failed=$((failed + 1))
-fi
+# Background steps, each with its log
+finish() {
+  local name=$1 job=$2 log=$3
+  echo "=== $name"
+  if wait "$job"; then
+    tail -n 40 "$log"
+    echo "=== $name: pass"
+    passed=$((passed + 1))
+  else
+    tail -n 80 "$log"
+    echo "=== $name: FAIL"
+    failed=$((failed + 1))
+  fi
+}
+
+finish place-fast "$place_fast_job" "$out/place_fast.log"
+finish function "$function_job" "$out/function.log"
+finish function-fast "$function_fast_job" "$out/function_fast.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

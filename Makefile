@@ -31,8 +31,16 @@ RTL_DIR         := $(FAST_SOURCE)/rtl
 FUNC_SDC        := $(ROOT)/constraints/hge_fast_func.sdc
 NUM_CORES       := 8
 ORFS_ARGS       += HGE_RTL=$(FAST_SOURCE)/rtl
-SYNTH_EXTRA     := $(ROOT)/flow/config.mk
+SYNTH_EXTRA     := $(ROOT)/flow/config.mk $(ROOT)/fast/synth.tcl
+GPL_EXTRA       := $(ROOT)/fast/spare_cells.tcl
+# Spare cells for metal-only ECOs, on a grid after global placement
+SPARE_STEP       = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
+                   HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
+                   $(call run,fast/spare_cells.tcl,3_3_spare_cells)
 endif
+# Flavour recovery margins (setup, hold) in ps and its timing threads
+RECOVER_MARGINS := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
+RECOVER_CORES   := 8
 
 CONFIG  ?= $(ROOT)/flow/config.mk
 RESULTS := $(BUILD)/results/asap7/hge/base
@@ -99,7 +107,10 @@ GRT_HASH       := $(call hash,$(CONFIG) $(addprefix $(ROOT)/flow/,scan_restitch.
 ROUTE_HASH     := $(call hash,$(CONFIG),$(GRT_HASH))
 ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl $(ECO_EXTRA),$(ROUTE_HASH) $(ECO_MARGINS) $(ECO_ROUNDS))
 FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
-FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FLAVOR_HASH))
+# Release 2.0 adds a flavour recovery stage ahead of the final one
+RECOVER_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_flavour.tcl $(ROOT)/scripts/power_extract.tcl,$(FLAVOR_HASH) $(RECOVER_MARGINS) $(RECOVER_CORES))
+FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(RECOVER_HASH),$(FLAVOR_HASH))
+FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FINAL_AFTER))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -111,6 +122,7 @@ GRT_STAMP       := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
 FLAVOR_STAMP    := $(STAMPS)/flavor-$(FLAVOR_HASH)
+RECOVER_STAMP   := $(STAMPS)/recover-$(RECOVER_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -160,6 +172,7 @@ $(GPL_STAMP): | $(FLOORPLAN_STAMP)
 	HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
 	HGE_CHAIN_REPORT=$(REPORTS)/3_3_scan_chains.txt \
 	  $(call run,flow/scan_stitch.tcl,3_3_scan_stitch)
+	$(SPARE_STEP)
 	$(call stamp,gpl,$(GPL_HASH))
 
 .PHONY: place
@@ -235,7 +248,27 @@ $(FLAVOR_STAMP): | $(ECO_STAMP)
 	cp $(RESULTS)/5_5_flavor.odb $(RESULTS)/5_route.odb
 	$(call stamp,flavor,$(FLAVOR_HASH))
 
-$(FINAL_STAMP): | $(FLAVOR_STAMP)
+# Release 2.0: LVT and SLVT cells go to RVT, and SLVT to LVT, where every
+# endpoint keeps the margins at both corners (release 1.3's flavour stage);
+# flavours share footprint and pins, so the wires stand. 5_route.odb then
+# holds the result.
+.PHONY: recover
+recover: $(RECOVER_STAMP)
+
+$(RECOVER_STAMP): | $(FLAVOR_STAMP)
+	HGE_DATABASE=$(RESULTS)/5_5_flavor.odb HGE_SPEF=$(RESULTS)/5_6_recover_start.spef.partial \
+	HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 3600 openroad -exit -no_splash -threads 4 $(ROOT)/scripts/power_extract.tcl \
+	  > $(LOGS)/5_6_recover_extract.log 2>&1
+	mv $(RESULTS)/5_6_recover_start.spef.partial $(RESULTS)/5_6_recover_start.spef
+	$(RECOVER_MARGINS) HGE_PWR_INPUT=5_5_flavor.odb HGE_PWR_SPEF=$(RESULTS)/5_6_recover_start.spef \
+	HGE_PWR_OUTPUT=5_6_recover.odb HGE_PWR_REPORT=$(REPORTS)/5_6_recover.txt \
+	HGE_PWR_CHANGES=$(REPORTS)/5_6_recover_changes.txt HGE_PWR_LOG=5_6_recover \
+	  $(ORFS) NUM_CORES=$(RECOVER_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_flavour.tcl RUN_LOG_NAME_STEM=5_6_recover
+	cp $(RESULTS)/5_6_recover.odb $(RESULTS)/5_route.odb
+	$(call stamp,recover,$(RECOVER_HASH))
+
+$(FINAL_STAMP): | $(if $(filter fast,$(GRADE)),$(RECOVER_STAMP),$(FLAVOR_STAMP))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 
@@ -521,7 +554,7 @@ FAST_STAMPS      := $(ROOT)/build/fast/stamps
 FAST_PERIOD_NS   := 0.800
 FAST_SOURCE_HASH := $(call hash,$(FAST_PATCH) $(ROOT)/fast/design_json.py,$(ECO_SOURCE_HASH) $(FAST_PERIOD_NS))
 FAST_SOURCE_STAMP := $(FAST_STAMPS)/source-$(FAST_SOURCE_HASH)
-FAST_STAGES      := synth floorplan global-place place place-repair cts grt route eco flavor final ci-place
+FAST_STAGES      := synth floorplan global-place place place-repair cts grt route eco flavor recover final ci-place
 
 .PHONY: fast-source $(addprefix fast-,$(FAST_STAGES))
 fast-source: $(FAST_SOURCE_STAMP)
@@ -542,6 +575,15 @@ $(FAST_SOURCE_STAMP): | $(ECO_SOURCE_STAMP)
 $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_SOURCE_STAMP)
 	$(MAKE) --no-print-directory GRADE=fast $*
 
+# Miss counters at the register file's ports, of release 1.2's RTL and
+# of the speed grade's
+.PHONY: miss-counter fast-miss-counter
+miss-counter: $(ECO_SOURCE_STAMP)
+	bash tests/run_miss_counter.sh $(ECO_SOURCE)/rtl $(ROOT)/build/own_checks/miss_counter
+
+fast-miss-counter: $(FAST_SOURCE_STAMP)
+	bash tests/run_miss_counter.sh $(FAST_SOURCE)/rtl $(ROOT)/build/own_checks_fast/miss_counter
+
 # Own checks of release 2.0 on its final database, run with GRADE = fast:
 # scan shift, four-state reset, power at three loads and the shares, then
 # slack, slew and gate delays on the power check's extraction, the spare
@@ -559,7 +601,7 @@ own-checks-speed: $(FINAL_STAMP)
 	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(SPEED_POWER)/6_final.spef HGE_PWR_REPORT=$(SPEED_CHECKS)/slack.txt \
 	  $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
 	  > $(SPEED_CHECKS)/slack.log 2>&1 || status=1; \
-	HGE_DATABASE=$(FINAL_DATABASE) HGE_SPARE_PLAN=$(REPORTS)/3_3_spare_cells.txt \
+	HGE_DATABASE=$(FINAL_DATABASE) HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
 	  openroad -exit -no_splash -threads 1 $(ROOT)/fast/check_spares.tcl > $(SPEED_CHECKS)/spares.log 2>&1 || status=1; \
 	HGE_DATABASE=$(FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
 	  > $(SPEED_CHECKS)/routed_nets.log 2>&1 || status=1; \

@@ -15,3 +15,9 @@ HGE_FAST := $(HGE_ROOT)/fast
 export HGE_CLK_PERIOD = 800
 export SDC_FILE       = $(HGE_ROOT)/constraints/hge_fast_func.sdc
 export HGE_SDC        = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_SCRIPT = $(HGE_FAST)/synth.tcl

@@ -272,9 +272,30 @@ proc buffered_from {net} {
   return ""
 }
 
+# Spare cells of release 2.0: named spare_*, every input on a tie-low cell
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[is_spare $inst]} {
+    if {[string match SDFH* $master]} { incr spare_flops }
+    continue
+  }
   if {[string match DFF* $master]} {
     fail "[$inst getName] is not a scan flop"
   }
@@ -342,6 +363,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 puts "Scan chains: $chain_count, lengths $lengths"
+puts "Spare flops, tied and outside the chains: $spare_flops"
 if {$chain_count != 17} {
   fail "$chain_count scan chains, expected 17"
 }

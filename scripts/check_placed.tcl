@@ -47,7 +47,38 @@ estimate_parasitics -placement
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }
-if {[string trim $setup_report] ne ""} {
+# The clock pins of release 2.0's spare flops are tied low, so they are
+# the only unclocked register pins allowed
+set kept {}
+set spare_clocks 0
+foreach line [split $setup_report \n] {
+  if {[regexp {^\s*(spare_[0-9]+_SDFH[^/]*)/CLK\s*$} $line -> name]} {
+    set inst [[ord::get_db_block] findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+      }
+    }
+    if {$tied} {
+      incr spare_clocks
+      continue
+    }
+  }
+  lappend kept $line
+}
+set lines $kept
+set kept {}
+foreach line $lines {
+  if {[regexp {There (are|is) ([0-9]+) unclocked register/latch pins?} $line -> verb count] && $count == $spare_clocks} {
+    continue
+  }
+  lappend kept $line
+}
+set kept [join $kept \n]
+puts "Spare flop clocks, tied low: $spare_clocks"
+if {[string trim $kept] ne ""} {
   puts $setup_report
   fail "check_setup reports unconstrained or unclocked items"
 }

@@ -139,12 +139,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Flops outside every chain
 # ---------------------------------------------------------------------------
 
+# Spare cells of release 2.0: named spare_*, every input on a tie-low cell
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 set outside {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && ![dict exists $chained [$inst getName]]} {
+    if {[is_spare $inst]} {
+      incr spare_flops
+      continue
+    }
     lappend outside [$inst getName]
   }
 }
+puts $trace "spare flops, tied and outside the chains: $spare_flops"
 if {[llength $outside]} {
   puts $trace "coverage FAIL [llength $outside] flops outside every chain, first [lindex $outside 0]"
 } else {

@@ -10,6 +10,8 @@ VIEWS_GDS      ?= $(PWR_RESULTS)/6_final.gds
 VIEWS_DESIGN   ?= $(ECO_SOURCE)/design.json
 VIEWS_RTL      ?= $(ECO_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 VIEWS_SDC      ?= $(VIEWS_DATABASE:.odb=.sdc)
+VIEWS_SDC_func  ?= $(ROOT)/constraints/hge_func.sdc
+VIEWS_SDC_shift ?= $(ROOT)/constraints/hge_shift.sdc
 VIEWS_FOLDER   ?= $(ROOT)/build/views
 VIEWS_THREADS  ?= 4
 VIEWS_JOBS     ?= 3
@@ -44,6 +46,18 @@ VIEW_POWER_READ := $(VIEW_POWER:$(VIEWS_FOLDER)/%=$(VIEWS_READ)/%.txt)
 views:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -j $(VIEWS_JOBS) views-all
 
+# Release 2.0's views, from its final database and the speed grade's RTL
+# and constraints, in a folder of their own
+FAST_VIEWS_RESULTS := $(ROOT)/build/fast/flow/results/asap7/hge/base
+
+.PHONY: fast-views
+fast-views: $(FAST_SOURCE_STAMP)
+	HGE_CLK_PERIOD=800 $(MAKE) --no-print-directory -f $(ROOT)/Makefile -j $(VIEWS_JOBS) views-all \
+	  VIEWS_DATABASE=$(FAST_VIEWS_RESULTS)/6_final.odb VIEWS_GDS=$(FAST_VIEWS_RESULTS)/6_final.gds \
+	  VIEWS_DESIGN=$(FAST_SOURCE)/design.json VIEWS_FOLDER=$(ROOT)/build/views_fast \
+	  VIEWS_RTL="$(FAST_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(FAST_SOURCE)/rtl/*.sv)))" \
+	  VIEWS_SDC_func=$(ROOT)/constraints/hge_fast_func.sdc
+
 ifneq ($(filter views-%,$(MAKECMDGOALS)),)
 
 # ---------------------------------------------------------------------------
@@ -76,11 +90,11 @@ $(foreach corner,$(VIEWS_CORNERS), \
   $(eval VIEWS_HASH_hge_top_$(corner).spef := \
     $(call views_hash,$(VIEWS_SCRIPTS)/extract.tcl,$(VIEWS_DATABASE_SUM) $(corner))) \
   $(eval VIEWS_HASH_hge_top_$(corner).lib := \
-    $(call views_hash,$(VIEWS_SCRIPTS)/liberty.tcl $(ROOT)/constraints/hge_func.sdc,$(VIEWS_HASH_hge_top_$(corner).spef))))
+    $(call views_hash,$(VIEWS_SCRIPTS)/liberty.tcl $(VIEWS_SDC_func),$(VIEWS_HASH_hge_top_$(corner).spef))))
 
 $(foreach mode,$(VIEWS_MODES), \
   $(eval VIEWS_HASH_hge_top_$(mode).sdc := \
-    $(call views_hash,$(VIEWS_SCRIPTS)/constraints.tcl $(ROOT)/constraints/hge_$(mode).sdc, \
+    $(call views_hash,$(VIEWS_SCRIPTS)/constraints.tcl $(VIEWS_SDC_$(mode)), \
                       $(VIEWS_HASH_hge_top_slow.spef) $(VIEWS_HASH_hge_top_fast.spef))))
 
 VIEWS_HASH_hge_top_power := $(call views_hash,$(POWER_SOURCES) $(VIEWS_SDC),$(VIEWS_HASH_hge_top_slow.spef))
@@ -175,7 +189,7 @@ $(VIEWS_FOLDER)/hge_top_$(1).lib: $(call views_stamp,hge_top_$(1).lib) \
                                   | $(VIEWS_FOLDER)/hge_top_$(1).spef $(VIEWS_DATABASE)
 	$$(views_start)
 	HGE_DATABASE=$(VIEWS_DATABASE) HGE_CORNER=$(1) HGE_SPEF=$(VIEWS_FOLDER)/hge_top_$(1).spef \
-	HGE_FUNC_SDC=$(ROOT)/constraints/hge_func.sdc HGE_VIEW=$$@.partial \
+	HGE_FUNC_SDC=$(VIEWS_SDC_func) HGE_VIEW=$$@.partial \
 	  $$(call views_run,liberty.tcl,views_liberty_$(1))
 	grep -q 'timing_type : setup_rising' $$@.partial || { echo "views: $$(@F) has no setup arc" >&2; exit 1; }
 	$$(views_keep)
@@ -190,7 +204,7 @@ define views_mode_rules
 $(VIEWS_FOLDER)/hge_top_$(1).sdc: $(call views_stamp,hge_top_$(1).sdc) \
                                   | $(VIEW_SPEF) $(VIEWS_DATABASE)
 	$$(views_start)
-	HGE_DATABASE=$(VIEWS_DATABASE) HGE_MODE_SDC=$(ROOT)/constraints/hge_$(1).sdc \
+	HGE_DATABASE=$(VIEWS_DATABASE) HGE_MODE_SDC=$(VIEWS_SDC_$(1)) \
 	HGE_SLOW_SPEF=$(VIEWS_FOLDER)/hge_top_slow.spef HGE_FAST_SPEF=$(VIEWS_FOLDER)/hge_top_fast.spef \
 	HGE_VIEW=$$@.partial \
 	  $$(call views_run,constraints.tcl,views_constraints_$(1))

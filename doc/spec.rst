@@ -906,3 +906,127 @@ the gated share of flops, the idle and quarter-load power ratios, the scan
 shift through every chain, and a four-state reset simulation in which no
 control output is unknown after reset. Figures that rest on the
 typical-only SRAM views are marked as estimates in the run records.
+
+11. Speed grade, release 2.0
+============================
+
+11.1 Clocks and budgets
+-----------------------
+
+Release 2.0 runs ``clk`` at 800 ps (1.25 GHz) at SS, 0.63 V, 100 C, with
+hold checked at SS and FF in both modes. ``cfg_clk`` stays at 4 ns, the
+shift mode at 10 ns, and the uncertainties, derates and port delays in
+ns are those of section 9. The functional constraints take the period
+from ``HGE_CLK_PERIOD`` (``constraints/hge_fast_func.sdc``), which the
+flow and the sign-off configuration ``signoff/hge_fast.toml`` set to 800.
+The block's share of each port path follows in the following table.
+
+==========================  ========  ===========  ================  ==============
+Ports                       Clock     Period (ps)  External (ps)     Block (ps)
+==========================  ========  ===========  ================  ==============
+``smp_*``                   clk       800          355               418
+``ftr_*``                   clk       800          400               373
+``axi_*``                   clk       800          490               283
+``cfg_*``                   cfg_clk   4,000        2,000             1,880
+``scan_*``, chains 0-15     clk       800          240 (30%)         533
+==========================  ========  ===========  ================  ==============
+
+The register bridge's crossings are bounded by one ``clk`` period, now
+800 ps, which the two-edge synchronizers still precede. A ``cfg_clk``
+period holds five ``clk`` periods. The bridge's acknowledge and
+``core_ready`` take up to 12.8 ns to reach the ``cfg_clk`` side, which is
+16 ``clk`` cycles, so the derivation of section 2.3 sums to 23 cycles and
+the 32-cycle minimum of ``rst_n`` leaves 9 cycles for the AXI port. The
+8-cycle minimum of ``cfg_rst_n`` stands.
+
+11.2 Logic
+----------
+
+The function, the throughput of one sample per 8 cycles and the hit
+latency of 15 cycles are those of release 1.2. The speed grade's RTL is
+release 1.2's with one patch (``fast/speed_grade.patch``). Each miss
+counter is held as two 16-bit halves and a flag that marks the low half
+all ones, so the high half steps in the cycle of the low half's wrap, no
+carry is ever pending and every read and counter write is exact as in
+section 6 of the interface specification. The lookup queue keeps its
+oldest entry in a head register, the binner selects a bank's list entry
+before the bank, the refill address is a 19-bit sum with its upper 13
+bits selected between the base and its increment, and the multipliers
+take Booth digits of their multiplier operand encoded and registered a
+stage earlier. Run record R18 gives each change with its reason.
+
+Registers that load on a port handshake in the cycle of the handshake
+(the output register and skid of ``ftr_*``, the AXI request register
+and skid, the binner's head and spare sample registers and the batch
+timer) keep their enable as a multiplexer. A clock gate's clock arrives
+about 100 ps ahead of its registers', and its enable setup is 57 to
+101 ps, so those port paths missed their budget by 40 to 65 ps through a
+gate.
+
+11.3 Power budget
+-----------------
+
+Standard-cell power at full load is bounded by release 1.2's energy per
+sample, 42.605 mW x 1.25 / 1.125 = 47.3 mW at TT with the bench's
+workload at 800 ps. The idle and quarter-load bounds of 15% and 40%,
+the SLVT share of at most 32% and the gated share of at least 85% of
+section 8.3 stand. LVT is the primary flavour. SLVT is left to repair on
+critical paths, and a flavour stage after the routed ECO puts cells in
+RVT, and SLVT cells in LVT, where every endpoint keeps 15 ps of setup
+and 5 ps of hold at both corners.
+
+11.4 Floorplan and clock tree
+-----------------------------
+
+The outline, pin edges, macro columns and power grid are those of
+section 7, and the clock tree and gate clones are built as in section
+8.2. At 800 ps the SRAMs' read data keep more than 90 ps at the tree,
+the lanes' interpolators lie within 35 um of their line SRAMs, the
+output FIFOs sit at the east edge next to the ``ftr_*`` pins, and the
+AXI read unit lies under the middle of the north edge, so no macro
+moved. The tag SRAMs' write data and address, the register arrivals'
+spread of about 94 ps at SS and the ``ftr_ready`` and ``axi_arready``
+input wires are what the floorplan and tree leave to the next run
+(run record R18, section 6).
+
+11.5 Spare cells
+----------------
+
+Spare cells for metal-only changes are placed after global placement
+(``fast/spare_cells.tcl``) in clusters of 12 on a regular grid over the
+standard-cell area, clear of the SRAMs and the core edge. A cluster
+holds the cells that the likely changes need, as given in the following
+table; a 2:1 multiplexer is built from the AOI22 and the two inverters,
+since the library has no MUX2 cell.
+
+=========================  ===========  =============================================
+Cell                       Per cluster  Use
+=========================  ===========  =============================================
+``TIELOx1_ASAP7_75t_L``    1            ties every input of the cluster low
+``INVx2_ASAP7_75t_L``      2            inversion, multiplexer select and output
+``BUFx2_ASAP7_75t_L``      1            delay and fanout
+``NAND2x1_ASAP7_75t_L``    1            logic
+``NOR2x1_ASAP7_75t_L``     1            logic
+``AOI21x1_ASAP7_75t_L``    1            logic
+``OAI21x1_ASAP7_75t_L``    1            logic
+``AOI22x1_ASAP7_75t_L``    1            logic, multiplexer
+``XOR2x1_ASAP7_75t_L``     1            parity and compare
+``XNOR2x1_ASAP7_75t_L``    1            parity and compare
+``SDFHx1_ASAP7_75t_L``     1            a register
+=========================  ===========  =============================================
+
+The grid is 14 by 7 points at a pitch of about 19.4 um, of which 18 lie
+on an SRAM or the edge, so 80 clusters and 960 cells are placed, 1.0% of
+the standard cells at global placement. Every input of a spare,
+the flop's clock, scan enable and scan input included, is on its
+cluster's tie-low cell, and every output is open. The combinational
+spares and the tie cells are ``dont_touch``, so repair and the tree
+builder leave them. The flops are not, since the tree builder stops on a
+``dont_touch`` flop, but with their clock tied low they are no clock
+sinks. No chain reaches a spare flop, whose scan input is tied, so the
+scan checks count them apart. Equivalence compares the synthesized
+netlist with the final one, in which the spares have no load. They add
+leakage only. Their names are ``spare_NNN_CELL``, and their table
+(``doc/spare_cells.rst``) is generated from the final database by
+``fast/spare_table.py``. A metal-only change clears ``dont_touch`` on
+the spare that it uses before connecting it.

@@ -35,15 +35,22 @@ foreach name {HGE_DATABASE HGE_SPARE_REPORT} {
 # Plan
 # ---------------------------------------------------------------------------
 
+# Cells are compared without their threshold flavour, since a flavour
+# stage may put a spare flop, which is not dont_touch, in another one
+proc cell_of {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} cell
+  return $cell
+}
+
 set per_cluster [dict create]
 set planned     [dict create]
 set clusters    -1
 set file [open $::env(HGE_SPARE_REPORT)]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^per cluster (\S+) (\d+)$} $line -> name count]} {
-    dict set per_cluster $name $count
+    dict set per_cluster [cell_of $name] $count
   } elseif {[regexp {^master\s+(\S+)\s+(\d+)$} $line -> name count]} {
-    dict set planned $name $count
+    dict set planned [cell_of $name] $count
   } elseif {[regexp {^clusters\s+(\d+) } $line -> count]} {
     set clusters $count
   }
@@ -66,15 +73,17 @@ if {$block eq "NULL"} { cannot_run "no block in $::env(HGE_DATABASE)" }
 # Spare instances
 # ---------------------------------------------------------------------------
 
-set spares  [dict create]
-set found   [dict create]
-set members [dict create]
+set spares    [dict create]
+set found     [dict create]
+set members   [dict create]
+set flavoured [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_\d+)_} [$inst getName] -> label]} continue
   set master [[$inst getMaster] getName]
   dict set spares [$inst getName] $label
-  dict incr found $master
-  dict incr members $label,$master
+  dict incr found [cell_of $master]
+  dict incr members $label,[cell_of $master]
+  dict incr flavoured $master
 }
 if {![dict size $spares]} {
   problem "no spare cells in the database"
@@ -177,5 +186,8 @@ dict for {name label} $spares {
 
 set total 0
 dict for {name count} $found { incr total $count }
-puts "spare_cells: $total cells in [llength $labels] clusters, [dict size $found] masters"
+puts "spare_cells: $total cells in [llength $labels] clusters, [dict size $found] cells"
+foreach master [lsort [dict keys $flavoured]] {
+  puts [format "spare_cells: %-28s %5d" $master [dict get $flavoured $master]]
+}
 finish

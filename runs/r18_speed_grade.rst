@@ -1,0 +1,262 @@
+======================================================================
+R18 Release 2.0: the 1.25 GHz speed grade
+======================================================================
+
+1. Run
+======
+
+Run R18 moves ``hge`` from 889 ps to 800 ps on ``clk`` at SS (0.63 V,
+100 C) as release 2.0, the 1.25 GHz speed grade. The function, outline,
+pin edges, SRAMs, lanes, modes, resets and port delays are those of
+releases 1.2 and 1.3. The run has three parts: a placed trial of release
+1.2's RTL at 800 ps that finds what holds the clock (section 2), RTL
+changes for the path classes it names (section 3), and a new layout from
+the speed grade's RTL with the flow of release 1.x as its base (sections
+4 to 6).
+
+Release 1.x's RTL, the ECO patch and every input of its stages are
+unchanged. The speed grade's RTL is release 1.2's patched copy with one
+more patch, ``fast/speed_grade.patch``, built into ``build/fast/source``,
+and its stages run the same rules of the Makefile with ``GRADE = fast``
+in ``build/fast/flow``. Each stage hash of release 1.x is the same string
+before and after the change; ``make -q final``, ``make -q eco-final`` and
+``make -q pwr-final`` answered "up to date" in the build folder of
+releases 1.1 to 1.3 at ``010d8f4`` and at ``942a3b7``, and ``make -n
+views-all`` there rebuilds only the manifest, as at ``8390d76``.
+
+2. What holds the clock
+=======================
+
+2.1 Trial
+---------
+
+The trial took release 1.2's RTL through synthesis, floorplan, global
+placement with scan stitching, placement and the flow's placement repair
+at 800 ps, with the flow of release 1.x unchanged but for the period
+(``constraints/hge_fast_func.sdc``), in a build folder of its own at 8
+threads. Clocks are ideal until the tree, scan flops and clock gates are
+in, and the derates and uncertainty are sign-off's. The endpoint counts
+at each step are given in the following table.
+
+======================================  ==========  ===========  ===========  ===========
+Step (trial, SS)                        WNS (ps)    below 0      below -50    below -100
+======================================  ==========  ===========  ===========  ===========
+Floorplan repair, no wires              -129.3      729          n/a          n/a
+Detailed placement                      -183.8      1,196        832          567
+Placement repair                        -53.1       489          1            0
+Clock tree and its repair               -94.7       663          95           2
+======================================  ==========  ===========  ===========  ===========
+
+Release 1.1 at 889 ps left placement repair at -6.9 ps and the tree's
+repair at -22.3 ps (run R14's logs), so the same flow at 800 ps starts
+about 46 ps further back at placement and 72 ps at the tree.
+
+2.2 Register paths by class
+---------------------------
+
+The worst setup paths after placement repair, by endpoint group, are
+given in the following table with the depth of the worst path in cells
+and its flavours (LVT, SLVT, RVT). The last column gives the same group in
+release 1.1's routed database (R14) with real clocks, less the 89 ps of
+the shorter period, as ``scripts/path_classes.tcl`` reads it with
+R14's extraction.
+
+==========================================  =====  ========  =====  ========  ============
+Endpoint group                              Count  WNS (ps)  Depth  L/SL/R    R14 - 89 ps
+==========================================  =====  ========  =====  ========  ============
+``refill.ar_addr``                          17     -53.1     24     1/23/0    -78.9
+``interp.feature.x_product``                30     -46.6     25     12/13/0   -78.9
+``u_binner.next_slot``                      4      -38.4     15     14/1/0    -72.4
+``scale.product_low``                       21     -37.9     26     11/15/0   -63.2
+``interp.feature.y_high``                   37     -37.9     28     13/15/0   -78.0
+``refill.index_value``                      3      -37.6     24     9/15/0    -73.6
+``scale.scaled_cell``                       14     -37.1     20     15/5/0    -69.8
+``interp.feature.z_high``                   13     -35.8     26     13/12/1   -76.3
+``scale.product_high``                      6      -33.6     22     21/0/1    -49.7
+``refill.term_z0``, ``term_y0``             6      -31.3     25     20/5/0    -34.7
+``tag_check.line_valid``                    320    -19.1     24     20/4/0    -77.8
+``u_regs.misses``                           8      -17.4     22     1/21/0    -78.1
+==========================================  =====  ========  =====  ========  ============
+
+Before placement repair the order was ``tag_check.line_valid`` (512
+endpoints, -183.8 ps, from ``lookup_queue.read_pointer`` through a 16:1
+head select), ``scale.product_low`` (-169.8), ``interp.feature.y_high``
+(-168.5), ``z_high`` (-158.2), ``x_product`` (-148.1) and
+``scale.product_high`` (-144.6). In R14's routed database 2,179 endpoints
+lie within 89 ps, so they would fail at 800 ps as they are. Its last
+endpoint is bit 31 of level 15's miss counter, an 18-gate carry chain all
+in SLVT from ``u_regs.misses[481]``, captured 70 ps early by its gate
+clone (run record R14, section 3), and 147 counter bits lie within 89 ps.
+
+Each class has its own cause. The miss counter and the refill address
+are ripple carries already in SLVT, so sizing has nothing left. The
+products spend 100 to 140 ps in the fanout tree of their multiplier
+operand and its Booth encoding before the partial products. The line
+valid bits, the lookup queue's pointers and the line SRAM's write data
+start at the queue's read pointer, whose 16:1 head select feeds the pop,
+the valid clear and the SRAM. The binner's list reads carry the bank
+select at their leaves, with a fanout tree of 166 loads.
+
+2.3 SRAM paths
+--------------
+
+The SRAM paths at 800 ps are given in the following table: the least
+slack into each macro's address, data and write enable, and out of its
+read data, at the trial's placement repair (ideal clocks) and at its tree
+(propagated clocks, placement parasitics).
+
+=================================  ===============  ===============
+Path (worst of both lanes or banks)  Placement (ps)   Tree (ps)
+=================================  ===============  ===============
+Tag SRAM address in                +1.1             -8.2
+Tag SRAM write data in             +9.7             -7.2
+Tag SRAM read data out             +166.4           +144.9
+Line SRAM address in               +246.6           +200.7
+Line SRAM write data in            +29.5            +14.5
+Line SRAM read data out            +429.6           +390.5
+Sort bank address in               +243.3           +110.6
+Sort bank read data out            +426.4           +512.9
+=================================  ===============  ===============
+
+The tag SRAM's inputs are the tight ones. In R14's routed database its
+write data and address had 14.5 and 32.6 ps at 889 ps, from
+``tag_check.checked_line`` through 17 to 19 cells, so at 800 ps they are
+-74.5 and -56.4 ps unless their paths change. Read data out of every SRAM
+keeps more than 100 ps.
+
+2.4 Port paths
+--------------
+
+At 800 ps the port delays leave 445 ps inside the block for ``smp_``,
+400 ps for ``ftr_`` and 310 ps for ``axi_``, and 418, 373 and 283 ps
+once the 27 ps of setup uncertainty are taken off. Every input path that fails
+ends at a clock gate's enable: ``smp_valid`` at the binner's input gate,
+``ftr_ready`` at the output register's gate and ``axi_arready`` at the
+AXI request register's gate. At the trial's tree these read -11.8, -44.0
+and -44.8 ps. A gate's clock arrives about 100 ps before its registers'
+(307.6 against 405.4 ps at the ``axi_arready`` gate), and its enable
+setup is 57 ps for ICGx4 and 101 ps for ICGx8DC, so a port path to a gate
+has about 200 ps less than one to a register. The output paths keep
++39.1 ps (``axi_araddr``), +125.0 ps (``ftr_valid``) and +249.6 ps
+(``smp_ready``) at the tree. In R14's routed database the same inputs
+had +79.3, +73.5 and +23.3 ps at 889 ps, and ``axi_araddr`` +55.7 ps.
+
+2.5 Clock gates and skew
+------------------------
+
+The gate clone delays do not depend on the period. Release 1.3 ends with
+every register gate clone within 20.3 to 59.8 ps at SS (run record R17),
+and the clock skew read by sign-off is 62.7 ps. At the trial's tree the
+registers' arrivals at SS lie between 311 and 440 ps, and most gated
+branches end within a few ps of their mean.
+
+2.6 Fixes planned
+-----------------
+
+Each class got the fix given in the following table, with the gain
+expected before it was made.
+
+========================  ===================================================  ================
+Class                     Fix                                                  Expected gain
+========================  ===================================================  ================
+Miss counters             Two 16-bit halves and an all-ones flag of the low    150 ps or more
+                          half, so the high half steps in the cycle of the
+                          wrap and no carry is pending; exact reads
+Lookup queue head         Head entry in its own register, loaded on a pop      150 ps on line
+                          from the entry behind it; one 2:1 bypass mux         valid, 50 to
+                                                                               100 elsewhere
+Binner list reads         Bank select as the last 2:1 mux                      100 ps unrepaired
+Refill address            19-bit sum of base and index, the upper 13 bits      about 300 ps
+                          selected between the base and its increment          unrepaired
+Corner index              The x corner's cell + 1 registered a state earlier   about 120 ps
+Products                  Booth digits of the multiplier operand encoded a     60 to 120 ps per
+                          stage earlier and registered                         group
+Port paths to gates       Registers that load on a port handshake keep their   the gate's early
+                          enable as a multiplexer (synthesis)                  clock and setup,
+                                                                               100 ps or more
+========================  ===================================================  ================
+
+3. RTL changes
+==============
+
+3.1 Changes
+-----------
+
+The speed grade's patch makes the following changes, each for the class
+of section 2 named with it. None adds a stage, a multicycle or a false
+path, and the function at the ports is cycle for cycle release 1.2's.
+
+- Miss counters (``u_regs.misses``, section 2.2). Each counter is a low
+  and a high 16-bit half and a flag that is 1 exactly when the low half
+  is all ones. A counter write loads the flag from the written data, an
+  increment from the low half's compare with 0xFFFE. The high half steps
+  in the cycle of the low half's wrap, enabled by the flag, so no carry
+  runs through more than 16 bits and none is ever pending. The read
+  returns both halves as they stand, so every read is exact, and the
+  read path into the bridge's read register is unchanged.
+- Lookup queue head (``tag_check.line_valid``, the queue's pointers and
+  the line SRAM's write data). The oldest entry is kept in a head
+  register, loaded on a pop from the entry behind it, which the read
+  pointer plus one selects a cycle ahead, or from the checked lookup when
+  the queue is empty or holds one entry. The head fields come from
+  flops through one 2:1 bypass in place of a 16:1 select on the pointer.
+- Binner list reads (``u_binner.next_slot``, ``release_slot``). Each
+  bank's entry is selected first and the bank select is the last 2:1
+  multiplexer.
+- Refill address (``refill.ar_addr``) and corner index
+  (``refill.index_value``). The index reaches address bit 18 only, so the
+  address is a 19-bit sum of base and index, and its upper 13 bits select
+  between the base and its increment, registered a state earlier. The x
+  corner's cell plus one is registered a state earlier too.
+- Products (``interp.feature.x_product``, ``y_high``, ``z_high``,
+  ``scale.product_low``, ``product_high``, ``refill.term_y0``,
+  ``term_z0``). Every multiplier operand is known a stage ahead, so its
+  radix-4 Booth digits are encoded there and registered in place of the
+  operand, and the product stage selects its partial products from the
+  registered digits. The line register holds corner 2p and the 9-bit
+  difference of corner 2p + 1 from it, computed after the line SRAM
+  read, so the x product starts from a register.
+
+The changes were checked beside the bench. An unbounded proof (sby,
+``abc pdr``) found the old and new register files equal at every output
+from reset with free inputs, a k-induction proof of depth 4 did so for
+the old and new lookup queue under the credit rule that keeps it from
+overflowing, and the Booth functions matched the product for every
+19-bit signed and 11-bit unsigned operand pair. Each proof failed on a
+mutated copy. These proofs ran beside the work and are not among the
+project's checks.
+
+3.2 Function
+------------
+
+The locked bench passes on the speed grade's RTL at 0.8 ns, with 8
+cycles per sample at full hit rate and a hit latency of 15 cycles, as
+``signoff run signoff/hge_fast.toml --only design,bench`` and CI's
+function run of ``signoff/hge_fast.toml`` at ``ed22a4d`` report. That
+run reached 99.26% of lines and 98.72% of branches and caught 26 of 30
+mutants over all modules and 18 of 20 in control logic, at the bars of
+the limits. Three survivors are release 1.2's (specification, section
+10.3). The fourth is new: bit 11 of lane 0's
+``refill.cell_y_digits`` inverted, a Booth digit register of the speed
+grade. No test answers it yet (section 8). The miss counter unit bench
+(``tests/miss_counter_tb.sv``, ``make fast-miss-counter``) checks a read
+in every cycle around a wrap at every bit, counter writes from four
+cycles before to four after a miss and right after a low-half wrap, and
+20,000 random cycles; it passes on release 1.2's RTL and on the speed
+grade's, and fails on a copy in which an increment wins over a write in
+the same cycle.
+
+3.3 Synthesis
+-------------
+
+The speed grade has its own synthesis script (``fast/synth.tcl``),
+release 1.x's but for one step. Registers that load on a port handshake
+in the cycle of the handshake have their enable turned into a
+multiplexer (``dffunmap -ce-only``) before the clock gates are inferred,
+so a port path ends at a register's data pin instead of a gate's enable.
+These are the output register and skid of ``ftr_*``, the AXI request
+register and skid, the binner's head and spare sample registers and its
+batch timer, 384 flops in all. On release 1.2's RTL this takes the
+inferred and instantiated gates from 440 to 434. The AXI read unit's R
+input register keeps its gate, whose enable comes from ``axi_rvalid``
+(design review row SG-03).

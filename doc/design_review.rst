@@ -1055,3 +1055,329 @@ following table.
        differs from the start's, and stops where a cell's final master is
        not its last listed one (seen to stop on such a list).
      - sign-off frozen check
+
+4. Review of release 2.0
+========================
+
+Release 2.0 is the 1.25 GHz speed grade of releases 1.2 and 1.3, built
+afresh at 800 ps from release 1.2's RTL with the speed grade's patch, its
+own synthesis step, spare cells and a flavour recovery stage
+(specification, section 11). The patch, the synthesis and spare cell
+scripts, the functional constraints, the sign-off configuration and the
+changed own checks were reviewed against the specification, the interface
+specification and run record R18, sections 1 to 3, and each case was
+worked through the patched RTL and the speed grade's synthesized netlist.
+The RTL changes were also compared with release 1.2's by k-induction
+proofs (SBY with z3), an equivalence run in Yosys, exhaustive simulation
+of the products and a side-by-side simulation of the two interpolators,
+each of which failed on a mutated copy. These comparisons are not among
+the project's checks, and no layout of release 2.0 was timed for this
+review, so the timing rows rest on R18's trial and on release 1.x's
+routed figures. The patch reviewed is the one that run R18's release
+build takes (commit ``cd2cdbb``). The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SG-01
+     - A miss counter is read in the cycle after its low half wraps, and a
+       counter write meets an increment. The high half steps at the same
+       edge as the wrap, enabled by the flag, and the flag is loaded from
+       the written data on a write and from the compare with 0xFFFE on an
+       increment. A read returns both registers as they stand, so
+       0x0001_FFFF plus one miss reads 0x0002_0000 from the next edge on,
+       and no carry is ever pending. A write wins and the increment of its
+       cycle is lost, as the interface specification (section 8) states.
+       A written 0x1234_FFFF sets the flag, and the next miss gives
+       0x1235_0000. Reset clears both halves and the flag. A level
+       belongs to one lane, so both lanes never step one counter, and two
+       counters stepping in one cycle are independent. The increment edge
+       is the one after ``miss_event`` as in release 1.2, so the register
+       gate's wake terms (``miss_valid`` a cycle ahead, ``miss_event``,
+       the lanes' busy flags) open exactly the edges that they opened
+       before. A k-induction proof found the split counters equal to
+       release 1.2's 32-bit counters at every output and counter in every
+       cycle from reset, with free inputs, and the unit bench passed with
+       seeds 1 and 7 (19,296 and 19,325 reads checked).
+     - none
+     - None needed. The unit bench failed on three mutated flags (not
+       loaded on a write, reset to 1, compared with 0xFFFF).
+     - tests/miss_counter_tb.sv (make fast-miss-counter), which clocks
+       the register file ungated; test=registers (exact counts through
+       the gated register clock, level 15 taken across both halves' wrap
+       from 0xFFFF_FFF0)
+   * - SG-02
+     - The AXI request register drives ``axi_araddr`` with 800 - 490 - 27
+       = 283 ps inside the block. Run record R18 (section 2.4) quotes 310,
+       400 and 445 ps, which leave out the setup uncertainty that the
+       specification (sections 9.2 and 11.1) subtracts. At the trial's
+       tree the path keeps +39.1 ps. In R14's routed database the same
+       path used 316 ps of its 372 ps (+55.7 ps at 889 ps), so a layout
+       like release 1.1's misses by 33 ps. The multiplexer that now feeds
+       the register's data pin does not touch the path from its output to
+       the port.
+     - medium
+     - Run record R18 now gives the specification's 418, 373 and 283 ps.
+       Placing the request register (``axi_araddr``, ``axi_arid``,
+       ``axi_arvalid``) at the north pins before the tree, with its clock
+       within 30 ps of the mean arrival, is left to the next layout run.
+     - sign-off slack and port budgets (func, SS); not covered before
+       routing
+   * - SG-03
+     - ``axi_rvalid`` still ends at a clock gate's enable. The R input
+       register (``r_data``, ``beat_id``, ``beat_error``, 70 flops) loads
+       on ``axi_rvalid & axi_rready`` through a fine gate clocked from
+       ``clk``, the one gate enable that a port reaches in the speed
+       grade's synthesized netlist. Its clusters of more than 20
+       registers get ICGx8DC clones, whose enable setup is 101 ps, and a
+       clone is clocked 20 to 100 ps ahead of its registers, so the port
+       path keeps 80 to 160 ps of its 283 ps for the input buffer, the
+       AND and the wire to three clones. R18's trial did not list it
+       among the failing inputs but gives no figure. The specification
+       (section 8.2) calls this register ungated.
+     - low
+     - Add the R input register to the synthesis script's list of port
+       registers, so that its enable becomes a multiplexer as for the
+       other three port handshakes.
+     - sign-off slack and port budgets (func, SS)
+   * - SG-04
+     - ``axi_arready`` now drives multiplexer selects in place of gate
+       enables. In the synthesized netlist no gate enable remains in the
+       cone of ``smp_valid``, ``ftr_ready`` or ``axi_arready``, which end
+       at 149, 169 and 75 flop data pins. ``axi_arready`` reaches the
+       request register and skid through ``output_free`` and the
+       arbitration's ``request_wake`` term, a data pin of the ungated
+       ``request_clock_on`` register. Setup needs two buffer levels, a
+       multiplexer and a flop's setup inside 283 ps. Hold at FF is now
+       judged at the registers' own clock, 20 to 100 ps later than the
+       gate's, with a minimum input delay of 0 from the mean arrival, so
+       hold repair may put delay cells on these inputs, which take from
+       the 283 ps.
+     - low
+     - None needed in the RTL. Any hold buffers on the three handshake
+       inputs should be read against their setup in the routed figures.
+     - sign-off slack (setup at SS, hold at FF) and port budgets
+   * - SG-05
+     - A tag SRAM write at 800 ps. An SRAM input path has 773 - 55 = 718 ps
+       (specification, section 9.3). The tag SRAM's address and write data
+       come from ``tag_check.checked_line`` through the write buffer's
+       line compare, its priority pick and the 10:1 tag select, 17 to 19
+       cells that the patch does not change. They read -8.2 and -7.2 ps
+       at the trial's tree, and release 1.1's routed paths less 89 ps give
+       -56.4 and -74.5 ps. Taking the SRAM clock from the trunk moves setup
+       away from these inputs, and the flow's lead step only moves SRAM
+       clocks up. The read data keep +144.9 ps, and the specification
+       (section 11.4) leaves these inputs to the next run.
+     - high
+     - Not settled by the patch. Register the buffer's pick (the oldest
+       writable entry's address and tag) a cycle ahead, so that the SRAM
+       inputs start at flops through the lookup/write multiplexer, or clock
+       the tag SRAM later through a delay below its gate clone, taken from
+       the read path's spare, with input hold then repaired at FF.
+     - sign-off slack (func, SS); make fast-own-checks (slack)
+   * - SG-06
+     - An SRAM read at 800 ps with the SRAM's clock taken from the trunk.
+       Each buffer moved up (about 40 ps at SS) adds to the read path and
+       to input hold and takes from input setup. Read data keep +426.4 and
+       +512.9 ps (sort banks), +390.5 ps (line) and +144.9 ps (tag) at the
+       trial's tree. At FF an SRAM's clock to output, with its 10% early
+       derate, far exceeds a 40 ps lead and a register's hold, so read
+       data hold at every capturing register. The lead step stops where
+       input setup would fall under 60 ps, so the sort banks (+110.6 ps at
+       their address) take one buffer where R11 took one and two. A bank
+       then left below the 10 ps hold target gets delay cells from hold
+       repair, which its remaining setup pays for. The line and tag SRAMs
+       stay at their clones and hold by delay cells, as in release 1.x.
+     - none
+     - None needed.
+     - sign-off slack (setup at SS, hold at FF); the flow's SRAM lead
+       lines after the tree
+   * - SG-07
+     - Hold at FF in shift mode with more SLVT cells beside a chain hop.
+       An SLVT launching flop shortens its hop, and an RVT gate clocks its
+       cluster later. After the tree the flow times the hops for hold
+       beside the functional paths (the case analysis on ``scan_en`` is
+       lifted), and the routed ECO, the flavour swap and the recovery
+       stage load the routed constraints, in which a scan input is a timed
+       data pin for hold. Each swap is therefore judged on its hops at FF
+       and undone below the lower of its slack before and the margin. The
+       shift mode has the same tree and 8 ps of hold uncertainty, with
+       every gate passing the clock through its test enable, so a hop's
+       hold in shift equals its functional figure.
+     - none
+     - None needed.
+     - sign-off slack (shift, FF); make fast-own-checks (scan shift, which
+       is functional only)
+   * - SG-08
+     - A gate clone's 20 to 60 ps against 800 ps. An enable path into an
+       ICGx8DC clone with 60 ps of lead has 773 - 60 - 101 = 612 ps, and
+       into an ICGx4 clone 656 ps, against about 750 ps to a register.
+       The speed grade's flow has no step that brings clones into 20 to
+       60 ps. Release 1.3's clock stage and touch-up are not among its
+       stages, the recovery stage leaves gates alone, the flavour swap
+       puts gates in RVT (60.3 ps in R14), and the trial's tree clocked
+       the ``axi_arready`` gate 97.8 ps ahead of its registers. The own
+       checks judge every clone to 20 to 60 ps, so that target is likely
+       to be missed.
+     - medium
+     - Run release 1.3's gate range step (the clone's flavour or size, or
+       the flavour of the trunk buffer on its clock pin) after the tree
+       and again after the flavour swap.
+     - make fast-own-checks (targets, gate clone delays); make
+       clock-report (gate lead); sign-off slack
+   * - SG-09
+     - Static IR drop at the higher current. Release 1.3 read 1.63% at
+       40.936 mW of standard-cell power and 4.8 mW of macros. At the speed
+       grade's bound of 47.3 mW the drop scales to 1.63% x 52.1 / 45.7 =
+       1.86%, or 1.88% if only the standard cells' current counts. Release
+       1.2 to 1.3 lowered power by 4.1% and the drop by 1.2%, so the
+       scaling is an upper bound. The 2% limit is reached at about 50 mW.
+     - low
+     - None needed while the power goal of the sign-off configuration
+       (47.3 mW) holds.
+     - sign-off ir; sign-off goal standard_cell_power_mw
+   * - SG-10
+     - A spare flop in the recovery stage. The spare flops are not
+       ``dont_touch``, so the stage takes them as LVT candidates. Every pin
+       of a spare flop is constant, so its worst slack is taken as 1e30,
+       and the stage puts it in RVT in its first tier and keeps it, since
+       no endpoint changes. The spare check counts masters by name against
+       the plan, so its 80 flops come out as ``SDFHx1_ASAP7_75t_R``
+       against 80 planned ``SDFHx1_ASAP7_75t_L``, and the own checks fail
+       at the end of a full build. This follows from the scripts, since no
+       recovery stage of release 2.0 has run yet. The silicon is not
+       affected.
+     - medium
+     - Fixed before the release build. The spare check compares cells
+       without their flavour and lists the flavours found; it passed on a
+       copy with one spare flop in RVT and failed on copies with a spare
+       deleted, an output connected or ``dont_touch`` cleared.
+     - make fast-own-checks (spare cells), which will report it
+   * - SG-11
+     - A spare flop beside the tree builder and the scan stitcher. Its
+       clock, data, scan enable and scan input are on its cluster's
+       tie-low cell. The chains are stitched before the spare step, and
+       the restitch walks each chain from its ``scan_in`` port through
+       QN to SI, so it never reaches a tied scan input. The gate step
+       reconnects only a gate's own clock loads and the tree is built on
+       ``clk`` and ``cfg_clk`` alone, so a tied clock pin is no sink. The
+       placed check drops only the tied spare clock lines and their count,
+       and the scan trace and floorplan check count tied spare flops
+       apart. The scan shift simulation follows the stitched chains.
+       Equivalence compares the synthesized netlist with the final one, in
+       which the spares drive nothing.
+     - none
+     - None needed.
+     - make fast-own-checks (spare cells, scan shift); the placed check of
+       CI; sign-off equiv and lvs
+   * - SG-12
+     - The ``cfg_clk`` crossing at five ``clk`` periods per ``cfg_clk`` period.
+       The held address, data and direction launch at the ``cfg_clk`` edge that
+       raises the cross request, and the core takes them at the second ``clk``
+       edge after the synchronizer's first stage has caught the request, at
+       least 1,600 ps later, against a bound of 800 ps and a capture skew of at
+       most 120 ps. The read data and ``cross_ack`` launch at one ``clk`` edge,
+       and ``cfg_rdata`` loads at least two ``cfg_clk`` edges (8 ns) later. The
+       four-phase handshake does not depend on the ratio. The minimum ``rst_n``
+       of 32 cycles holds, though the bridge row of the specification's section
+       2.3 becomes 16 cycles (12.8 ns at 800 ps) and leaves the AXI port 9
+       cycles of margin instead of 10.
+     - none
+     - None needed in the design. Specification section 11.1 now gives
+       the derivation at 800 ps.
+     - sign-off crossings; test=resets and test=reset_sweep at 0.8 ns
+   * - SG-13
+     - The lookup queue's head register and stored flag. The cases are one
+       stored entry with a push in its pop cycle (the new head is the
+       incoming lookup), a full queue with a pop, the pass-through when
+       empty, reset, and the valid clear after an errored fill, which now
+       compares ``head_entry``. A k-induction proof found the queue equal
+       to release 1.2's at every output under the credit rule, and failed
+       on a copy without the bypass and on one that clears the flag at
+       every pop.
+     - none
+     - None needed.
+     - test=misses and test=errors (queue filled behind misses); sign-off
+       mutants seldom land here, and no formal check of the project
+       covers it
+   * - SG-14
+     - The binner's bank select as the last multiplexer. Each bank's head
+       and next entries are selected first, and the registers take the
+       bank's entry. Yosys proved all 6,677 equivalence points against
+       release 1.2's binner with one SRAM model in both, and reported 8
+       unproven on a copy that selects the other bank.
+     - none
+     - None needed.
+     - every bench run (release order against the model)
+   * - SG-15
+     - The refill address split and carry-save products. A base of
+       0xFFFF_FFF0 wraps through ``base_high_next``, which wraps to 0 as
+       the 32-bit sum did. ``base_high_next`` loads in the factor state
+       from a base loaded in the configuration state, and the base changes
+       only after the fill's last request leaves. The Booth digits and the
+       x cell plus one load in the configuration state from a cell loaded
+       at the grant edge. The terms are now formed in the sum state from
+       registered sum and carry rows. For every 10-bit cell and every
+       factor that can occur (1 to 64, their squares, both primes) and 2
+       million random vertex triples, the terms and the index equal
+       release 1.2's.
+     - none
+     - None needed.
+     - test=extremes (wrapping and odd bases); test=misses (addresses and
+       features)
+   * - SG-16
+     - Pre-encoded Booth digits and carry-save products in the scale and
+       interpolator stages. The digits load with the same enables as the
+       operands that they replace. The scale position equals release 1.2's for
+       every coordinate and every 11-bit resolution (134,217,728 cases). The
+       Booth product is exact for every pair at the interpolator's widths and
+       for every 11-bit multiplier with a stepped 18-bit multiplicand
+       (203,952,128 cases). The interpolators ran side by side for 40 million
+       cycles, 36 million results with corner-heavy and tie-heavy inputs,
+       without a mismatch, and copies with a wrong carry bit and a wrong tie
+       parity gave 575,920 and 36,865 mismatches in a million cycles.
+     - none
+     - None needed.
+     - every bench run (bit-exact features, rounding ties both ways);
+       sign-off mutants seldom land in the Booth functions
+   * - SG-17
+     - The line register's difference. The register holds corner 2p and
+       the 9-bit difference of corner 2p + 1 from it, which is exact for
+       two INT8 values, and the x product modulo 2^16 equals release
+       1.2's. Base, difference, digits and fraction load at the same
+       ``fetch_valid`` edge from the same choice of memory data, fill data
+       or a zero line, so a disabled level still gives 0. The side-by-side
+       run of SG-16 formed its inputs as the line read does.
+     - none
+     - None needed.
+     - every bench run; test=extremes (disabled levels)
+   * - SG-18
+     - Power of the ungated port registers. The binner's head and spare
+       sample registers (128 flops) now clock in every cycle. The speed
+       grade's netlist has 169 flops on ``clk`` outside every gate, against
+       41 in release 1.x's. At about 0.8 µW per flop this adds about 0.1 mW at
+       idle, 0.3 points on an idle ratio near 13.6%. The output and
+       request registers clock whenever their unit gates are open. The
+       gated share is 98.9% (17,155 of 17,338 flops) before the spares.
+     - low
+     - None needed.
+     - make fast-own-checks (power, shares)
+   * - SG-19
+     - The documents lag the patch. The specification (section 11.2) and
+       run record R18 (section 3.1) describe Booth digits but not the
+       carry-save product registers, the lookup queue's stored flag or
+       the single 11-bit scale product that the patch now holds. R18
+       (section 3.3) counts 434 gates where the synthesized netlist has
+       436 integrated clock gates against release 1.x's 440.
+     - low
+     - Fixed. Specification section 11.2 and run record R18, section
+       3.1, describe the carry-save products, the stored flag and the
+       scale product, and R18 section 3.3 gives the netlist's 436 gates.
+     - not covered

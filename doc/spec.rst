@@ -949,11 +949,14 @@ counter is held as two 16-bit halves and a flag that marks the low half
 all ones, so the high half steps in the cycle of the low half's wrap, no
 carry is ever pending and every read and counter write is exact as in
 section 6 of the interface specification. The lookup queue keeps its
-oldest entry in a head register, the binner selects a bank's list entry
-before the bank, the refill address is a 19-bit sum with its upper 13
-bits selected between the base and its increment, and the multipliers
-take Booth digits of their multiplier operand encoded and registered a
-stage earlier. Run record R18 gives each change with its reason.
+oldest entry in a head register and its non-empty state in a stored
+flag, the binner selects a bank's list entry before the bank, and the
+refill address is a 19-bit sum with its upper 13 bits selected between
+the base and its increment. The multipliers take Booth digits of their
+multiplier operand encoded and registered a stage earlier, and the y, z
+and scale products and the refill terms are registered as two partial
+sums that the next stage adds with its base. Run record R18 gives each
+change with its reason.
 
 Registers that load on a port handshake in the cycle of the handshake
 (the output register and skid of ``ftr_*``, the AXI request register

@@ -105,18 +105,18 @@ slack into each macro's address, data and write enable, and out of its
 read data, at the trial's placement repair (ideal clocks) and at its tree
 (propagated clocks, placement parasitics).
 
-=================================  ===============  ===============
+===================================  ===============  ===============
 Path (worst of both lanes or banks)  Placement (ps)   Tree (ps)
-=================================  ===============  ===============
-Tag SRAM address in                +1.1             -8.2
-Tag SRAM write data in             +9.7             -7.2
-Tag SRAM read data out             +166.4           +144.9
-Line SRAM address in               +246.6           +200.7
-Line SRAM write data in            +29.5            +14.5
-Line SRAM read data out            +429.6           +390.5
-Sort bank address in               +243.3           +110.6
-Sort bank read data out            +426.4           +512.9
-=================================  ===============  ===============
+===================================  ===============  ===============
+Tag SRAM address in                  +1.1             -8.2
+Tag SRAM write data in               +9.7             -7.2
+Tag SRAM read data out               +166.4           +144.9
+Line SRAM address in                 +246.6           +200.7
+Line SRAM write data in              +29.5            +14.5
+Line SRAM read data out              +429.6           +390.5
+Sort bank address in                 +243.3           +110.6
+Sort bank read data out              +426.4           +512.9
+===================================  ===============  ===============
 
 The tag SRAM's inputs are the tight ones. In R14's routed database its
 write data and address had 14.5 and 32.6 ps at 889 ps, from
@@ -196,10 +196,11 @@ path, and the function at the ports is cycle for cycle release 1.2's.
   read path into the bridge's read register is unchanged.
 - Lookup queue head (``tag_check.line_valid``, the queue's pointers and
   the line SRAM's write data). The oldest entry is kept in a head
-  register, loaded on a pop from the entry behind it, which the read
-  pointer plus one selects a cycle ahead, or from the checked lookup when
-  the queue is empty or holds one entry. The head fields come from
-  flops through one 2:1 bypass in place of a 16:1 select on the pointer.
+  register and the queue's non-empty state in a stored flag. The head
+  is loaded on a pop from the entry behind it, which the read pointer
+  plus one selects a cycle ahead, or from the checked lookup when the
+  queue is empty or holds one entry, so its fields come from flops
+  through one 2:1 bypass in place of a 16:1 select on the pointer.
 - Binner list reads (``u_binner.next_slot``, ``release_slot``). Each
   bank's entry is selected first and the bank select is the last 2:1
   multiplexer.
@@ -208,7 +209,7 @@ path, and the function at the ports is cycle for cycle release 1.2's.
   address is a 19-bit sum of base and index, and its upper 13 bits select
   between the base and its increment, registered a state earlier. The x
   corner's cell plus one is registered a state earlier too.
-- Products (``interp.feature.x_product``, ``y_high``, ``z_high``,
+- Booth digits (``interp.feature.x_product``, ``y_high``, ``z_high``,
   ``scale.product_low``, ``product_high``, ``refill.term_y0``,
   ``term_z0``). Every multiplier operand is known a stage ahead, so its
   radix-4 Booth digits are encoded there and registered in place of the
@@ -216,6 +217,61 @@ path, and the function at the ports is cycle for cycle release 1.2's.
   registered digits. The line register holds corner 2p and the 9-bit
   difference of corner 2p + 1 from it, computed after the line SRAM
   read, so the x product starts from a register.
+- Carry-save products. With the digits alone, synthesis spent the time
+  saved on slower final adders, and the products ended placement repair
+  at -61 to -70 ps. The y, z and scale products are therefore registered
+  as two partial sums, of which only the low 8 bits are added in the
+  product stage, and the next stage adds the rest together with its
+  base. ``z_difference`` is formed from the partial sums, which is exact
+  since every lerp stays within 16 bits. The scale keeps a single 11-bit
+  product, and the refill terms and the corner index take the same
+  form. This adds about 300 flops per lane.
+
+The gain of each change, as the worst slack and the number of failing
+endpoints of its groups at placement (before and after the flow's
+placement repair, ideal clocks), is given in the following table. The
+first form of the patch (commit ``ed22a4d``) had the Booth digits
+without the carry-save products.
+
+=================================  ============  ==============  ============  ==============  ============  ==============
+Endpoint group (ps, endpoints)     Trial placed  Trial repaired  First placed  First repaired  Final placed  Final repaired
+=================================  ============  ==============  ============  ==============  ============  ==============
+``tag_check.line_valid``           -183.8 (512)  -19.1 (320)     -10.0 (63)    -12.6 (113)     met           met
+``scale.product_low``              -169.8 (51)   -37.9 (21)      -102.3 (36)   -61.4 (20)      met           met
+``interp.feature.y_high``          -168.5 (79)   -37.9 (37)      -134.0 (48)   -69.6 (30)      met           met
+``interp.feature.z_high``          -158.2 (38)   -35.8 (13)      -105.0 (21)   -70.2 (10)      met           met
+``interp.feature.x_product``       -148.1 (84)   -46.6 (30)      -85.0 (31)    -29.9 (12)      -41.0 (24)    -1.7 (3)
+``scale.product_high``             -144.6 (30)   -33.6 (6)       -49.0 (22)    -21.4 (5)       met           met
+``refill.term_z0``, ``term_y0``    -128.6 (17)   -31.3 (6)       -47.6 (10)    -22.4 (5)       met           met
+``refill.index_value``             -108.5 (10)   -37.6 (3)       -64.1 (9)     -31.4 (8)       -16.4 (1)     met
+``scale.scaled_cell``              -86.5 (17)    -37.1 (14)      -50.3 (18)    -17.7 (6)       -28.6 (6)     -0.4 (2)
+``refill.ar_addr``                 -85.2 (20)    -53.1 (17)      -38.6 (13)    met             -4.6 (3)      met
+``u_binner.next_slot``             -66.1 (8)     -38.4 (4)       met           met             met           met
+``u_regs.misses``                  -15.2 (28)    -17.4 (8)       met           met             met           met
+``interp.feature.z_difference``    -61.4 (15)    -22.4 (3)       -68.5 (14)    -26.8 (8)       -38.3 (10)    -1.0 (2)
+``u_out.ftr_data``, ``skid_beat``  met           met             -5.8 (7)      -6.0 (8)        -48.9 (143)   met
+=================================  ============  ==============  ============  ==============  ============  ==============
+
+The whole design moved as given in the following table.
+
+==================================  ==========  ==========  =============================
+Placement (SS, ideal clocks)        WNS (ps)    TNS (ps)    Endpoints below 0/-50/-100
+==================================  ==========  ==========  =============================
+Trial, placed                       -183.8      -108,827    1,196 / 832 / 567
+Trial, repaired                     -53.1       -6,010      489 / 1 / 0
+First patch, placed                 -134.0      -11,045     364 / 85 / 22
+First patch, repaired               -70.2       -3,504      299 / 17 / 0
+Final patch, placed                 -48.9       -6,129      223 / 0 / 0
+Final patch, repaired               -2.4        -7          10 / 0 / 0
+==================================  ==========  ==========  =============================
+
+The final patch's runs used the speed grade's synthesis of section 3.3,
+and the trial release 1.x's, so the port groups of ``u_out`` and
+``u_axi_read`` move with that step and not with the RTL. The final
+placement holds 95,454 cells against the trial's 110,396 after repair,
+17,418 flops against 16,720, and 2.1% SLVT cells against 6.4%. The
+placed -2.4 ps is within 5% of the period, so no further RTL change was
+made before the layout.
 
 The changes were checked beside the bench. An unbounded proof (sby,
 ``abc pdr``) found the old and new register files equal at every output
@@ -257,6 +313,7 @@ so a port path ends at a register's data pin instead of a gate's enable.
 These are the output register and skid of ``ftr_*``, the AXI request
 register and skid, the binner's head and spare sample registers and its
 batch timer, 384 flops in all. On release 1.2's RTL this takes the
-inferred and instantiated gates from 440 to 434. The AXI read unit's R
+inferred and instantiated gates from 440 to 434, and the speed grade's
+synthesized netlist holds 436. The AXI read unit's R
 input register keeps its gate, whose enable comes from ``axi_rvalid``
 (design review row SG-03).

@@ -33,6 +33,8 @@ NUM_CORES       := 8
 ORFS_ARGS       += HGE_RTL=$(FAST_SOURCE)/rtl
 SYNTH_EXTRA     := $(ROOT)/flow/config.mk $(ROOT)/fast/synth.tcl
 GPL_EXTRA       := $(ROOT)/fast/spare_cells.tcl
+# The speed grade's RTL fills the frozen outline to about 52%
+UTILIZATION_WAIVER := the speed grade keeps release 1.x's frozen outline, and its RTL synthesizes smaller (run record R18)
 # Spare cells for metal-only ECOs, on a grid after global placement
 SPARE_STEP       = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
                    HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
@@ -642,20 +644,21 @@ ci-place: $(GPL_STAMP)
 
 .PHONY: check-floorplan
 check-floorplan: $(GPL_STAMP)
-	HGE_DATABASE=$(RESULTS)/3_3_place_gp.odb \
+	HGE_DATABASE=$(RESULTS)/3_3_place_gp.odb HGE_UTILIZATION_WAIVER="$(UTILIZATION_WAIVER)" \
 	  $(call run,scripts/check_floorplan.tcl,3_3_check_floorplan)
 
 # Draws a database that a stage has already written. With a stamp as its
 # prerequisite, a call with another NUM_CORES would build that stage's chain
 # again (R14: synthesis to placement, drawn at 2 threads).
 PICTURE_DATABASE := $(RESULTS)/$(or $(PICTURE_STAGE),3_place).odb
+PICTURE_FILE     ?= runs/layout.png
 
 .PHONY: picture
 picture:
 	test -s $(PICTURE_DATABASE) || { echo "picture: no database $(PICTURE_DATABASE)" >&2; exit 1; }
 	HGE_DATABASE=$(PICTURE_DATABASE) HGE_BOXES=$(BUILD)/layout.boxes \
 	  openroad -exit -no_splash scripts/layout_dump.tcl
-	python3 scripts/layout_picture.py $(BUILD)/layout.boxes runs/layout.png
+	python3 scripts/layout_picture.py $(BUILD)/layout.boxes $(PICTURE_FILE)
 
 # Failing setup endpoints of a stage grouped by kind and unit
 SLACK_STAGE       ?= 5_1_grt

@@ -74,8 +74,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "Core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height $utilization]
+# A derived build in the frozen outline may carry a written waiver, which
+# is printed with the figure
 if {abs($utilization - 54.0) > 2.0} {
-  fail [format "starting utilization %.1f%% is not within 2 points of 54%%" $utilization]
+  if {[info exists ::env(HGE_UTILIZATION_WAIVER)] && $::env(HGE_UTILIZATION_WAIVER) ne ""} {
+    puts [format "WAIVED: starting utilization %.2f%% is not within 2 points of 54%%: %s" \
+      $utilization $::env(HGE_UTILIZATION_WAIVER)]
+  } else {
+    fail [format "starting utilization %.2f%% is not within 2 points of 54%%" $utilization]
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -317,3 +317,50 @@ inferred and instantiated gates from 440 to 434, and the speed grade's
 synthesized netlist holds 436. The AXI read unit's R
 input register keeps its gate, whose enable comes from ``axi_rvalid``
 (design review row SG-03).
+
+4. Layout
+=========
+
+4.1 Build
+---------
+
+Release 2.0's layout is built by one call, ``make fast-signoff``, from an
+empty build folder in a clean clone at commit ``cd2cdbb``, at the pinned
+thread counts (8 for synthesis to the tree, 10 for the tree, 12 for
+global and detailed routing and the ECO, 8 for the recovery stage). An
+earlier call at ``ed22a4d``, with the first form of the patch, was
+stopped in detailed routing at 04:35 once the final patch had shown
+-2.4 ps at placement against its -70.2 ps. Its figures are given in
+section 5.
+
+4.2 Floorplan
+-------------
+
+The floorplan was judged at 800 ps against the data flow with the
+placed units' flop centroids (``scripts/unit_places.tcl``) and the SRAM
+and port paths of section 2, and nothing moved. The sort banks stand at
+the west edge beside the binner (centroid x = 65 um), the tag SRAMs at
+x = 104 to 113 um between the scale stages (60 and 112 um) and the tag
+checks (119 and 146 um), and the line SRAMs between the lanes' line
+reads and interpolators (204 to 235 um). Every SRAM's read data keeps
+more than 90 ps at the tree, so no macro needs to move towards its
+reader. The output FIFOs sit at x = 251 um beside the ``ftr_*`` pins,
+and the AXI read unit's flops lie under the middle of the north edge
+(x = 152 um, y = 115 um), whose free spans hold the ``axi_*`` pins.
+The tag SRAMs' write data and address, the input wire of ``ftr_ready``
+(86.5 ps from its pin to the input buffer at the first tree) and the
+register clock spread are the floorplan's and tree's share of what
+remains (section 6).
+
+4.3 Flavours, clock tree and spares
+-----------------------------------
+
+Synthesis maps to LVT, repair may use SLVT on critical paths, and the
+recovery stage after the routed ECO puts cells in RVT, and SLVT cells in
+LVT, where every endpoint keeps 15 ps of setup and 5 ps of hold at both
+corners (release 1.3's flavour stage, ``eco/power_flavour.tcl``). The
+clock tree and its gate clones are built as in release 1.x, with no
+useful skew. Spare cells are placed after global placement (specification,
+section 11.5): 80 clusters, 960 cells, 1.02% of the 94,156 standard
+cells at that point, on a 14 by 7 grid at a pitch of 19.41 by 19.44 um,
+of which 18 points fell on an SRAM or the core edge.

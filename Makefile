@@ -40,6 +40,12 @@ SPARE_STEP       = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3
                    HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
                    $(call run,fast/spare_cells.tcl,3_3_spare_cells)
 endif
+# One repair round for release 2.0: its second round stopped on RSZ-0074
+# in every attempt of run R18, as release 1.3's did in R16, and the
+# touch-up stage follows instead
+ifeq ($(GRADE),fast)
+ECO_ROUNDS := 5_3_fillcell
+endif
 # Flavour recovery margins (setup, hold) in ps and its timing threads
 RECOVER_MARGINS := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
 RECOVER_CORES   := 8
@@ -111,7 +117,8 @@ ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl $(ECO_EXTRA),$(ROUTE_HASH) $(
 FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
 # Release 2.0 adds a flavour recovery stage ahead of the final one
 RECOVER_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_flavour.tcl $(ROOT)/scripts/power_extract.tcl,$(FLAVOR_HASH) $(RECOVER_MARGINS) $(RECOVER_CORES))
-FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(RECOVER_HASH),$(FLAVOR_HASH))
+TOUCHUP_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_touchup.tcl $(ROOT)/scripts/power_extract.tcl,$(RECOVER_HASH) $(ROUTE_CORES))
+FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(TOUCHUP_HASH),$(FLAVOR_HASH))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FINAL_AFTER))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -125,6 +132,7 @@ ROUTE_STAMP     := $(STAMPS)/route-$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
 FLAVOR_STAMP    := $(STAMPS)/flavor-$(FLAVOR_HASH)
 RECOVER_STAMP   := $(STAMPS)/recover-$(RECOVER_HASH)
+TOUCHUP_STAMP   := $(STAMPS)/touchup-$(TOUCHUP_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -270,7 +278,32 @@ $(RECOVER_STAMP): | $(FLAVOR_STAMP)
 	cp $(RESULTS)/5_6_recover.odb $(RESULTS)/5_route.odb
 	$(call stamp,recover,$(RECOVER_HASH))
 
-$(FINAL_STAMP): | $(if $(filter fast,$(GRADE)),$(RECOVER_STAMP),$(FLAVOR_STAMP))
+# Release 2.0: faster flavours on the paths of endpoints still below the
+# repair's setup margin, and another flavour or size for a gate clone
+# outside 20 to 60 ps at SS (release 1.3's touch-up stage). A size change
+# is routed, so the stage may stop on pins without access point and is
+# run again.
+touchup_step = HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=5 HGE_PWR_INPUT=5_6_recover.odb \
+  HGE_PWR_SPEF=$(RESULTS)/5_7_touchup_start.spef HGE_PWR_OUTPUT=5_7_touchup.odb HGE_PWR_LOG=5_7_touchup \
+  HGE_PWR_REPORT=$(REPORTS)/5_7_touchup.txt HGE_PWR_CHANGES=$(REPORTS)/5_7_touchup_changes.txt \
+  HGE_PWR_GATE_CHANGES=$(REPORTS)/5_7_touchup_gate_changes.txt \
+  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/eco/power_touchup.tcl RUN_LOG_NAME_STEM=5_7_touchup
+
+.PHONY: touchup
+touchup: $(TOUCHUP_STAMP)
+
+$(TOUCHUP_STAMP): | $(RECOVER_STAMP)
+	HGE_DATABASE=$(RESULTS)/5_6_recover.odb HGE_SPEF=$(RESULTS)/5_7_touchup_start.spef.partial \
+	HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 3600 openroad -exit -no_splash -threads 4 $(ROOT)/scripts/power_extract.tcl \
+	  > $(LOGS)/5_7_touchup_extract.log 2>&1
+	mv $(RESULTS)/5_7_touchup_start.spef.partial $(RESULTS)/5_7_touchup_start.spef
+	rm -f $(RESULTS)/8_5_touchup_access.txt
+	$(touchup_step) || $(touchup_step) || $(touchup_step) || $(touchup_step)
+	cp $(RESULTS)/5_7_touchup.odb $(RESULTS)/5_route.odb
+	$(call stamp,touchup,$(TOUCHUP_HASH))
+
+$(FINAL_STAMP): | $(if $(filter fast,$(GRADE)),$(TOUCHUP_STAMP),$(FLAVOR_STAMP))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 
@@ -556,7 +589,7 @@ FAST_STAMPS      := $(ROOT)/build/fast/stamps
 FAST_PERIOD_NS   := 0.800
 FAST_SOURCE_HASH := $(call hash,$(FAST_PATCH) $(ROOT)/fast/design_json.py,$(ECO_SOURCE_HASH) $(FAST_PERIOD_NS))
 FAST_SOURCE_STAMP := $(FAST_STAMPS)/source-$(FAST_SOURCE_HASH)
-FAST_STAGES      := synth floorplan global-place place place-repair cts grt route eco flavor recover final ci-place
+FAST_STAGES      := synth floorplan global-place place place-repair cts grt route eco flavor recover touchup final ci-place
 
 .PHONY: fast-source $(addprefix fast-,$(FAST_STAGES))
 fast-source: $(FAST_SOURCE_STAMP)

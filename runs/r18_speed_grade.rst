@@ -364,3 +364,72 @@ useful skew. Spare cells are placed after global placement (specification,
 section 11.5): 80 clusters, 960 cells, 1.02% of the 94,156 standard
 cells at that point, on a 14 by 7 grid at a pitch of 19.41 by 19.44 um,
 of which 18 points fell on an SRAM or the core edge.
+
+5. Layout runs
+==============
+
+Three calls built release 2.0's layout. Their figures at each stage are
+given in the following table, all at SS: placement and the tree with
+placement parasitics, global routing with its own, and the routed
+database and ECO with extracted parasitics.
+
+==========================  ==============================  ==============================  ==========================
+Stage                       First patch (``ed22a4d``)       Final patch (``cd2cdbb``)       One round (``c577d49``)
+==========================  ==============================  ==============================  ==========================
+Floorplan repair, no wires  -63.8 ps                        -27.6 ps                        kept
+Placement repair            -70.2 ps, TNS -3,504            -2.4 ps, TNS -7                 kept
+Tree and its repair         -108.5 ps, TNS -7,789           -56.0 ps, TNS -5,738            kept
+Global routing, repaired    -128.0 ps, 487 endpoints        -87.7 ps, 311 endpoints         kept
+Detailed routing            stopped by hand                 0 violations, 37 minutes        kept
+Routed, extracted           not reached                     -28.1 ps, TNS -734, hold -15.4  kept
+First repair round          not reached                     -26.6 ps, TNS -422, hold -1.8   repeated
+Second repair round         not reached                     RSZ-0074 in all four attempts   not run
+==========================  ==============================  ==============================  ==========================
+
+The first call started at 03:25 at ``ed22a4d`` and was stopped in
+detailed routing at 04:35, once the final patch had placed at -2.4 ps
+against its -70.2. The second started at 04:36 at ``cd2cdbb`` from an
+empty build folder in a clean clone. Global routing had no overflow,
+and detailed routing ended with no violation. Extraction then read
+-28.1 ps, 106 ps better than the global router's estimate before its
+repair. The first repair round changed 504 cells, added 157 hold
+buffers and routed 2,137 nets again with no violation. Its second round
+stopped in the resizer in every attempt, the last without buffering, as
+release 1.3's did in run R16.
+
+.. code-block:: text
+
+   eco: setup repair without buffering, after RSZ-0074 in an earlier attempt
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+     'g_lane\[0\].u_lane.line_read.line_x_digits\[0\]$_DFFE_PP_/QN' and net
+     '_010466_' at grid (191805, 100035): found route to 1 pins,
+   fast-signoff end Sun Dec 27 06:39:56 UTC 2026 rc=2 seconds=7426
+
+The make call thus ended after 2 hours 4 minutes without a final
+database. Release 2.0 now runs one repair round and release 1.3's
+touch-up stage after its flavour recovery (commit ``c577d49``), and the
+third call resumed in the same build folder at 06:59. Every stage up to
+detailed routing has the same hash at ``c577d49`` as at ``cd2cdbb``
+(``make -q GRADE=fast route`` answered "up to date"), so only the repair
+round and the stages after it ran again.
+
+The third call ran the stages after detailed routing as given in the
+following table, each on its own extraction at SS and FF.
+
+===========================  ========  ==========  ========  =============================================
+Stage (``c577d49``)          Setup     TNS         Hold      Change
+===========================  ========  ==========  ========  =============================================
+Repair round, 07:29          -26.6 ps  -421.7 ps   -1.8 ps   504 cells, 157 hold buffers, 2,137 nets routed
+Flavour swaps, 07:34         -16.2 ps  -304.6 ps   -1.8 ps   10 capture flops and gates
+Flavour recovery, 07:52      -16.2 ps  -304.6 ps   +1.8 ps   62,564 cells: 52,238 to RVT, 220 SLVT to LVT
+Touch-up, 07:56              -6.5 ps   -56.8 ps    +1.8 ps   277 cells on the paths of 157 endpoints
+Final and GDS, 08:04         n/a       n/a         n/a       fill, GDS
+===========================  ========  ==========  ========  =============================================
+
+The recovery stage kept the setup of every endpoint and raised hold from
+-1.8 to +1.8 ps, since RVT cells on short paths add delay. Its 15 ps
+margin left 22,153 cells in the cones of 225 endpoints as they were. The
+touch-up took faster flavours on the paths of the endpoints below 10 ps
+in four rounds, until no cell on their paths had a faster flavour left,
+and left 91 endpoints below its 10 ps margin. It found no gate clone
+outside 20 to 60 ps.

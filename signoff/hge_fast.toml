@@ -136,8 +136,9 @@ reason = "held in clk while the acknowledge is high; taken in cfg_clk once the s
 
 # ---------------------------------------------------------------- power
 
+# The bench's runs are named with their plusargs, the period included
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=0.800"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"

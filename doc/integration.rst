@@ -509,6 +509,33 @@ SRAMs only their leakage (R14, idle report).
 Sign-off's own power figure for the full-load run is 66.6 mW at TT, of which
 9.2 mW is in the clock network (R15).
 
+10.3 Release 2.0
+----------------
+
+``make fast-views`` writes the same views of release 2.0 into
+``build/views_fast`` from its final database, with the speed grade's RTL
+and its constraints at 800 ps (``constraints/hge_fast_func.sdc`` with
+``HGE_CLK_PERIOD`` = 800), and reads each back. The pins, the outline,
+the supply pins and the ports' timing are release 1.x's, so a chip that
+holds release 1.3 takes release 2.0 in the same place, with ``clk`` at
+800 ps. Release 2.0's power at the three loads, from ``make
+fast-own-checks`` on the final netlist of run R18, is given in the
+following table.
+
+=======  ==============  =============  =============  =====
+Load     Standard cells  SRAMs          Ratio to full  Limit
+=======  ==============  =============  =============  =====
+Full     42.410 mW       20.952 mW      100%           none
+Quarter  14.690 mW       10.885 mW      34.64%         40%
+Idle     6.137 mW        7.498 mW       14.47%         15%
+=======  ==============  =============  =============  =====
+
+Release 2.0 is not signed off. Its layout misses setup at SS by 13.4 ps
+and its port registers' clock spread by 11.9 ps (run record R18), so
+the chip should not take its views yet. Its 960 spare cells are listed
+in ``doc/spare_cells.rst``, with their location and master, for
+metal-only changes.
+
 11. Typical-only SRAM models
 ============================
 

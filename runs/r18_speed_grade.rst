@@ -433,3 +433,139 @@ touch-up took faster flavours on the paths of the endpoints below 10 ps
 in four rounds, until no cell on their paths had a faster flavour left,
 and left 91 endpoints below its 10 ps margin. It found no gate clone
 outside 20 to 60 ps.
+
+6. Sign-off and own checks
+==========================
+
+The sign-off run of the build, ``signoff run signoff/hge_fast.toml -j 8``
+within ``make fast-signoff`` at ``c577d49``, ended in the following line.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hge_fast (not signed off): 22 passed; failed: power, ir, slack, clocks, goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Equivalence, the RTL comparison, LVS, routing, DRC (its draw of 84
+windows), structure, crossings, electrical limits, placement, the grid,
+gate simulation, bench, coverage and the constraint checks passed, the
+spare cells in the layout too. The failures are these.
+
+- ``slack``: setup at SS in mode ``func`` reads -13.4 ps, from
+  ``ftr_ready`` to ``u_out.ftr_id[9]``; 80 of 36,464 endpoints miss,
+  by 430 ps in all. Setup at TT and FF and hold at every corner and mode
+  are met.
+- ``clocks``: ``g_lane[1].u_lane.line_read.fetch_fraction[13]``, a port
+  register, is clocked 51.9 ps before the port registers' mean at SS and
+  43.5 ps at TT, where 5% of the period, 40 ps, is allowed; 2 of 496 port
+  registers are over.
+- ``power`` and ``ir``: stopped before they measured, since the
+  configuration named the workload run ``test=workload`` while the bench's
+  runs are named with their period (``test=workload,period_ns=0.800``).
+  The configuration now names it so; ``goals`` also lists the missing
+  power figure.
+- ``goals``: setup at SS, as above.
+- ``record``: ``runs/signoff.csv`` holds no row of ``hge_fast``. The row is
+  written by a whole run with ``--record``, which waits for a build that
+  passes.
+
+``make fast-own-checks`` ended with every own target met but setup, as
+given in the following lines of its targets log.
+
+.. code-block:: text
+
+   fast_targets: Full load, standard cells    42.410 mW                    at most 47.3 mW    pass
+   fast_targets: Idle / full load             14.47%                       at most 15%        pass
+   fast_targets: Quarter / full load          34.64%                       at most 40%        pass
+   fast_targets: SLVT share of cells          3.4%                         at most 32%        pass
+   fast_targets: Flops behind clock gates     98.5%                        at least 85%       pass
+   fast_targets: Setup at SS                  -6.5 ps, TNS -56.8           WNS >= 0           FAIL
+   fast_targets: Hold at FF                   +1.79 ps                     >= 0               pass
+   fast_targets: Slew                         296.6 ps, 0 over             at most 320 ps     pass
+   fast_targets: Gate clone delays at SS      20.7 to 59.0 ps              20 to 60 ps        pass
+   fast_targets: Spare cells                  PASS                         as planned         pass
+
+Scan shift passed 18 of 18 (17,338 flops on the chains, the 80 spare
+flops counted apart), the four-state reset 8 of 8, and no signal net of
+the 100,427 is without wires. The spare check found all 960 spares,
+tied, open, outside the chains and kept. The own checks read setup 7 ps
+better than sign-off, on their own extraction, and hold 2.6 ps worse.
+
+7. Release 2.0 against release 1.3
+==================================
+
+The figures of the two releases' whole sign-off runs are given in the
+following table (release 1.3 from run R17, release 2.0 from run R18 at
+``c577d49``, generated from both ``report.json`` files).
+
+==================================  =================  =================
+Figure                              Release 1.3 (R17)  Release 2.0 (R18)
+==================================  =================  =================
+Period of ``clk``                   889 ps             800 ps
+Setup, func, SS                     +10.1 ps           -13.4 ps
+Setup, func, TT                     +106.4 ps          +75.7 ps
+Setup, func, FF                     +154.2 ps          +113.4 ps
+Hold, func, SS                      +13.13 ps          +12.55 ps
+Hold, func, TT                      +11.17 ps          +10.18 ps
+Hold, func, FF                      +5.05 ps           +4.42 ps
+Hold, shift, FF                     +5.05 ps           +4.42 ps
+Setup, shift, SS                    +6502.5 ps         +6560.4 ps
+Standard-cell power (sign-off, TT)  40.936 mW          not reported
+Clock power (sign-off)              9.020 mW           not reported
+Leakage, all, TT (sign-off)         0.8678 mW          not reported
+Static IR drop                      1.63%              not reported
+Clock skew                          62.7 ps            100.6 ps
+Clock latency                       318.0 ps           331.2 ps
+Port skew                           26.9 ps            51.9 ps
+Placed cells                        108,450            100,669
+Registers                           16,720             17,338
+Cell area                           15,478.1 um^2      15,046.4 um^2
+Utilization                         55.5%              54.4%
+Wire length                         599,261 um         553,031 um
+Vias                                1,119,488          1,023,013
+Router violations                   0                  0
+DRC violations (draw)               0                  0
+Line / branch coverage              99.23%             99.29%
+Mutants caught, all                 90.0%              86.7%
+Throughput                          8 cycles/sample    8 cycles/sample
+Hit latency                         15 cycles          15 cycles
+Die area                            38,757.1 um^2      38,757.1 um^2
+==================================  =================  =================
+
+Full-load standard-cell power on the bench's workload is 42.410 mW
+against release 1.3's 40.864 mW at 889 ps. At 8 cycles per sample the
+standard cells' energy per sample is 271.4 pJ, against 290.6 pJ for
+release 1.3 and 303.0 pJ for release 1.2, 6.6% and 10.4% less. Quarter load takes 14.690 mW and idle
+6.137 mW. The cells are 3.4% SLVT, and the recovery stage put 52,238
+cells in RVT. The clock skew rose from 62.7 to 100.6 ps, and the port
+registers' spread from 26.9 to 51.9 ps.
+
+8. Failed and unchecked
+=======================
+
+- Setup at SS misses by 13.4 ps on 80 endpoints. The worst are port paths
+  from ``ftr_ready`` into the output registers, whose clock arrives 73 ps
+  before the mean, and ``refill.index_value`` paths captured 86 ps early
+  (section 2.5 and the tree's report): the register arrivals spread over
+  about 100 ps at 800 ps, and the tree builder does not balance gated
+  branches against each other. Balancing the tree, or useful skew on the
+  early branches with hold shown at FF, is the next step.
+- Two port registers lie over the 40 ps of the port registers' spread.
+- ``make fast-signoff`` from an empty build folder did not end in a final
+  database in one call. The call at ``cd2cdbb`` stopped in the second
+  repair round (RSZ-0074), and the third call resumed from its routed
+  database at ``c577d49`` (section 5). Together the calls took 70 minutes
+  (stopped), 124 minutes and 90 minutes.
+- Sign-off's power, static IR drop and record were not measured in the
+  whole run (section 6).
+- The release run (``--release``) was not run, since the build fails.
+- The tag SRAMs' write data and address paths, which the patch leaves
+  (design review row SG-05), and the AXI read unit's R register, which
+  keeps its gate (SG-03), were not changed.
+- A new mutant survivor, bit 11 of ``refill.cell_y_digits`` inverted, has
+  no test that answers it.
+- The formal comparisons of section 3.1 are not among the project's
+  checks.
+- The gate clone range holds without a step of its own (design review
+  row SG-08): the touch-up found no gate to move, and the own check read
+  20.7 to 59.0 ps.
+- The floorplan check's starting utilization for release 2.0, 51.99%, is
+  waived in writing, since the outline is release 1.x's.

@@ -9,7 +9,7 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's and R13's to R17's are the whole sign-off run's (for R11
+parasitics, R11's and R13's to R18's are the whole sign-off run's (for R11
 hold in mode shift; mode func meets hold), and R13a's are at the tree after
 repair. Overflow is the global router's, DRC the detailed router's count
 (for R08 after its first iteration). R15 to R17 routed incrementally, so
@@ -42,6 +42,9 @@ R16    release 1.3: power recovery by             sign-off, PASS      +10.3     
        database
 R17    release 1.3: R16 with the clock stage's   sign-off, PASS      +10.1      0            +5.05    n/a       0       15,478 um^2 cells
        routed changes and every gate in range
+R18    release 2.0: 800 ps speed grade from new  sign-off, FAIL      -13.4      -430         +4.42    0         0       15,046 um^2 cells
+       RTL, spare cells, one repair round,
+       recovery and touch-up
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -58,11 +61,13 @@ tried at the tree", "R13 Release 1.0: idle trunk and gate scan enables",
 "R14 Release 1.1: second ECO round and flavour swaps", "R15 Release 1.2:
 LEVEL_RES held to range, functional ECO", "R16 Release 1.3: power
 recovery on release 1.2" and "R17 Release 1.3: clock network changes and
-the gate delay range".
+the gate delay range" and "R18 Release 2.0: the 1.25 GHz speed grade".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
-from the final database of R17. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
+from the final database of R17, and ``layout_r18.png`` by the same
+target with ``PICTURE_FILE=runs/layout_r18.png`` from release 2.0's
+final database of R18. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
 --record`` those of ``hge_pwr`` (replacing R16's); later runs compare

@@ -460,8 +460,13 @@ spare cells in the layout too. The failures are these.
 - ``power`` and ``ir``: stopped before they measured, since the
   configuration named the workload run ``test=workload`` while the bench's
   runs are named with their period (``test=workload,period_ns=0.800``).
-  The configuration now names it so; ``goals`` also lists the missing
-  power figure.
+  The configuration now names it so (commit ``f71c11b``), and ``signoff
+  run signoff/hge_fast.toml --only power,ir`` on the same database then
+  passed both: 68.481 mW in all at TT, 25.996 mW of it in the SRAMs, so
+  42.485 mW of standard cells against the goal of 47.3, 10.241 mW in the
+  clock network, 0.879 mW of leakage (0.106 mW of standard cells beside
+  the SRAMs' 0.7734), and a static IR drop of 1.62% (11.35 mV). ``goals``
+  listed the missing power figure in the whole run.
 - ``goals``: setup at SS, as above.
 - ``record``: ``runs/signoff.csv`` holds no row of ``hge_fast``. The row is
   written by a whole run with ``--record``, which waits for a build that
@@ -494,7 +499,8 @@ better than sign-off, on their own extraction, and hold 2.6 ps worse.
 
 The figures of the two releases' whole sign-off runs are given in the
 following table (release 1.3 from run R17, release 2.0 from run R18 at
-``c577d49``, generated from both ``report.json`` files).
+``c577d49``, generated from both ``report.json`` files; release 2.0's
+power and IR drop from its run of those two checks).
 
 ==================================  =================  =================
 Figure                              Release 1.3 (R17)  Release 2.0 (R18)
@@ -508,10 +514,10 @@ Hold, func, TT                      +11.17 ps          +10.18 ps
 Hold, func, FF                      +5.05 ps           +4.42 ps
 Hold, shift, FF                     +5.05 ps           +4.42 ps
 Setup, shift, SS                    +6502.5 ps         +6560.4 ps
-Standard-cell power (sign-off, TT)  40.936 mW          not reported
-Clock power (sign-off)              9.020 mW           not reported
-Leakage, all, TT (sign-off)         0.8678 mW          not reported
-Static IR drop                      1.63%              not reported
+Standard-cell power (sign-off, TT)  40.936 mW          42.485 mW
+Clock power (sign-off)              9.020 mW           10.241 mW
+Leakage, all, TT (sign-off)         0.8678 mW          0.8790 mW
+Static IR drop                      1.63%              1.62%
 Clock skew                          62.7 ps            100.6 ps
 Clock latency                       318.0 ps           331.2 ps
 Port skew                           26.9 ps            51.9 ps
@@ -554,8 +560,13 @@ registers' spread from 26.9 to 51.9 ps.
   repair round (RSZ-0074), and the third call resumed from its routed
   database at ``c577d49`` (section 5). Together the calls took 70 minutes
   (stopped), 124 minutes and 90 minutes.
-- Sign-off's power, static IR drop and record were not measured in the
-  whole run (section 6).
+- Sign-off's power and static IR drop were measured in a run of their
+  own after the whole run had stopped on the workload's name, and
+  ``record`` has no row (section 6).
+- Leakage at SS by flavour was not measured for release 2.0
+  (``scripts/power_breakdown.sh`` is not among its own checks). At TT
+  the standard cells leak 0.106 mW, against 0.0944 mW in release 1.3 and
+  0.2035 mW in release 1.2 (sign-off's figures).
 - The release run (``--release``) was not run, since the build fails.
 - The tag SRAMs' write data and address paths, which the patch leaves
   (design review row SG-05), and the AXI read unit's R register, which

@@ -1227,9 +1227,11 @@ following table.
        checks judge every clone to 20 to 60 ps, so that target is likely
        to be missed.
      - medium
-     - Run release 1.3's gate range step (the clone's flavour or size, or
-       the flavour of the trunk buffer on its clock pin) after the tree
-       and again after the flavour swap.
+     - Fixed in run R18 (commit ``c577d49``). Release 1.3's touch-up
+       stage, which tries a gate outside the range in the other flavour,
+       with its trunk buffer one flavour faster or one size over, now runs
+       last in release 2.0's chain. In R18 it found no gate to move, and
+       the own check read 20.7 to 59.0 ps over 1,296 gates.
      - make fast-own-checks (targets, gate clone delays); make
        clock-report (gate lead); sign-off slack
    * - SG-09

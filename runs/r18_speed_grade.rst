@@ -575,8 +575,8 @@ registers' spread from 26.9 to 51.9 ps.
   no test that answers it.
 - The formal comparisons of section 3.1 are not among the project's
   checks.
-- The gate clone range holds without a step of its own (design review
-  row SG-08): the touch-up found no gate to move, and the own check read
-  20.7 to 59.0 ps.
+- The gate clone range is held by the touch-up stage's gate step alone,
+  which runs last (design review row SG-08). In R18 it found no gate to
+  move, and the own check read 20.7 to 59.0 ps.
 - The floorplan check's starting utilization for release 2.0, 51.99%, is
   waived in writing, since the outline is release 1.x's.

@@ -491,7 +491,16 @@ given in the following lines of its targets log.
 Scan shift passed 18 of 18 (17,338 flops on the chains, the 80 spare
 flops counted apart), the four-state reset 8 of 8, and no signal net of
 the 100,427 is without wires. The spare check found all 960 spares,
-tied, open, outside the chains and kept. The own checks read setup 7 ps
+tied, open, outside the chains and kept.
+
+``make fast-views`` built release 2.0's hand-off views from the final
+database (sha256 ``058ec3717e4d649f``) and its GDS (``b125dcea2fd82417``)
+at commit ``2045113`` and read each back, the three power reports and
+their ratios (34.64% and 14.47%) too, in 26 minutes beside three DRC
+draws. Three further DRC draws (``signoff run signoff/hge_fast.toml --only
+drc --seed N`` for N = 2, 3 and 4) passed with no violation, as the whole
+run's draw did. The four draws judged 221 distinct windows of the die's
+420 (``scripts/drc_windows.py``), so 199 windows were judged by no draw. The own checks read setup 7 ps
 better than sign-off, on their own extraction, and hold 2.6 ps worse.
 
 7. Release 2.0 against release 1.3
@@ -568,6 +577,8 @@ registers' spread from 26.9 to 51.9 ps.
   the standard cells leak 0.106 mW, against 0.0944 mW in release 1.3 and
   0.2035 mW in release 1.2 (sign-off's figures).
 - The release run (``--release``) was not run, since the build fails.
+- DRC judged 221 of the die's 420 windows in four draws; 199 were not
+  judged.
 - The tag SRAMs' write data and address paths, which the patch leaves
   (design review row SG-05), and the AXI read unit's R register, which
   keeps its gate (SG-03), were not changed.

@@ -32,13 +32,18 @@ FUNC_SDC        := $(ROOT)/constraints/hge_fast_func.sdc
 NUM_CORES       := 8
 ORFS_ARGS       += HGE_RTL=$(FAST_SOURCE)/rtl
 SYNTH_EXTRA     := $(ROOT)/flow/config.mk $(ROOT)/fast/synth.tcl
-GPL_EXTRA       := $(ROOT)/fast/spare_cells.tcl
+GPL_EXTRA       := $(ROOT)/fast/spare_cells.tcl $(ROOT)/fast/port_buffers.tcl
+CTS_EXTRA       := $(ROOT)/fast/post_cts.tcl
 # The speed grade's RTL fills the frozen outline to about 52%
 UTILIZATION_WAIVER := the speed grade keeps release 1.x's frozen outline, and its RTL synthesizes smaller (run record R18)
 # Spare cells for metal-only ECOs, on a grid after global placement
 SPARE_STEP       = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
                    HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
                    $(call run,fast/spare_cells.tcl,3_3_spare_cells)
+# Input port buffers at their pins, after the spares
+PORT_STEP        = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
+                   HGE_PORT_REPORT=$(REPORTS)/3_3_port_buffers.txt \
+                   $(call run,fast/port_buffers.tcl,3_3_port_buffers)
 endif
 # One repair round for release 2.0: its second round stopped on RSZ-0074
 # in every attempt of run R18, as release 1.3's did in R16, and the
@@ -183,6 +188,7 @@ $(GPL_STAMP): | $(FLOORPLAN_STAMP)
 	HGE_CHAIN_REPORT=$(REPORTS)/3_3_scan_chains.txt \
 	  $(call run,flow/scan_stitch.tcl,3_3_scan_stitch)
 	$(SPARE_STEP)
+	$(PORT_STEP)
 	$(call stamp,gpl,$(GPL_HASH))
 
 .PHONY: place

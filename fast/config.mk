@@ -21,3 +21,10 @@ export HGE_SDC        = $(SDC_FILE)
 # ---------------------------------------------------------------------------
 
 export SYNTH_SCRIPT = $(HGE_FAST)/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Release 1.x's steps after the tree, then port register alignment
+export POST_CTS_TCL = $(HGE_FAST)/post_cts.tcl

@@ -1,0 +1,150 @@
+# ============================================================================
+# post_cts.tcl
+# Release 1.x's steps after the tree, then port register alignment
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. flow post_cts.tcl]
+
+# ---------------------------------------------------------------------------
+# Port register alignment
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, and sign-off
+# holds every register on a port path within 5% of the period of it. The
+# handshake registers that synthesis leaves ungated, and a few chain ends,
+# hang on the tree's leaves a gate delay ahead of the gated registers
+# (run R18: 51.9 ps at SS; ftr_ready paths captured 73 ps early). Each
+# register on a core clock port path that leads the mean by more than the
+# limit is moved behind a buffer at its leaf, one buffer a clock net and
+# round, until it lies within the limit.
+set align_limit  20.0
+set align_rounds 5
+set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set large_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+# Scan chain 16 shifts on cfg_clk
+set core_inputs {}
+foreach port [get_ports {smp_valid smp_data[*] ftr_ready axi_arready axi_rvalid
+    axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[16\]"} { lappend core_inputs $port }
+}
+set core_outputs {}
+foreach port [get_ports {smp_ready ftr_valid ftr_data[*] ftr_id[*] ftr_group[*]
+    axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]
+    axi_rready scan_out[*]}] {
+  if {[get_full_name $port] ne "scan_out\[16\]"} { lappend core_outputs $port }
+}
+
+# Registers on port paths of the core clock: name and clock pin
+proc port_register_pins {inputs outputs} {
+  set pins [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [$pin instance]
+    set clock [$inst find_pin CLK]
+    if {$clock ne "NULL" && $clock ne ""} { dict set pins [get_full_name $inst] $clock }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [$pin instance]
+    set clock [$inst find_pin CLK]
+    if {$clock ne "NULL" && $clock ne ""} { dict set pins [get_full_name $inst] $clock }
+  }
+  return $pins
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { return "" }
+  return $arrival
+}
+
+proc mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { error "port register alignment: no clocked register" }
+  return [expr {$sum / $count}]
+}
+
+set port_registers [port_register_pins $core_inputs $core_outputs]
+puts "Port register alignment: [dict size $port_registers] registers on port paths"
+if {[dict size $port_registers] < 300} {
+  error "port register alignment: only [dict size $port_registers] port registers found"
+}
+
+set inserted 0
+for {set round 1} {$round <= $align_rounds} {incr round} {
+  set mean [mean_arrival]
+  set early [dict create]
+  set worst 0.0
+  dict for {name pin} $port_registers {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} continue
+    set lead [expr {$mean - $arrival}]
+    set worst [expr {max($worst, $lead)}]
+    if {$lead <= $align_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "port register alignment: no pin $name/CLK" }
+    dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
+  }
+  puts [format "Port register alignment, round %d: mean %.1f ps, largest lead %.1f ps, %d clock nets to delay" \
+    $round $mean $worst [dict size $early]]
+  if {[dict size $early] == 0} break
+
+  dict for {net_name loads} $early {
+    set master [expr {[llength $loads] > 4 ? $large_buffer : $small_buffer}]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $loads {
+      lassign $load pin iterm
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins $pin
+    }
+    set x [expr {$x / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$y / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+    set net_option {}
+    if {[llength $pins] > 1} { set net_option [list -net [get_nets -of_objects [lindex $pins 0]]] }
+    insert_buffer -buffer_cell [$master getName] {*}$net_option \
+      -load_pins $pins -location [list $x $y] \
+      -buffer_name port_align_${round}_$inserted -net_name port_align_${round}_$inserted
+    incr inserted
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set mean [mean_arrival]
+set lead 0.0
+set lag  0.0
+dict for {name pin} $port_registers {
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} continue
+  set lead [expr {max($lead, $mean - $arrival)}]
+  set lag  [expr {max($lag, $arrival - $mean)}]
+}
+puts [format "Port register alignment: %d buffers; port registers from %.1f ps before to %.1f ps after the mean, %.1f ps" \
+  $inserted $lead $lag $mean]
+
+# Setup of the paths that the later launches lengthened
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 200
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "after port register alignment"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,6 +1,6 @@
 # ============================================================================
 # post_cts.tcl
-# Release 1.x's steps after the tree, then port register alignment
+# Release 1.x's steps after the tree, port alignment and useful skew
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] .. flow post_cts.tcl]
@@ -136,6 +136,74 @@ dict for {name pin} $port_registers {
 }
 puts [format "Port register alignment: %d buffers; port registers from %.1f ps before to %.1f ps after the mean, %.1f ps" \
   $inserted $lead $lag $mean]
+
+# ---------------------------------------------------------------------------
+# Useful skew on the worst capture registers
+# ---------------------------------------------------------------------------
+
+# The interpolator's and refill's product stages end 50 to 75 ps short at
+# the tree (run R19's trial), with their launch and capture registers on
+# the same gate clones' level. A register that captures such a path is
+# clocked one buffer later where every path that it launches keeps the
+# buffer's delay and a margin. Hold into it is repaired at global routing
+# and judged at FF by sign-off.
+set skew_below    -25.0
+set skew_keep      45.0
+set skew_paths     3000
+set skew_buffer    [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set skew_buffer_large [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+set skew_candidates [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count $skew_paths \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $skew_below] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [$pin instance]
+  set name [get_full_name $inst]
+  if {[dict exists $port_registers $name] || [dict exists $skew_candidates $name]} continue
+  set clock [$inst find_pin CLK]
+  if {$clock eq "NULL" || $clock eq ""} continue
+  dict set skew_candidates $name $clock
+}
+set skew_loads [dict create]
+set skew_refused 0
+dict for {name clock} $skew_candidates {
+  set launch [lindex [find_timing_paths -from $clock -path_delay max -group_path_count 1] 0]
+  if {$launch ne "" && [get_property $launch slack] < $skew_keep} {
+    incr skew_refused
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock]
+  dict lappend skew_loads [[$iterm getNet] getName] [list $clock $iterm]
+}
+set skew_buffers 0
+set skew_registers 0
+dict for {net_name loads} $skew_loads {
+  set master [expr {[llength $loads] > 4 ? $skew_buffer_large : $skew_buffer}]
+  set x 0
+  set y 0
+  set pins {}
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    lappend pins $pin
+  }
+  set x [expr {$x / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {$y / [llength $loads] / double([$block getDbUnitsPerMicron])}]
+  set net_option {}
+  if {[llength $pins] > 1} { set net_option [list -net [get_nets -of_objects [lindex $pins 0]]] }
+  insert_buffer -buffer_cell [$master getName] {*}$net_option \
+    -load_pins $pins -location [list $x $y] \
+    -buffer_name useful_skew_$skew_buffers -net_name useful_skew_$skew_buffers
+  incr skew_buffers
+  incr skew_registers [llength $pins]
+}
+puts [format "Useful skew: %d capture registers below %.0f ps, %d kept for their launch slack, %d registers behind %d buffers" \
+  [dict size $skew_candidates] $skew_below $skew_refused $skew_registers $skew_buffers]
+detailed_placement
+estimate_parasitics -placement
 
 # Setup of the paths that the later launches lengthened
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 200

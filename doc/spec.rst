@@ -892,7 +892,22 @@ Release clock enable stuck at 1, and       A batch may close one cycle earlier w
                                            the last sample joins is left open
 ``u_reset.reset_stage`` stuck at 0 in      Needs an ``rst_n`` pulse of one cycle, shorter
 the AXI port reset                         than the 32-cycle minimum
+Release 2.0: a bit of the refill's Booth   The register loads in ``CONFIG`` and is read
+digit register ``cell_y_digits``           only in ``PRODUCT``, two edges later. The
+inverted                                   inverted output also feeds the register's hold
+                                           path, so the bit flips back on the one edge in
+                                           between and the reader sees the loaded value
 =========================================  ==============================================
+
+Release 2.0's draw in run R18 catches 26 of 30 mutants and 18 of 20 in
+control logic. Its survivors are the first three rows and the digit
+register over all modules, and the third and fourth rows in control
+logic. The digit register's case holds for every bit of
+``cell_y_digits`` and ``cell_z_digits`` in both lanes. A k-induction proof
+at depth 4 on a copy of the refill module with the mutation and an
+unmutated shadow register showed the multiplier's digits equal to the
+shadow's in ``PRODUCT``. That proof is not among the project's checks
+(run record R19, section 5).
 
 10.4 Sign-off
 -------------

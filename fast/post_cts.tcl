@@ -35,7 +35,9 @@ foreach port [get_ports {smp_ready ftr_valid ftr_data[*] ftr_id[*] ftr_group[*]
   if {[get_full_name $port] ne "scan_out\[16\]"} { lappend core_outputs $port }
 }
 
-# Registers on port paths of the core clock: name and clock pin
+# Registers on port paths of the core clock: name and clock pin. A clock
+# gate whose enable comes from a port is no port register: moving it
+# would move all its registers.
 proc port_register_pins {inputs outputs} {
   set pins [dict create]
   foreach path [find_timing_paths -from $inputs -path_delay max \
@@ -43,6 +45,7 @@ proc port_register_pins {inputs outputs} {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     set inst [$pin instance]
+    if {[string match ICG* [get_property $inst ref_name]]} continue
     set clock [$inst find_pin CLK]
     if {$clock ne "NULL" && $clock ne ""} { dict set pins [get_full_name $inst] $clock }
   }
@@ -51,6 +54,7 @@ proc port_register_pins {inputs outputs} {
     set pin [get_property $path startpoint]
     if {[get_property $pin is_port]} continue
     set inst [$pin instance]
+    if {[string match ICG* [get_property $inst ref_name]]} continue
     set clock [$inst find_pin CLK]
     if {$clock ne "NULL" && $clock ne ""} { dict set pins [get_full_name $inst] $clock }
   }
@@ -81,6 +85,64 @@ puts "Port register alignment: [dict size $port_registers] registers on port pat
 if {[dict size $port_registers] < 300} {
   error "port register alignment: only [dict size $port_registers] port registers found"
 }
+
+# Late port registers
+# A clock driver (gate clone or leaf buffer) most of whose registers are
+# port registers that lag the mean by more than the limit is clocked from
+# the input of the tree buffer ahead of it, one buffer earlier. The early
+# rounds below then delay any that this leaves ahead of the mean.
+proc clock_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc clock_driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_input_of {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+set mean [mean_arrival]
+set late [dict create]
+dict for {name pin} $port_registers {
+  set arrival [late_arrival $pin]
+  if {$arrival eq "" || $arrival - $mean <= $align_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [clock_driver_of [$iterm getNet]]
+  if {$driver eq "NULL"} continue
+  dict incr late [$driver getName]
+}
+set raised 0
+dict for {driver_name count} $late {
+  set driver [$block findInst $driver_name]
+  set sinks 0
+  foreach iterm [[[clock_driver_output $driver] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr sinks }
+  }
+  set input [clock_input_of $driver]
+  set upper [clock_driver_of [$input getNet]]
+  if {2 * $count < $sinks || $upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+    puts "Port register alignment: $driver_name keeps its clock, $count late port registers of $sinks sinks"
+    continue
+  }
+  set upper_net [[$upper findITerm A] getNet]
+  $input disconnect
+  $input connect $upper_net
+  puts "Port register alignment: $driver_name clocked ahead of [$upper getName], $count late port registers of $sinks sinks"
+  incr raised
+}
+if {$raised} { estimate_parasitics -placement }
 
 set inserted 0
 for {set round 1} {$round <= $align_rounds} {incr round} {
@@ -159,6 +221,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count $skew_paths \
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} continue
   set inst [$pin instance]
+  if {[string match ICG* [get_property $inst ref_name]]} continue
   set name [get_full_name $inst]
   if {[dict exists $port_registers $name] || [dict exists $skew_candidates $name]} continue
   set clock [$inst find_pin CLK]

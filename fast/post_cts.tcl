@@ -19,8 +19,57 @@ source [file join [file dirname [file normalize [info script]]] .. flow post_cts
 # round, until it lies within the limit.
 set align_limit  20.0
 set align_rounds 5
-set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set large_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set ::small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::large_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$::small_buffer eq "NULL" || $::large_buffer eq "NULL"} { error "port register alignment: buffer master missing" }
+
+# Puts a clock net's given loads behind buffers, at most 12 a buffer (the
+# clock pin slew stays under 60 ps at TT in any flavour), each at its
+# loads' centre. The buffers are dont_touch, so that the flavour stages
+# keep them in LVT and no repair resizes them.
+set ::delay_buffers 0
+proc delay_loads {loads prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set sorted [lsort -command {apply {{a b} {
+    lassign [[[lindex $a 1] getInst] getLocation] ax ay
+    lassign [[[lindex $b 1] getInst] getLocation] bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
+  }}} $loads]
+  set chunks [expr {([llength $sorted] + 11) / 12}]
+  set size [expr {([llength $sorted] + $chunks - 1) / $chunks}]
+  for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+    set chunk [lrange $sorted $start [expr {$start + $size - 1}]]
+    set master [expr {[llength $chunk] > 4 ? $::large_buffer : $::small_buffer}]
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $chunk {
+      lassign $load pin iterm
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins $pin
+    }
+    set x [expr {$x / [llength $chunk] / double($dbu)}]
+    set y [expr {$y / [llength $chunk] / double($dbu)}]
+    set net_option {}
+    if {[llength $pins] > 1} { set net_option [list -net [get_nets -of_objects [lindex $pins 0]]] }
+    set name ${prefix}_$::delay_buffers
+    insert_buffer -buffer_cell [$master getName] {*}$net_option \
+      -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
+    set driver [[lindex [lindex $chunk 0] 1] getNet]
+    set buffer NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || ![string match ${prefix}_* [$buffer getName]]} {
+      error "delay buffers: no buffer inserted ahead of [[[lindex [lindex $chunk 0] 1] getInst] getName]"
+    }
+    $buffer setDoNotTouch 1
+    incr ::delay_buffers
+  }
+}
 
 # Scan chain 16 shifts on cfg_clk
 set core_inputs {}
@@ -87,9 +136,9 @@ if {[dict size $port_registers] < 300} {
 }
 
 # Late port registers
-# A clock driver (gate clone or leaf buffer) most of whose registers are
-# port registers that lag the mean by more than the limit is clocked from
-# the input of the tree buffer ahead of it, one buffer earlier. The early
+# A clock driver (gate clone or leaf buffer) whose registers are all port
+# registers that lag the mean by more than the limit is clocked from the
+# input of the tree buffer ahead of it, one buffer earlier. The early
 # rounds below then delay any that this leaves ahead of the mean.
 proc clock_driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -132,7 +181,7 @@ dict for {driver_name count} $late {
   }
   set input [clock_input_of $driver]
   set upper [clock_driver_of [$input getNet]]
-  if {2 * $count < $sinks || $upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+  if {$count < $sinks || $upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
     puts "Port register alignment: $driver_name keeps its clock, $count late port registers of $sinks sinks"
     continue
   }
@@ -144,7 +193,7 @@ dict for {driver_name count} $late {
 }
 if {$raised} { estimate_parasitics -placement }
 
-set inserted 0
+set ::delay_buffers 0
 for {set round 1} {$round <= $align_rounds} {incr round} {
   set mean [mean_arrival]
   set early [dict create]
@@ -164,25 +213,7 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
   if {[dict size $early] == 0} break
 
   dict for {net_name loads} $early {
-    set master [expr {[llength $loads] > 4 ? $large_buffer : $small_buffer}]
-    set x 0
-    set y 0
-    set pins {}
-    foreach load $loads {
-      lassign $load pin iterm
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-      lappend pins $pin
-    }
-    set x [expr {$x / [llength $loads] / double([$block getDbUnitsPerMicron])}]
-    set y [expr {$y / [llength $loads] / double([$block getDbUnitsPerMicron])}]
-    set net_option {}
-    if {[llength $pins] > 1} { set net_option [list -net [get_nets -of_objects [lindex $pins 0]]] }
-    insert_buffer -buffer_cell [$master getName] {*}$net_option \
-      -load_pins $pins -location [list $x $y] \
-      -buffer_name port_align_${round}_$inserted -net_name port_align_${round}_$inserted
-    incr inserted
+    delay_loads $loads port_align_$round
   }
   detailed_placement
   estimate_parasitics -placement
@@ -197,7 +228,9 @@ dict for {name pin} $port_registers {
   set lag  [expr {max($lag, $arrival - $mean)}]
 }
 puts [format "Port register alignment: %d buffers; port registers from %.1f ps before to %.1f ps after the mean, %.1f ps" \
-  $inserted $lead $lag $mean]
+  $::delay_buffers $lead $lag $mean]
+if {$lead > $align_limit + 5.0} { error "port register alignment: a port register still leads the mean by $lead ps" }
+set align_buffers $::delay_buffers
 
 # ---------------------------------------------------------------------------
 # Useful skew on the worst capture registers
@@ -207,13 +240,13 @@ puts [format "Port register alignment: %d buffers; port registers from %.1f ps b
 # the tree (run R19's trial), with their launch and capture registers on
 # the same gate clones' level. A register that captures such a path is
 # clocked one buffer later where every path that it launches keeps the
-# buffer's delay and a margin. Hold into it is repaired at global routing
-# and judged at FF by sign-off.
-set skew_below    -25.0
-set skew_keep      45.0
-set skew_paths     3000
-set skew_buffer    [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set skew_buffer_large [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# buffer's delay and a margin, and where its data pin keeps 35 ps of hold
+# at the worse corner, more than the buffer's delay at FF, so that hold
+# repair need not delay its long paths. Sign-off judges hold at FF.
+set skew_below     -25.0
+set skew_keep       45.0
+set skew_hold_keep  35.0
+set skew_paths      3000
 
 set skew_candidates [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count $skew_paths \
@@ -226,50 +259,57 @@ foreach path [find_timing_paths -path_delay max -group_path_count $skew_paths \
   if {[dict exists $port_registers $name] || [dict exists $skew_candidates $name]} continue
   set clock [$inst find_pin CLK]
   if {$clock eq "NULL" || $clock eq ""} continue
-  dict set skew_candidates $name $clock
+  dict set skew_candidates $name [list $clock $inst]
 }
 set skew_loads [dict create]
 set skew_refused 0
-dict for {name clock} $skew_candidates {
+set skew_hold 0
+dict for {name candidate} $skew_candidates {
+  lassign $candidate clock inst
   set launch [lindex [find_timing_paths -from $clock -path_delay max -group_path_count 1] 0]
   if {$launch ne "" && [get_property $launch slack] < $skew_keep} {
     incr skew_refused
     continue
   }
+  set data [$inst find_pin D]
+  if {$data eq "NULL" || $data eq ""} { error "useful skew: $name has no data pin D" }
+  set hold [get_property $data slack_min]
+  if {$hold eq "" || $hold eq "INF" || $hold < $skew_hold_keep} {
+    incr skew_hold
+    continue
+  }
   set iterm [sta::sta_to_db_pin $clock]
   dict lappend skew_loads [[$iterm getNet] getName] [list $clock $iterm]
 }
-set skew_buffers 0
+set ::delay_buffers 0
 set skew_registers 0
 dict for {net_name loads} $skew_loads {
-  set master [expr {[llength $loads] > 4 ? $skew_buffer_large : $skew_buffer}]
-  set x 0
-  set y 0
-  set pins {}
-  foreach load $loads {
-    lassign $load pin iterm
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-    lappend pins $pin
-  }
-  set x [expr {$x / [llength $loads] / double([$block getDbUnitsPerMicron])}]
-  set y [expr {$y / [llength $loads] / double([$block getDbUnitsPerMicron])}]
-  set net_option {}
-  if {[llength $pins] > 1} { set net_option [list -net [get_nets -of_objects [lindex $pins 0]]] }
-  insert_buffer -buffer_cell [$master getName] {*}$net_option \
-    -load_pins $pins -location [list $x $y] \
-    -buffer_name useful_skew_$skew_buffers -net_name useful_skew_$skew_buffers
-  incr skew_buffers
-  incr skew_registers [llength $pins]
+  delay_loads $loads useful_skew
+  incr skew_registers [llength $loads]
 }
-puts [format "Useful skew: %d capture registers below %.0f ps, %d kept for their launch slack, %d registers behind %d buffers" \
-  [dict size $skew_candidates] $skew_below $skew_refused $skew_registers $skew_buffers]
+set skew_buffers $::delay_buffers
+puts [format "Useful skew: %d capture registers below %.0f ps, %d kept for their launch slack, %d for their hold, %d registers behind %d buffers" \
+  [dict size $skew_candidates] $skew_below $skew_refused $skew_hold $skew_registers $skew_buffers]
 detailed_placement
 estimate_parasitics -placement
 
-# Setup of the paths that the later launches lengthened
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 200
+# The port budgets' reference register is chosen when the constraints
+# are read, and the steps above may have moved it (in R18's tree the port
+# paths read 25 ps better against the old one). The constraints are read
+# again before the repair.
+set ::clock_tree_built 1
+source $::env(HGE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -placement
+
+# Setup of the paths that the later launches lengthened, and of the port
+# paths against the new reference
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 300
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1074,8 +1074,22 @@ each of which failed on a mutated copy. These comparisons are not among
 the project's checks, and no layout of release 2.0 was timed for this
 review, so the timing rows rest on R18's trial and on release 1.x's
 routed figures. The patch reviewed is the one that run R18's release
-build takes (commit ``cd2cdbb``). The findings are listed in the
-following table.
+build takes (commit ``cd2cdbb``).
+
+Rows SG-20 to SG-32 review the layout steps that run R19 adds to release
+2.0 at commit ``0c4b573``: the input port buffers at their pins and the
+trade of the ``ftr_ready`` and ``ftr_data[36]`` pins after global
+placement (``fast/port_buffers.tcl``), and port register alignment,
+useful skew and a bounded setup repair after the tree
+(``fast/post_cts.tcl``), with their wiring in the Makefile and
+``fast/config.mk``. They were worked through against the specification,
+the integration notes, run records R18 and R19 and sign-off's timing
+rules. Buffer and gate delays and slews are read from the kit's Liberty
+tables at an input slew of 20 ps (30 ps for the gates), and two
+properties of OpenSTA were checked on small netlists with the kit's SS
+Liberty. No layout with these steps was timed for the review, so the
+rows that need routed figures are covered by run R19's sign-off. The
+findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1382,4 +1396,303 @@ following table.
      - Fixed. Specification section 11.2 and run record R18, section
        3.1, describe the carry-save products, the stored flag and the
        scale product, and R18 section 3.3 gives the netlist's 436 gates.
+     - not covered
+   * - SG-20
+     - Hold at FF into a register that the useful skew step clocks later.
+       A capture register below -25 ps that is not a port register is put
+       behind a BUFx2 (up to 4 registers of one clock net) or a BUFx4f
+       (more than 4). At FF a BUFx2 takes 16 to 19 ps at 3 to 5 fF and a
+       BUFx4f 19 to 28 ps at 12 to 26 fF. Every hold path into the
+       register loses that delay, and the step reads no hold slack. The
+       hold repair before global routing adds delay at a pin only where
+       the pin's setup slack allows it, and these D pins are the ones that
+       missed setup by more than 25 ps before the move. A D pin that also
+       has a short path from another register, with less hold at FF before
+       the move than the buffer's delay and the margin, is therefore left
+       below the 5 ps margin, and no later repair can add delay there
+       without giving back the setup that the move gained. A register that
+       the tree clocked early keeps its hold, since the buffer takes back
+       only part of its lead (``refill.index_value`` was captured 86 ps
+       early in R18). The alignment delays only registers that lead the
+       mean, so hold into them falls back to that of a register at the
+       mean, apart from the lag of row SG-23. In mode ``shift`` the hops
+       are ordered again before global routing, latest clock first in
+       10 ps steps, so the hop into a moved register starts at a register
+       clocked at most 10 ps earlier. A scan input is timed for hold alone
+       in the flow, so delay cells on a hop cost no setup, and the hop
+       into a chain's last flop, which keeps its place and may now be
+       clocked later by the alignment, is met the same way. Run record R19
+       (section 3.4) gives only the worst hold, at an SRAM input before
+       repair, and no count of hold endpoints at the moved registers.
+     - medium
+     - Changed at ``94dc8a0``. A candidate whose D pin keeps less than
+       35 ps of hold at the worse corner is left out, and the step's
+       summary line counts them.
+     - run R19's sign-off (hold at FF in modes ``func`` and ``shift``);
+       the hold repair's report before global routing
+   * - SG-21
+     - The useful skew step's launch margin. A moved register's launches
+       must keep 45 ps of setup, which assumes a buffer of about 20 ps
+       (run record R19, section 3.3). The kit's SS tables give 28 to 33 ps
+       for a BUFx2 at 3 to 5 fF and 35 to 53 ps for a BUFx4f at 12 to
+       26 fF, and a BUFx4f takes any number of registers above 4. The 32
+       registers of one gate clone are about 26 fF with their wire, so
+       their launches can end 8 ps below 0 before the bounded repair. The
+       launch slack is also read as the first path that
+       ``find_timing_paths -group_path_count 1`` returns, which is the
+       worst path of the first path group, not of every group (one for
+       each clock).
+     - low
+     - Change proposed, not made. In ``fast/post_cts.tcl``, read each
+       moved register's worst launch slack over every returned path once
+       its buffer is in, and take the buffer out again where that slack
+       has fallen below 0, as the SRAM lead step in ``flow/post_cts.tcl``
+       undoes a move.
+     - run R19's sign-off (setup at SS); the step's summary line
+   * - SG-22
+     - Port budgets when the steps move the mean. The flow and sign-off
+       both take the mean over every register clock pin of ``clk``, with
+       clock gates and SRAMs left out (OpenSTA's ``all_registers`` returns
+       no ICG, checked on a small netlist). The alignment delays at most
+       the 500 port registers, each by at most its lead (72.4 ps at R18's
+       tree) and the lag of row SG-23 (33 ps), which moves the mean of
+       about 17,250 registers by at most 500 x 105 / 17,250 = 3.0 ps.
+       R19's trial read TNS -4,833 ps at R18's tree, so at most 193
+       endpoints lay below -25 ps, and one buffer of at most 53 ps on each
+       moves the mean by at most 0.6 ps more. The late step moves a few
+       drivers earlier, which pulls the mean back. The rounds compute the
+       mean again each time, and the step's late arrival at SS differs
+       from sign-off's middle of early and late at each corner by the 5%
+       derate on a lead, under 4 ps, so the 20 ps limit stands well inside
+       sign-off's 40 ps. The flow's own budgets are another matter. Its
+       constraints are read once, at the start of ``flow/post_cts.tcl``,
+       and their reference pin is the register nearest the mean at that
+       moment. The tree's written constraints carry that pin by name
+       through global routing, the ECO and the recovery stages. Where the
+       reference is one of the useful skew's captures (up to 193 of 17,250
+       registers), every port budget of the flow counts from a clock 28 to
+       53 ps late, so the flow's repairs see the output paths of row SG-02
+       that much better than sign-off, which picks its reference on the
+       final layout.
+     - low
+     - Changed at ``94dc8a0``. The constraints are read again after the
+       alignment and the useful skew, before the bounded repair, so that
+       the reference register is one of the moved tree's. On R18's tree
+       the port paths read 25 ps worse against the new reference than
+       against the old one.
+     - run R19's sign-off (port budgets, clocks)
+   * - SG-23
+     - Rows SG-02 to SG-04 against the alignment. A round puts every port
+       register that leads the mean by more than 20 ps behind one buffer
+       of 28 to 53 ps at SS (row SG-21), so a register that led by just
+       over 20 ps ends 8 to 33 ps after the mean, and no later step takes
+       a lag back. On an output register the lag comes off the port path,
+       so the AXI request register of row SG-02 (``axi_araddr``, +39.1 ps
+       at the trial's tree with whatever lead it had there) can lose that
+       lead and up to 33 ps more. Run record R19 (section 4.1) lists the
+       input paths only. For row SG-03, the R input register's clones are
+       no longer taken as port registers, but where most of a clone's
+       registers lag, the late step clocks the clone from its leaf
+       buffer's input, 21 to 30 ps earlier at SS (BUFx12f at 3 to 25 fF).
+       That comes off the ``axi_rvalid`` path to the clone's enable, which
+       had 80 to 160 ps for its buffer, AND and wire. For row SG-04, the
+       handshake inputs' capture registers led the mean by up to 73 ps at
+       sign-off (``ftr_ready``), which gave hold at FF room that the
+       alignment now takes away, while the buffer at the pin and the pin
+       trade shorten the input path. Hold repair may then put delay cells
+       on these inputs, which take from their 418, 373 and 283 ps.
+     - medium
+     - Change proposed, not made. In ``fast/post_cts.tcl``, take a buffer
+       out again where its register then lags the mean by more than the
+       limit, and raise an R input register clone only where its enable
+       keeps its setup after the move. The output paths and any delay
+       cells on ``smp_valid``, ``ftr_ready`` and ``axi_arready`` are to be
+       read in run R19's figures.
+     - run R19's sign-off (setup at SS, hold at FF, port budgets, clocks)
+   * - SG-24
+     - The late step moves a whole clock driver. A gate clone or leaf
+       buffer whose lagging port registers are at least half of its sinks
+       is clocked from the input of the buffer above it, and every sink
+       moves with it, port register or not, by that buffer's delay (21 to
+       30 ps at SS for a BUFx12f leaf, about 40 ps for a trunk level). The
+       count is of pins, so a leaf buffer with six lagging ungated port
+       registers and six gate clones would move up to 192 gated registers
+       as well. No slack is read before or after the move, whereas the
+       SRAM lead step of ``flow/post_cts.tcl`` undoes a move that takes
+       setup below its margin, and the rounds that follow move port
+       registers only. A raised gate also leads its enable's launching
+       flops by that much more, against the 110 ps of the specification
+       (section 8.2). Where the driver was the only sink of the buffer
+       above it, that buffer stays in the tree without a load and switches
+       whenever the clock runs.
+     - medium
+     - Changed in part at ``94dc8a0``. A driver is raised only where all
+       its registers are lagging port registers. Setup before and after a
+       move is not compared, and a buffer that a move leaves without load
+       is not removed.
+     - run R19's sign-off (setup at SS); make clock-report (gate lead)
+   * - SG-25
+     - Clock-pin slew at TT and the new buffers' loads. Sign-off holds
+       every clock pin to 60 ps at TT, which release 1.x's tree met at
+       48.7 ps (R14). A new buffer takes the early or skewed registers of
+       one clock net, up to the 32 registers of a gate clone, as a BUFx2
+       up to 4 and a BUFx4f above, where the specification (section 8.2)
+       makes a clone with more than 20 registers an ICGx8DC. 32 SDFHx1
+       clock pins are 15.7 fF, and the wire over a cluster of 32 um of
+       width plus height adds about 10 fF. At 26 fF the kit's TT tables
+       give a BUFx4f 52 ps of output slew in LVT and 61 ps in RVT (row
+       SG-26), before the wire's resistance. The flow loads SS and FF
+       only, no step after the tree repairs a clock net, and neither step
+       reads a slew. A BUFx2 with 4 registers (about 5 fF) stays near
+       22 ps, and the late step adds one gate clock pin (2.3 or 6.2 fF) to
+       a net driven by a BUFx24 or BUFx12f.
+     - medium
+     - Changed at ``94dc8a0``. A buffer takes at most 12 clock pins,
+       BUFx2 up to 4 and BUFx4f above, the loads split by location. No
+       step checks the slew itself; sign-off's clock check does.
+     - run R19's sign-off (clocks, clock-pin slew at TT)
+   * - SG-26
+     - The flavour recovery stage and the new clock buffers.
+       ``clock_network`` takes as trunk the buffers reached from a clock
+       port before a gate, register or SRAM, so a new buffer on a leaf net
+       (ungated port registers) keeps its flavour, but one below a gate
+       clone is an ordinary buffer to the stage. OpenSTA gives a clock
+       buffer's pins the worst slack of the paths that its registers
+       launch and capture (checked on a small netlist), so the stage tiers
+       these buffers by their registers' slack and tries them in RVT, 28%
+       slower at SS (BUFx2 at 3 fF, 27.9 to 35.6 ps) with 16 to 17% more
+       slew at TT. Its rule judges setup and hold at SS and FF and slews
+       near 320 ps, and a break is traced to the buffer through the
+       capture register's clock pin, but it does not judge the 60 ps
+       clock-pin slew at TT (row SG-25) or the port registers' spread. A
+       stack of two or three alignment buffers in RVT moves a port
+       register 15 to 23 ps later than the step left it. The rules that
+       judge clock cells on both, in release 1.3's clock stage and the
+       touch-up's gate step, do not reach these buffers, and the
+       touch-up's rounds take cells on data paths only.
+     - medium
+     - Changed at ``94dc8a0`` without touching the shared stages. The new
+       buffers are ``dont_touch``, which the flavour, size and cone stages
+       already skip, so they keep LVT and their size.
+     - run R19's sign-off (clocks); the recovery stage's list of changes
+   * - SG-27
+     - The gate clone range and its check. ``gate_delay`` measures a gate
+       from its clock pin to the latest load of its output net, and the
+       own check's gate clone delays, the flavour and touch-up stages and
+       the slack report take that as the gate's lead over its registers.
+       Where the alignment or useful skew put a buffer on a gate's net,
+       that load is the buffer's input, and the registers behind it are
+       clocked the gate's delay plus the buffer's, 48 to 113 ps at SS for
+       a gate at 20 to 60 ps, which no figure shows. The specification
+       (section 8.2) and the integration notes (section 5.2) derive and
+       state the range for a gate that drives its registers without
+       buffers, which no longer holds. Where every register of an ICGx8DC
+       clone goes behind one BUFx4f, the clone drives about 2 fF and takes
+       18 to 19 ps at SS, so the check reads it below 20 ps. The
+       touch-up's gate step then tries it in RVT (24 to 26 ps), which
+       clocks all its registers later under the timing rule and the spread
+       of all register arrivals, but not the port registers' spread. An
+       ICGx8DC has no other size in that step.
+     - medium
+     - Change proposed, not made. The alignment and the useful skew should
+       never move every register of a clone behind one buffer, the slack
+       report (``eco/power_slack.tcl``) should give each gate's latest
+       register arrival through buffers beside its own delay, and the
+       specification (sections 8.2 and 11.4) should say that release 2.0
+       puts buffers below some gates and what the 20 to 60 ps then bound.
+     - make fast-own-checks (gate clone delays); run R19's sign-off
+   * - SG-28
+     - Equivalence, LVS and the scan checks with the new buffers and the
+       pin trade. Every new buffer sits on a clock net, and the late step
+       moves a clock pin from a buffer's output to its input, so the final
+       netlist's function is unchanged and its clock network is still a
+       tree of buffers and gates, as equivalence already takes it in
+       release 1.x. The pin trade changes positions, not names or
+       directions. LVS extracts the buffers as any other cell. The chain
+       trace follows QN to SI and ignores clocks, and the chain ends keep
+       their places. The scan shift simulation gives each flop output
+       50 ps (``scripts/sim_models.py``), so a register behind another
+       zero-delay buffer still takes its neighbour's old value.
+     - none
+     - None needed.
+     - run R19's sign-off (equivalence, LVS); make fast-own-checks (scan
+       shift); the placed check of CI (pin sides)
+   * - SG-29
+     - The pin trade against release 1.x's interface. In releases 1.0 to
+       1.3 the east pins stand in name order (integration notes, section
+       2.2), with ``ftr_ready`` second from the north end. Release 2.0
+       puts ``ftr_ready`` at y 60.59 um and ``ftr_data[36]`` at 135.85 um
+       (run record R19, section 3.1), so its LEF differs from release
+       1.3's at two pins. The integration notes (section 10.3) still say
+       that the pins are release 1.x's and that a chip holding release 1.3
+       takes release 2.0 in the same place. A chip routed to release 1.3's
+       abstract would join the MLP engine's ready to ``ftr_data[36]`` and
+       feature bit 36 to ``ftr_ready``, which only the chip's own LVS
+       would show. Both pins stay on the east edge, so the statement of
+       work's edges and the floorplan check's sides hold. The
+       specification (section 11.4) gives release 2.0's pin edges as those
+       of section 7 without the trade. No check compares the pin positions
+       with release 1.x's, and the trade is made by name, so a later
+       change of the east pins keeps trading with ``ftr_data[36]``
+       wherever it lies. The script reports the distance from the loads'
+       centre but does not judge it.
+     - high
+     - Changed in the documents. The integration notes (section 10.3) and
+       the specification (section 11.4) give the two pins' positions and
+       say that the chip routes those two nets to them. The script does
+       not check the distance to the loads' centre; it writes it to its
+       report (62.2 um on R18's placement, across the FIFOs).
+     - make fast-views (LEF); not covered by a check
+   * - SG-30
+     - Bad inputs to the two steps. ``fast/port_buffers.tcl`` stops on a
+       missing traded port or partner, an input without a single buffer
+       and a pattern that matches nothing. An input that the pattern
+       misses after a rename stays where it is, and any input without a
+       load is reported and passed, where only ``axi_rlast`` and
+       ``axi_rresp[0]`` are expected unread. ``fast/post_cts.tcl`` stops
+       on fewer than 300 port registers and on a register without a clock
+       pin in the rounds. It ends its five rounds with a lead or a lag
+       over the limit without failing, and a missing buffer master shows
+       only as a Tcl error on ``NULL``. Chain 16 is kept out by comparing
+       full names with ``scan_in[16]`` and ``scan_out[16]``, so a name
+       that did not match would take that chain's end registers, clocked
+       by ``cfg_clk``, as port registers against the core clock's mean,
+       and ``get_ports`` only warns on a name that matches nothing.
+     - low
+     - Changed in part at ``94dc8a0``. ``fast/post_cts.tcl`` stops where a
+       buffer master is missing, where a buffer is not found after its
+       insertion, and where the rounds end with a port register more than
+       25 ps ahead of the mean. ``fast/port_buffers.tcl`` still skips a
+       renamed input silently.
+     - not covered
+   * - SG-31
+     - Tcl scope and names in the two steps. ``fast/post_cts.tcl`` is
+       sourced by the flow's hook inside a procedure, in the same frame as
+       ``flow/post_cts.tcl``, so its top-level code shares ``block`` with
+       that script, and its own procedures take everything they use as
+       arguments. ``fast/port_buffers.tcl`` runs as a script of its own,
+       where its ``global`` names are real. Registers are keyed by OpenSTA
+       names and turned into database pins by ``sta::sta_to_db_pin``,
+       never through a name, so the escaped brackets of database names
+       (``g_lane\[0\]``) never pass between the two. ``insert_buffer``
+       appends a number to the net name that it is given, the buffer names
+       hold the round and a count, and no later step looks either up by
+       name.
+     - none
+     - None needed.
+     - not covered
+   * - SG-32
+     - The documents lag the steps. Run record R19 (section 3.2) does not
+       describe the late step of commit ``0c4b573`` or say at which commit
+       its figures were taken, and gives no lag. The specification
+       (section 11.4) says that the tree is built as in section 8.2, with
+       no word of the port buffers, the pin trade, the alignment or the
+       useful skew, and section 9.2 keeps 30 ps for the port registers'
+       spread, where the flow aims at 20 ps and sign-off allows 40 ps at
+       800 ps. The comments on the port step in the Makefile and on the
+       tree in ``fast/config.mk`` name the buffers and the alignment only.
+     - low
+     - Changed. Run record R19 (section 3) and specification section 11.4
+       describe the three steps as they stand at ``94dc8a0``. Section 9.2
+       is not changed.
      - not covered

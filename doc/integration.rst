@@ -515,9 +515,14 @@ Sign-off's own power figure for the full-load run is 66.6 mW at TT, of which
 ``make fast-views`` writes the same views of release 2.0 into
 ``build/views_fast`` from its final database, with the speed grade's RTL
 and its constraints at 800 ps (``constraints/hge_fast_func.sdc`` with
-``HGE_CLK_PERIOD`` = 800), and reads each back. The pins, the outline,
-the supply pins and the ports' timing are release 1.x's, so a chip that
-holds release 1.3 takes release 2.0 in the same place, with ``clk`` at
+``HGE_CLK_PERIOD`` = 800), and reads each back. The outline, the supply pins, the pin edges and
+the ports' timing are release 1.x's. Two pins of the east edge trade
+places: ``ftr_ready`` stands at y 60.588 um, where release 1.x has
+``ftr_data[36]``, and ``ftr_data[36]`` at y 135.852 um, where release 1.x
+has ``ftr_ready``, so that ``ftr_ready`` enters level with the output
+registers that it selects. Every other pin stands where section 2.2
+gives it. A chip that holds release 1.3 takes release 2.0 in the same
+place once those two nets are routed to their new pins, with ``clk`` at
 800 ps. Release 2.0's power at the three loads, from ``make
 fast-own-checks`` on the final netlist of run R18, is given in the
 following table.

@@ -1002,10 +1002,31 @@ section 7, and the clock tree and gate clones are built as in section
 the lanes' interpolators lie within 35 um of their line SRAMs, the
 output FIFOs sit at the east edge next to the ``ftr_*`` pins, and the
 AXI read unit lies under the middle of the north edge, so no macro
-moved. The tag SRAMs' write data and address, the register arrivals'
-spread of about 94 ps at SS and the ``ftr_ready`` and ``axi_arready``
-input wires are what the floorplan and tree leave to the next run
-(run record R18, section 6).
+moved. Three steps of release 2.0 serve its port paths and clock
+arrivals.
+
+- After global placement, the buffer of each core clock input stands at
+  its pin, so that it drives the wire to its loads, and ``ftr_ready``
+  trades pins with ``ftr_data[36]``: ``ftr_ready`` enters the east edge at
+  y 60.588 um, level with the output registers that it selects
+  (``fast/port_buffers.tcl``).
+- After the tree, each register on a core clock port path that leads the
+  mean clock arrival of all registers by more than 20 ps at SS is put
+  behind a buffer at its leaf, and a gate clone or leaf buffer whose
+  registers are all port registers lagging the mean by more than 20 ps
+  is clocked one tree buffer earlier. Sign-off allows 40 ps, 5% of the
+  period.
+- Then a register that captures a path below -25 ps is clocked one
+  buffer later, where every path that it launches keeps 45 ps of setup
+  and its data pin 35 ps of hold. This is useful skew, and sign-off
+  judges hold at FF in both modes.
+
+Each of these buffers drives at most 12 clock pins, is ``dont_touch`` so
+that the flavour stages keep it in LVT, and stands below a gate clone or
+a leaf buffer, so the gate clone delays of section 8.2 are measured to
+the buffer's input (``fast/post_cts.tcl``). The constraints are read
+again after the steps, so that the port budgets' reference register is
+one of the final tree's. Run record R19 gives the steps' effect.
 
 11.5 Spare cells
 ----------------

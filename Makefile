@@ -642,6 +642,9 @@ own-checks-speed: $(FINAL_STAMP)
 	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(SPEED_POWER)/6_final.spef HGE_PWR_REPORT=$(SPEED_CHECKS)/slack.txt \
 	  $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
 	  > $(SPEED_CHECKS)/slack.log 2>&1 || status=1; \
+	HGE_DESIGN=$(FAST_SOURCE)/design.json bash scripts/power_breakdown.sh $(FINAL_DATABASE) \
+	  $(SPEED_POWER)/6_final.spef $(SPEED_CHECKS)/power $(SPEED_CHECKS)/breakdown \
+	  > $(SPEED_CHECKS)/breakdown.log 2>&1 || status=1; \
 	HGE_DATABASE=$(FINAL_DATABASE) HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
 	  openroad -exit -no_splash -threads 1 $(ROOT)/fast/check_spares.tcl > $(SPEED_CHECKS)/spares.log 2>&1 || status=1; \
 	HGE_DATABASE=$(FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
@@ -650,6 +653,8 @@ own-checks-speed: $(FINAL_STAMP)
 	python3 $(ROOT)/fast/fast_targets.py $(SPEED_CHECKS)/power.log $(SPEED_CHECKS)/shares.log \
 	  $(SPEED_CHECKS)/slack.txt $(SPEED_CHECKS)/spares.log > $(SPEED_CHECKS)/targets.log 2>&1 || status=1; \
 	cat $(SPEED_CHECKS)/targets.log; \
+	grep "^power_breakdown: \(flavour\|total\|PASS\|FAIL\)" $(SPEED_CHECKS)/breakdown/breakdown_slow_leakage.log \
+	  $(SPEED_CHECKS)/breakdown.log || status=1; \
 	grep "^routed_nets" $(SPEED_CHECKS)/routed_nets.log; \
 	exit $$status
 

@@ -31,6 +31,7 @@ set ::delay_buffers 0
 proc delay_loads {loads prefix} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  if {[$block findNet VDD] eq "NULL" || [$block findNet VSS] eq "NULL"} { error "delay buffers: no VDD or VSS net" }
   set sorted [lsort -command {apply {{a b} {
     lassign [[[lindex $a 1] getInst] getLocation] ax ay
     lassign [[[lindex $b 1] getInst] getLocation] bx by
@@ -65,6 +66,13 @@ proc delay_loads {loads prefix} {
     }
     if {$buffer eq "NULL" || ![string match ${prefix}_* [$buffer getName]]} {
       error "delay buffers: no buffer inserted ahead of [[[lindex [lindex $chunk 0] 1] getInst] getName]"
+    }
+    # global_connect passes over a dont_touch cell, so the supplies are
+    # joined here (R19's build left them open)
+    foreach iterm [$buffer getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER"} { $iterm connect [$block findNet VDD] }
+      if {$type eq "GROUND"} { $iterm connect [$block findNet VSS] }
     }
     $buffer setDoNotTouch 1
     incr ::delay_buffers
@@ -313,6 +321,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterat
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  if {![string match port_align_* [$inst getName]] && ![string match useful_skew_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
+  }
+}
+if {$open_supplies} { error "delay buffers: $open_supplies supply pins on no net" }
 
 puts "after port register alignment"
 report_clock_skew -digits 1

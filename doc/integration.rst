@@ -535,9 +535,12 @@ Quarter  14.690 mW       10.885 mW      34.64%         40%
 Idle     6.137 mW        7.498 mW       14.47%         15%
 =======  ==============  =============  =============  =====
 
-Release 2.0 is not signed off. Its layout misses setup at SS by 13.4 ps
-and its port registers' clock spread by 11.9 ps (run record R18), so
-the chip should not take its views yet. Its 960 spare cells are listed
+Release 2.0 is not signed off. R18's layout missed setup at SS by
+13.4 ps and its port registers' clock spread by 11.9 ps, and R19's
+layout, with the traded pins, misses setup by 18.9 ps, hold at FF by
+0.055 ps and the slew limit on 36 pins (run records R18 and R19), so the
+chip should not take its views yet. The views and the power table above
+are R18's; R19's views were not built. Its 960 spare cells are listed
 in ``doc/spare_cells.rst``, with their location and master, for
 metal-only changes.
 

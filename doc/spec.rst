@@ -907,7 +907,7 @@ logic. The digit register's case holds for every bit of
 at depth 4 on a copy of the refill module with the mutation and an
 unmutated shadow register showed the multiplier's digits equal to the
 shadow's in ``PRODUCT``. That proof is not among the project's checks
-(run record R19, section 5).
+(run record R19, section 7).
 
 10.4 Sign-off
 -------------

@@ -9,9 +9,9 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's and R13's to R18's are the whole sign-off run's (for R11
-hold in mode shift; mode func meets hold), and R13a's are at the tree after
-repair. Overflow is the global router's, DRC the detailed router's count
+parasitics, R11's, R13's to R18's and R19's are the whole sign-off run's (for R11
+hold in mode shift; mode func meets hold), R13a's are at the tree after
+repair, and R19a's and R19b's at global routing before its repair. Overflow is the global router's, DRC the detailed router's count
 (for R08 after its first iteration). R15 to R17 routed incrementally, so
 they have no overflow figure.
 
@@ -45,6 +45,12 @@ R17    release 1.3: R16 with the clock stage's   sign-off, PASS      +10.1      
 R18    release 2.0: 800 ps speed grade from new  sign-off, FAIL      -13.4      -430         +4.42    0         0       15,046 um^2 cells
        RTL, spare cells, one repair round,
        recovery and touch-up
+R19a   release 2.0: input buffers at pins,       global routing      -123.6     n/a          n/a      n/a       n/a     n/a
+       port register alignment (stopped)
+R19b   release 2.0: ftr_ready pin trade and      global routing      -90.8      -23,593      -7.8     n/a       n/a     n/a
+       useful skew (stopped)
+R19    release 2.0: R19b with the alignment      sign-off, FAIL      -18.9      -326         -0.06    0         0       15,004 um^2 cells
+       corrected, one make call from empty
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -61,13 +67,16 @@ tried at the tree", "R13 Release 1.0: idle trunk and gate scan enables",
 "R14 Release 1.1: second ECO round and flavour swaps", "R15 Release 1.2:
 LEVEL_RES held to range, functional ECO", "R16 Release 1.3: power
 recovery on release 1.2" and "R17 Release 1.3: clock network changes and
-the gate delay range" and "R18 Release 2.0: the 1.25 GHz speed grade".
+the gate delay range", "R18 Release 2.0: the 1.25 GHz speed grade" and
+"R19 Release 2.0: port paths, port registers and useful skew", which
+also holds R19a and R19b.
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
 from the final database of R17, and ``layout_r18.png`` by the same
 target with ``PICTURE_FILE=runs/layout_r18.png`` from release 2.0's
-final database of R18. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
+final database of R18, and ``layout_r19.png`` with
+``PICTURE_FILE=runs/layout_r19.png`` from that of R19. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
 --record`` those of ``hge_pwr`` (replacing R16's); later runs compare

@@ -9,8 +9,12 @@ Run R19 closes what run R18 left of release 2.0 at 800 ps: setup at SS
 on the ``ftr_ready`` paths and the spread of the port registers' clocks.
 It changes the speed grade's layout stages only. The RTL, the
 constraints, the sign-off configuration and every input of releases 1.1
-to 1.3 are those of R18, and ``make -q place`` answered "up to date" in
-the build folder of release 1.x after each change.
+to 1.3 are those of R18. ``make -q place`` answered "up to date" in the
+build folder of release 1.x after each change, and ``make -q final``,
+``make -q eco-final`` and ``make -q pwr-final`` did so in the build
+folder of releases 1.1 to 1.3 at ``3a8c01a``. ``make ci`` passed 9 of 9
+from a clean clone with an empty ``HOME`` at ``b0c0b65`` (1,534 s) and at
+``97d43a4`` (1,136 s).
 
 2. What R18 left
 ================

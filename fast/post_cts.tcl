@@ -226,6 +226,87 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+set align_buffers $::delay_buffers
+
+# ---------------------------------------------------------------------------
+# Input capture registers
+# ---------------------------------------------------------------------------
+
+# An input budget counts from the reference register's late arrival and
+# the capture from the register's own early one, so each ps that a
+# capture register leads the mean comes off its setup. The AXI request
+# registers capture axi_arready's skid select 14 to 16 ps ahead of the
+# mean, inside the limit above, and their input paths ended 7 to 20 ps
+# short at R19's tree and 5 to 14 ps at its sign-off. A port register
+# that captures an input path below 0 ps and leads the mean by more than
+# 5 ps is clocked one buffer later where every path that it launches
+# keeps 45 ps and its data pin 25 ps of hold, more than the buffer's
+# delay at FF.
+set capture_below 0.0
+set capture_lead  5.0
+set capture_keep  45.0
+set capture_hold  25.0
+
+set mean [mean_arrival]
+set capture_loads [dict create]
+set capture_found 0
+set capture_refused 0
+set capture_hold_refused 0
+# Path ends die with the next search, so the registers are listed first
+set capture_candidates [dict create]
+foreach path [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $capture_below] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [$pin instance]
+  set name [get_full_name $inst]
+  if {![dict exists $port_registers $name]} continue
+  dict set capture_candidates $name $inst
+}
+dict for {name inst} $capture_candidates {
+  set clock [dict get $port_registers $name]
+  set arrival [late_arrival $clock]
+  if {$arrival eq "" || $mean - $arrival <= $capture_lead} continue
+  incr capture_found
+  set launch [lindex [find_timing_paths -from $clock -path_delay max -group_path_count 1] 0]
+  if {$launch ne "" && [get_property $launch slack] < $capture_keep} {
+    incr capture_refused
+    continue
+  }
+  set data [$inst find_pin D]
+  if {$data eq "NULL" || $data eq ""} { error "input capture: $name has no data pin D" }
+  set hold [get_property $data slack_min]
+  if {$hold eq "" || $hold eq "INF" || $hold < $capture_hold} {
+    incr capture_hold_refused
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock]
+  dict lappend capture_loads [[$iterm getNet] getName] [list $clock $iterm]
+}
+set ::delay_buffers 0
+set capture_registers 0
+set capture_pins {}
+dict for {net_name loads} $capture_loads {
+  delay_loads $loads input_capture
+  incr capture_registers [llength $loads]
+  foreach load $loads { lappend capture_pins [lindex $load 0] }
+}
+set capture_buffers $::delay_buffers
+set capture_lag 0.0
+if {$capture_buffers} {
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [mean_arrival]
+  foreach pin $capture_pins {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} { error "input capture: [get_full_name $pin] has no clock arrival" }
+    set capture_lag [expr {max($capture_lag, $arrival - $mean)}]
+  }
+}
+puts [format "Input capture: %d port registers below %.0f ps and more than %.0f ps ahead, %d kept for their launch slack, %d for their hold, %d registers behind %d buffers, at most %.1f ps after the mean" \
+  $capture_found $capture_below $capture_lead $capture_refused $capture_hold_refused $capture_registers $capture_buffers $capture_lag]
+if {$capture_lag > $align_limit} { error "input capture: a moved register lags the mean by $capture_lag ps" }
+
 set mean [mean_arrival]
 set lead 0.0
 set lag  0.0
@@ -235,10 +316,9 @@ dict for {name pin} $port_registers {
   set lead [expr {max($lead, $mean - $arrival)}]
   set lag  [expr {max($lag, $arrival - $mean)}]
 }
-puts [format "Port register alignment: %d buffers; port registers from %.1f ps before to %.1f ps after the mean, %.1f ps" \
-  $::delay_buffers $lead $lag $mean]
+puts [format "Port register alignment: %d alignment and %d input capture buffers; port registers from %.1f ps before to %.1f ps after the mean, %.1f ps" \
+  $align_buffers $capture_buffers $lead $lag $mean]
 if {$lead > $align_limit + 5.0} { error "port register alignment: a port register still leads the mean by $lead ps" }
-set align_buffers $::delay_buffers
 
 # ---------------------------------------------------------------------------
 # Useful skew on the worst capture registers
@@ -324,7 +404,8 @@ estimate_parasitics -placement
 
 set open_supplies 0
 foreach inst [$block getInsts] {
-  if {![string match port_align_* [$inst getName]] && ![string match useful_skew_* [$inst getName]]} continue
+  if {![string match port_align_* [$inst getName]] && ![string match useful_skew_* [$inst getName]] &&
+      ![string match input_capture_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
   }

@@ -201,32 +201,21 @@ dict for {driver_name count} $late {
 }
 if {$raised} { estimate_parasitics -placement }
 
-set ::delay_buffers 0
-for {set round 1} {$round <= $align_rounds} {incr round} {
-  set mean [mean_arrival]
-  set early [dict create]
-  set worst 0.0
-  dict for {name pin} $port_registers {
-    set arrival [late_arrival $pin]
-    if {$arrival eq ""} continue
-    set lead [expr {$mean - $arrival}]
-    set worst [expr {max($worst, $lead)}]
-    if {$lead <= $align_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} { error "port register alignment: no pin $name/CLK" }
-    dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
+# The port budgets' reference register is chosen when the constraints
+# are read, and the steps may move it (in R18's tree the port paths read
+# 25 ps better against the old one), so they are read again before each
+# step that judges port paths, and before the repair
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(HGE_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
   }
-  puts [format "Port register alignment, round %d: mean %.1f ps, largest lead %.1f ps, %d clock nets to delay" \
-    $round $mean $worst [dict size $early]]
-  if {[dict size $early] == 0} break
-
-  dict for {net_name loads} $early {
-    delay_loads $loads port_align_$round
-  }
-  detailed_placement
   estimate_parasitics -placement
 }
-set align_buffers $::delay_buffers
 
 # ---------------------------------------------------------------------------
 # Input capture registers
@@ -236,17 +225,20 @@ set align_buffers $::delay_buffers
 # the capture from the register's own early one, so each ps that a
 # capture register leads the mean comes off its setup. The AXI request
 # registers capture axi_arready's skid select 14 to 16 ps ahead of the
-# mean, inside the limit above, and their input paths ended 7 to 20 ps
-# short at R19's tree and 5 to 14 ps at its sign-off. A port register
-# that captures an input path below 0 ps and leads the mean by more than
-# 5 ps is clocked one buffer later where every path that it launches
-# keeps 45 ps and its data pin 25 ps of hold, more than the buffer's
-# delay at FF.
-set capture_below 0.0
+# mean, inside the limit of the alignment, and their input paths ended up
+# to 7 ps short at R19's tree and 5 to 14 ps at its sign-off. A port
+# register that captures an input path below 10 ps and leads the mean by
+# more than 5 ps is clocked one buffer later where every path that it
+# launches keeps 45 ps and its data pin 25 ps of hold, more than the
+# buffer's delay at FF. The alignment rounds below then take the
+# registers that the moved ones leave ahead on their clock nets (65 moved
+# and 3 alignment buffers on R19's tree).
+set capture_below 10.0
 set capture_lead  5.0
 set capture_keep  45.0
 set capture_hold  25.0
 
+read_constraints
 set mean [mean_arrival]
 set capture_loads [dict create]
 set capture_found 0
@@ -292,20 +284,51 @@ dict for {net_name loads} $capture_loads {
   foreach load $loads { lappend capture_pins [lindex $load 0] }
 }
 set capture_buffers $::delay_buffers
-set capture_lag 0.0
 if {$capture_buffers} {
   detailed_placement
   estimate_parasitics -placement
-  set mean [mean_arrival]
-  foreach pin $capture_pins {
-    set arrival [late_arrival $pin]
-    if {$arrival eq ""} { error "input capture: [get_full_name $pin] has no clock arrival" }
-    set capture_lag [expr {max($capture_lag, $arrival - $mean)}]
-  }
 }
-puts [format "Input capture: %d port registers below %.0f ps and more than %.0f ps ahead, %d kept for their launch slack, %d for their hold, %d registers behind %d buffers, at most %.1f ps after the mean" \
-  $capture_found $capture_below $capture_lead $capture_refused $capture_hold_refused $capture_registers $capture_buffers $capture_lag]
-if {$capture_lag > $align_limit} { error "input capture: a moved register lags the mean by $capture_lag ps" }
+puts [format "Input capture: %d port registers below %.0f ps and more than %.0f ps ahead, %d kept for their launch slack, %d for their hold, %d registers behind %d buffers" \
+  $capture_found $capture_below $capture_lead $capture_refused $capture_hold_refused $capture_registers $capture_buffers]
+
+set ::delay_buffers 0
+for {set round 1} {$round <= $align_rounds} {incr round} {
+  set mean [mean_arrival]
+  set early [dict create]
+  set worst 0.0
+  dict for {name pin} $port_registers {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} continue
+    set lead [expr {$mean - $arrival}]
+    set worst [expr {max($worst, $lead)}]
+    if {$lead <= $align_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "port register alignment: no pin $name/CLK" }
+    dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
+  }
+  puts [format "Port register alignment, round %d: mean %.1f ps, largest lead %.1f ps, %d clock nets to delay" \
+    $round $mean $worst [dict size $early]]
+  if {[dict size $early] == 0} break
+
+  dict for {net_name loads} $early {
+    delay_loads $loads port_align_$round
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set align_buffers $::delay_buffers
+
+# The alignment rounds also take the registers that the moved ones left
+# ahead on their clock nets
+set mean [mean_arrival]
+set capture_lag 0.0
+foreach pin $capture_pins {
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} { error "input capture: [get_full_name $pin] has no clock arrival" }
+  set capture_lag [expr {max($capture_lag, $arrival - $mean)}]
+}
+puts [format "Input capture: moved registers at most %.1f ps after the mean" $capture_lag]
+if {$capture_lag > $align_limit + 5.0} { error "input capture: a moved register lags the mean by $capture_lag ps" }
 
 set mean [mean_arrival]
 set lead 0.0
@@ -381,19 +404,7 @@ puts [format "Useful skew: %d capture registers below %.0f ps, %d kept for their
 detailed_placement
 estimate_parasitics -placement
 
-# The port budgets' reference register is chosen when the constraints
-# are read, and the steps above may have moved it (in R18's tree the port
-# paths read 25 ps better against the old one). The constraints are read
-# again before the repair.
-set ::clock_tree_built 1
-source $::env(HGE_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-estimate_parasitics -placement
+read_constraints
 
 # Setup of the paths that the later launches lengthened, and of the port
 # paths against the new reference

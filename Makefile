@@ -45,14 +45,20 @@ PORT_STEP        = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3
                    HGE_PORT_REPORT=$(REPORTS)/3_3_port_buffers.txt \
                    $(call run,fast/port_buffers.tcl,3_3_port_buffers)
 endif
-# One repair round for release 2.0: its second round stopped on RSZ-0074
-# in every attempt of run R18, as release 1.3's did in R16, and the
-# touch-up stage follows instead
+# The routed ECO's script; release 2.0 has its own (fast/eco.tcl)
+ECO_SCRIPT ?= $(ROOT)/flow/eco.tcl
+# Release 2.0's ECO repairs setup without new nets, so its second round
+# cannot stop in rebuffering (RSZ-0074 in every attempt of R18)
 ifeq ($(GRADE),fast)
-ECO_ROUNDS := 5_3_fillcell
+ECO_SCRIPT  := $(ROOT)/fast/eco.tcl
+ECO_EXTRA   := $(ROOT)/fast/eco.tcl
 endif
-# Flavour recovery margins (setup, hold) in ps and its timing threads
-RECOVER_MARGINS := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=5
+# Flavour recovery and touch-up margins (setup, hold) in ps and the
+# recovery's timing threads. They judge input hold paths against the
+# reference register of global routing, which R19's sign-off read 5 ps
+# worse, hence 8 ps of hold.
+RECOVER_MARGINS := HGE_PWR_SETUP_MARGIN=15 HGE_PWR_HOLD_MARGIN=8
+TOUCHUP_MARGINS := HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=8
 RECOVER_CORES   := 8
 
 CONFIG  ?= $(ROOT)/flow/config.mk
@@ -122,7 +128,7 @@ ECO_HASH       := $(call hash,$(ROOT)/flow/eco.tcl $(ECO_EXTRA),$(ROUTE_HASH) $(
 FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
 # Release 2.0 adds a flavour recovery stage ahead of the final one
 RECOVER_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_flavour.tcl $(ROOT)/scripts/power_extract.tcl,$(FLAVOR_HASH) $(RECOVER_MARGINS) $(RECOVER_CORES))
-TOUCHUP_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_touchup.tcl $(ROOT)/scripts/power_extract.tcl,$(RECOVER_HASH) $(ROUTE_CORES))
+TOUCHUP_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_touchup.tcl $(ROOT)/scripts/power_extract.tcl,$(RECOVER_HASH) $(ROUTE_CORES) $(TOUCHUP_MARGINS))
 FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(TOUCHUP_HASH),$(FLAVOR_HASH))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FINAL_AFTER))
 
@@ -245,7 +251,7 @@ flavor: $(FLAVOR_STAMP)
 # rebuffering, writes that down and is run again, up to four attempts a
 # round
 eco_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
-  run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
+  run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(foreach input,$(ECO_ROUNDS),\
@@ -253,7 +259,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	  ( $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) || \
 	    $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) ) &&) \
 	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
-	    run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report
+	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_report
 	$(call stamp,eco,$(ECO_HASH))
 
 # Threshold-flavour swaps at the last setup endpoints, on the routed wires;
@@ -289,7 +295,7 @@ $(RECOVER_STAMP): | $(FLAVOR_STAMP)
 # outside 20 to 60 ps at SS (release 1.3's touch-up stage). A size change
 # is routed, so the stage may stop on pins without access point and is
 # run again.
-touchup_step = HGE_PWR_SETUP_MARGIN=10 HGE_PWR_HOLD_MARGIN=5 HGE_PWR_INPUT=5_6_recover.odb \
+touchup_step = $(TOUCHUP_MARGINS) HGE_PWR_INPUT=5_6_recover.odb \
   HGE_PWR_SPEF=$(RESULTS)/5_7_touchup_start.spef HGE_PWR_OUTPUT=5_7_touchup.odb HGE_PWR_LOG=5_7_touchup \
   HGE_PWR_REPORT=$(REPORTS)/5_7_touchup.txt HGE_PWR_CHANGES=$(REPORTS)/5_7_touchup_changes.txt \
   HGE_PWR_GATE_CHANGES=$(REPORTS)/5_7_touchup_gate_changes.txt \

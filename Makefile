@@ -49,9 +49,14 @@ endif
 ECO_SCRIPT ?= $(ROOT)/flow/eco.tcl
 # Release 2.0's ECO repairs setup without new nets, so its second round
 # cannot stop in rebuffering (RSZ-0074 in every attempt of R18)
+# Its report step writes the constraints as read on the routed
+# parasitics, and the stages after it read those, so that they judge port
+# paths against sign-off's reference register
 ifeq ($(GRADE),fast)
 ECO_SCRIPT  := $(ROOT)/fast/eco.tcl
 ECO_EXTRA   := $(ROOT)/fast/eco.tcl
+ECO_CONSTRAINTS = test -s $(RESULTS)/5_4_eco.sdc && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_1_grt.sdc && \
+                  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 endif
 # Flavour recovery and touch-up margins (setup, hold) in ps and the
 # recovery's timing threads. They judge input hold paths against the
@@ -248,8 +253,8 @@ eco: $(ECO_STAMP)
 flavor: $(FLAVOR_STAMP)
 
 # A repair step that stops on pins without access point, or in
-# rebuffering, writes that down and is run again, up to four attempts a
-# round
+# rebuffering (release 2.0: in a repair command), writes that down and is
+# run again, up to four attempts a round
 eco_step = $(ECO_MARGINS) HGE_ECO_INPUT=$(1) HGE_ECO_STEP=$(2) $(ORFS) NUM_CORES=$(ROUTE_CORES) \
   run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_$(2)_$(1)
 
@@ -260,6 +265,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	    $(call eco_step,$(input),repair) || $(call eco_step,$(input),repair) ) &&) \
 	$(ECO_MARGINS) HGE_ECO_STEP=report $(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	    run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_report
+	$(ECO_CONSTRAINTS)
 	$(call stamp,eco,$(ECO_HASH))
 
 # Threshold-flavour swaps at the last setup endpoints, on the routed wires;

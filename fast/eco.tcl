@@ -76,7 +76,12 @@ set access_list ""
 if {$step ne "report"} {
   set access_list [file join $::env(RESULTS_DIR) "5_4_eco_access_$::env(HGE_ECO_INPUT).txt"]
 }
-if {$step eq "extract"} { file delete -force $access_list }
+# Set when an earlier attempt of this round stopped in a repair command
+set stopped_mark ""
+if {$step ne "report"} {
+  set stopped_mark [file join $::env(RESULTS_DIR) "5_4_eco_stopped_$::env(HGE_ECO_INPUT).txt"]
+}
+if {$step eq "extract"} { file delete -force $access_list $stopped_mark }
 
 if {$step eq "extract" || $step eq "report"} {
   set spef [expr {$step eq "extract" ? "5_4_before.spef" : "5_4_eco.spef"}]
@@ -85,6 +90,11 @@ if {$step eq "extract" || $step eq "report"} {
   write_spef $::env(RESULTS_DIR)/$spef
   read_corners $::env(RESULTS_DIR)/$spef
   slack_summary [expr {$step eq "extract" ? "before" : "after"}]
+  # The stages after the ECO read these constraints, with the reference
+  # register of the routed parasitics
+  if {$step eq "report"} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+  }
   exit
 }
 
@@ -156,13 +166,17 @@ dict for {name net} $split_nets {
   set loads {}
   set clocked 0
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_property $load is_clock]} { set clocked 1 }
     set iterm [sta::sta_to_db_pin $load]
     if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[llength [get_property $load clocks]] || [[$iterm getInst] isDoNotTouch]} { set clocked 1 }
     lappend loads [list $load $iterm]
   }
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm ne "NULL" && $iterm ne "" && [[$iterm getInst] isDoNotTouch]} { set clocked 1 }
+  }
   if {$clocked} {
-    puts "eco: $name reaches a clock pin and is left to the tree"
+    puts "eco: $name is on the clock network or has a dont_touch cell, and is left as it is"
     continue
   }
   if {[llength $loads] < 8} {
@@ -208,10 +222,33 @@ dict for {name net} $split_nets {
 }
 puts "eco: [dict size $split_nets] nets with loads above $split_slew ps, $split_buffers split buffers"
 
-repair_design
+# A repair command can stop where a net's incremental global routes miss
+# its pins (RSZ-0074: R18's second round, on a Booth digit net). The stop
+# is written down, and the round's next attempt leaves that command out.
+proc guarded {label command} {
+  set mark $::stopped_mark
+  if {[file exists $mark]} {
+    set file [open $mark]
+    set stopped [split [string trim [read $file]] "\n"]
+    close $file
+    if {$label in $stopped} {
+      puts "eco: $label left out, after RSZ-0074 in an earlier attempt"
+      return
+    }
+  }
+  if {[catch {uplevel #0 $command} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    set file [open $mark a]
+    puts $file $label
+    close $file
+    error "eco: $label stopped on RSZ-0074; the next attempt leaves it out"
+  }
+}
+
+guarded design repair_design
 # Setup repair keeps every net: no buffering, cloning or buffer removal
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+guarded setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal]
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization

@@ -35,6 +35,25 @@ hge_eco,setup_slack_ns,0.010134
 hge_eco,synth_cells,108377
 hge_eco,timed_endpoints,71096
 hge_eco,wire_length_um,599509
+hge_fast,bench_burst_cycles_per_sample,8
+hge_fast,bench_hit_cycles_per_sample,8
+hge_fast,bench_hit_latency_cycles,15
+hge_fast,bench_window_end_ns,10638
+hge_fast,bench_window_start_ns,5927.6
+hge_fast,cell_area_um2,15010.1
+hge_fast,core_area_um2,36976.7
+hge_fast,die_area_um2,38757.1
+hge_fast,excepted_endpoints,318
+hge_fast,exceptions,16
+hge_fast,hold_slack_ns,0.00566
+hge_fast,max_delays_ns,10.8
+hge_fast,period_ns,0.8
+hge_fast,power_mw,68.1488
+hge_fast,setup_slack_ns,0.008148
+hge_fast,standard_cell_power_mw,42.1472
+hge_fast,synth_cells,100532
+hge_fast,timed_endpoints,73280
+hge_fast,wire_length_um,552154
 hge_pwr,bench_burst_cycles_per_sample,8
 hge_pwr,bench_hit_cycles_per_sample,8
 hge_pwr,bench_hit_latency_cycles,15

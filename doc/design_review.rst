@@ -1696,3 +1696,89 @@ findings are listed in the following table.
        describe the three steps as they stand at ``94dc8a0``. Section 9.2
        is not changed.
      - not covered
+
+Rows SG-33 to SG-38 review the changes that run R20 adds after R19's
+record: the input capture step and the new order of the steps after the
+tree (``fast/post_cts.tcl`` at ``d09c622``), release 2.0's routed ECO
+(``fast/eco.tcl`` at ``e58a6a1``) and their wiring in the Makefile. They
+were worked through against run record R19, the specification (section
+11.4) and sign-off's port budgets. The release 1.x stage hashes were
+printed before and after the changes, and the ECO's repair part was run
+on R19's databases after its repair round, as a stand-in for a second
+round. Hold repair, routing and the access-point retry of the new ECO
+were not run for the review. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SG-33
+     - The ECO reads the constraints again on the routed parasitics, so
+       it repairs port paths against the reference register that sign-off
+       chooses, but the flavour, recovery and touch-up stages load the
+       constraints written at global routing. On R19's database the two
+       references are registers on different leaves and gate clones
+       (``lookup_queue.entries[644]`` and ``interp.result_data[28]``), so
+       a later stage can keep a port path that it reads with margin and
+       that sign-off fails. The 8 ps of hold of the recovery and touch-up
+       rest on R19's shift of 5 ps only.
+     - medium
+     - Changed at ``76d37fa``. The ECO's report step writes its
+       constraints, and the Makefile puts them in place of those of
+       global routing for release 2.0's later stages.
+     - run R20's stage logs
+   * - SG-34
+     - The slew split kept clock nets out through the pins' ``is_clock``
+       flag, which a clock buffer's input does not carry, and it did not
+       look for ``dont_touch`` cells. A leaf net whose registers had all
+       moved behind delay buffers, with eight or more loads over 300 ps,
+       would have been split inside the tree or stopped on a
+       ``dont_touch`` buffer. No such net exists on R19's database.
+     - low
+     - Changed at ``76d37fa``. A net with a load on a clock, or with a
+       ``dont_touch`` load or driver, is left as it is.
+     - not covered
+   * - SG-35
+     - The input capture step reads hold at the data pin only. A register
+       whose scan input comes from a near neighbour loses the buffer's
+       delay on that hop, which the hold repair of global routing then
+       buffers. The useful skew step reads hold the same way.
+     - low
+     - Not changed. Hold repair follows at global routing and in the
+       ECO, and sign-off judges shift hold at FF.
+     - sign-off (hold, shift)
+   * - SG-36
+     - The launch slack of a register to be moved is the first path that
+       ``find_timing_paths`` returns from its clock pin, which is ordered
+       by path group, not by slack. For a register that also launches a
+       bridge crossing (group ``path delay``), the first path need not be
+       its worst launch. The useful skew step reads it the same way.
+     - low
+     - Not changed in run R20, whose tree was built at ``e58a6a1``. The
+       later launch paths are timed by the repair after the steps and at
+       sign-off.
+     - sign-off (slack)
+   * - SG-37
+     - R18's second ECO round stopped on RSZ-0074 in every attempt,
+       since a repair command built a tree from incremental global routes
+       that missed a pin. The new ECO's setup repair builds no tree, but
+       ``repair_design`` still can, and the Makefile's comment still
+       described the old fallback.
+     - low
+     - Changed at ``76d37fa``. A repair command that stops on RSZ-0074 is
+       written down, and the round's next attempt leaves it out. The
+       comment is corrected.
+     - not covered
+   * - SG-38
+     - Hold repair in the ECO inserts buffers on new nets that count no
+       wire in the repair session, as setup repair did before the change.
+     - low
+     - None needed. A hold buffer's wire adds delay to a hold path, and
+       the report step's extraction judges the round.
+     - run R20's stage logs

@@ -1002,7 +1002,7 @@ section 7, and the clock tree and gate clones are built as in section
 the lanes' interpolators lie within 35 um of their line SRAMs, the
 output FIFOs sit at the east edge next to the ``ftr_*`` pins, and the
 AXI read unit lies under the middle of the north edge, so no macro
-moved. Three steps of release 2.0 serve its port paths and clock
+moved. Four steps of release 2.0 serve its port paths and clock
 arrivals.
 
 - After global placement, the buffer of each core clock input stands at
@@ -1010,7 +1010,14 @@ arrivals.
   trades pins with ``ftr_data[36]``: ``ftr_ready`` enters the east edge at
   y 60.588 um, level with the output registers that it selects
   (``fast/port_buffers.tcl``).
-- After the tree, each register on a core clock port path that leads the
+- After the tree, a register that captures a core clock input path below
+  10 ps and leads the mean clock arrival of all registers by more than
+  5 ps at SS is clocked one buffer later, where every path that it
+  launches keeps 45 ps of setup and its data pin 25 ps of hold. An input
+  budget counts from the reference register's late arrival and the
+  capture from the register's own early one, so a register's lead comes
+  off its input paths' setup (the AXI request registers).
+- Then each register on a core clock port path that leads the
   mean clock arrival of all registers by more than 20 ps at SS is put
   behind a buffer at its leaf, and a gate clone or leaf buffer whose
   registers are all port registers lagging the mean by more than 20 ps
@@ -1025,8 +1032,18 @@ Each of these buffers drives at most 12 clock pins, is ``dont_touch`` so
 that the flavour stages keep it in LVT, and stands below a gate clone or
 a leaf buffer, so the gate clone delays of section 8.2 are measured to
 the buffer's input (``fast/post_cts.tcl``). The constraints are read
-again after the steps, so that the port budgets' reference register is
-one of the final tree's. Run record R19 gives the steps' effect.
+again before the input capture step and after the steps, so that the
+port budgets' reference register is one of the current tree's. Run
+records R19 and R20 give the steps' effect.
+
+The routed ECO of release 2.0 (``fast/eco.tcl``) runs release 1.x's two
+rounds with three changes: setup repair keeps every net (sizing,
+flavours and pin swaps, no new buffer or clone), since the repair session
+counts no wire on a net that it makes; a net whose loads see more than
+300 ps of slew is split into groups of at most 24 loads, each behind a
+buffer at its centre, since ``repair_design`` judges a net at its driver;
+and the constraints are read again on the routed parasitics, as sign-off
+reads them.
 
 11.5 Spare cells
 ----------------

@@ -9,7 +9,7 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's, R13's to R18's and R19's are the whole sign-off run's (for R11
+parasitics, R11's and R13's to R20's are the whole sign-off run's (for R11
 hold in mode shift; mode func meets hold), R13a's are at the tree after
 repair, and R19a's and R19b's at global routing before its repair. Overflow is the global router's, DRC the detailed router's count
 (for R08 after its first iteration). R15 to R17 routed incrementally, so
@@ -51,6 +51,8 @@ R19b   release 2.0: ftr_ready pin trade and      global routing      -90.8      
        useful skew (stopped)
 R19    release 2.0: R19b with the alignment      sign-off, FAIL      -18.9      -326         -0.06    0         0       15,004 um^2 cells
        corrected, one make call from empty
+R20    release 2.0: input capture registers,     sign-off, PASS      +8.1       0            +5.66    0         0       15,010 um^2 cells
+       release 2.0's routed ECO
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -69,15 +71,20 @@ LEVEL_RES held to range, functional ECO", "R16 Release 1.3: power
 recovery on release 1.2" and "R17 Release 1.3: clock network changes and
 the gate delay range", "R18 Release 2.0: the 1.25 GHz speed grade" and
 "R19 Release 2.0: port paths, port registers and useful skew", which
-also holds R19a and R19b.
+also holds R19a and R19b, and "R20 Release 2.0: input capture registers
+and release 2.0's routed ECO".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
 from the final database of R17, and ``layout_r18.png`` by the same
 target with ``PICTURE_FILE=runs/layout_r18.png`` from release 2.0's
 final database of R18, and ``layout_r19.png`` with
-``PICTURE_FILE=runs/layout_r19.png`` from that of R19. ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
+``PICTURE_FILE=runs/layout_r19.png`` from that of R19, and
+``layout_r20.png`` with ``PICTURE_STAGE=6_final
+PICTURE_FILE=runs/layout_r20.png`` and ``GRADE=fast`` from that of R20.
+``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
---record`` those of ``hge_pwr`` (replacing R16's); later runs compare
-their main figures with it.
+--record`` those of ``hge_pwr`` (replacing R16's), and R20's whole run
+of ``signoff/hge_fast.toml --record`` those of ``hge_fast``; later runs
+compare their main figures with it.

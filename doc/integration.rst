@@ -524,25 +524,22 @@ registers that it selects. Every other pin stands where section 2.2
 gives it. A chip that holds release 1.3 takes release 2.0 in the same
 place once those two nets are routed to their new pins, with ``clk`` at
 800 ps. Release 2.0's power at the three loads, from ``make
-fast-own-checks`` on the final netlist of run R18, is given in the
+fast-own-checks`` on the final netlist of run R20, is given in the
 following table.
 
 =======  ==============  =============  =============  =====
 Load     Standard cells  SRAMs          Ratio to full  Limit
 =======  ==============  =============  =============  =====
-Full     42.410 mW       20.952 mW      100%           none
-Quarter  14.690 mW       10.885 mW      34.64%         40%
-Idle     6.137 mW        7.498 mW       14.47%         15%
+Full     42.077 mW       20.952 mW      100%           none
+Quarter  14.641 mW       10.885 mW      34.79%         40%
+Idle     6.181 mW        7.498 mW       14.69%         15%
 =======  ==============  =============  =============  =====
 
-Release 2.0 is not signed off. R18's layout missed setup at SS by
-13.4 ps and its port registers' clock spread by 11.9 ps, and R19's
-layout, with the traded pins, misses setup by 18.9 ps, hold at FF by
-0.055 ps and the slew limit on 36 pins (run records R18 and R19), so the
-chip should not take its views yet. The views and the power table above
-are R18's; R19's views were not built. Its 960 spare cells are listed
-in ``doc/spare_cells.rst``, with their location and master, for
-metal-only changes.
+Release 2.0 is signed off on run R20's layout (run record R20). Its
+views come from R20's final database; those of R18, whose layout missed
+setup, are not to be used. Its 960 spare cells are listed in
+``doc/spare_cells.rst``, with their location and master, for metal-only
+changes.
 
 11. Typical-only SRAM models
 ============================

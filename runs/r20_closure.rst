@@ -14,7 +14,8 @@ of R19. ``make -q place`` answered "up to date" in the build folder of
 release 1.x after each change, and ``make -q final``, ``make -q
 eco-final`` and ``make -q pwr-final`` did so in the build folder of
 releases 1.1 to 1.3 at ``76d37fa``. ``make ci`` passed 9 of 9 from a
-clean clone with an empty ``HOME`` at ``76d37fa`` (1,548 s).
+clean clone with an empty ``HOME`` at ``76d37fa`` (1,548 s) and at
+``c997730`` (2,165 s, beside a build and four DRC draws).
 
 2. What R19 left
 ================
@@ -291,8 +292,10 @@ three builds.
 - The first ECO round stopped twice on a scan enable pin without access
   point and routed at its third attempt of four. A fourth stop would have
   ended the build.
-- DRC judged this build's draw of windows only; no further seeded draw
-  was run on R20's GDS.
+- DRC judged 242 distinct windows of the die's 420 in five draws, the
+  whole run's and ``signoff run signoff/hge_fast.toml --only drc --seed
+  N`` for N = 2 to 5, all of which passed with no violation
+  (``scripts/drc_windows.py``); 178 windows were judged by no draw.
 - Design review rows SG-35 and SG-36 stay open: the input capture and
   useful skew steps read hold at the data pin only, and read a moved
   register's launch slack from the first path of its search, not the

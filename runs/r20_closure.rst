@@ -310,3 +310,21 @@ three builds.
 - The refill Booth digit mutant survivor stays shown equivalent by a
   proof on a scratch copy only (run record R19, section 7), and mutants
   stand at 26 of 30, exactly the bar.
+
+8. One call from empty (R21)
+============================
+
+Run R21 is one call of ``make fast-signoff`` in a fresh clone at
+``bafad93``, whose stage inputs are those of ``76d37fa``, from an empty
+build folder, started at 20:06. It built every stage, ran the whole
+sign-off run and the own checks, and ended after 11,790 s (about
+196 minutes). Its tree, global routing and routed figures equal
+R20's (tree -14.0 ps, TNS -73.6 ps; global routing -26.3 ps, TNS -773.1
+ps). Its sign-off run ended in the following line, and the own checks
+passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release run was not run on R21's build.

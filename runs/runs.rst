@@ -53,6 +53,8 @@ R19    release 2.0: R19b with the alignment      sign-off, FAIL      -18.9      
        corrected, one make call from empty
 R20    release 2.0: input capture registers,     sign-off, PASS      +8.1       0            +5.66    0         0       15,010 um^2 cells
        release 2.0's routed ECO
+R21    release 2.0: one make call from empty     sign-off, PASS      +8.1       0            +5.66    0         0       as R20
+       at bafad93
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records

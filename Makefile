@@ -637,6 +637,12 @@ miss-counter: $(ECO_SOURCE_STAMP)
 fast-miss-counter: $(FAST_SOURCE_STAMP)
 	bash tests/run_miss_counter.sh $(FAST_SOURCE)/rtl $(ROOT)/build/own_checks_fast/miss_counter
 
+# Equivalence proof of release 2.0's surviving refill digit mutant, beside
+# a control mutant that must fail
+.PHONY: refill-digit-proof
+refill-digit-proof: $(FAST_SOURCE_STAMP)
+	bash tests/refill_digit_proof.sh both $(FAST_SOURCE)/rtl $(ROOT)/build/refill_digit
+
 # Own checks of release 2.0 on its final database, run with GRADE = fast:
 # scan shift, four-state reset, power at three loads and the shares, then
 # slack, slew and gate delays on the power check's extraction, the spare
@@ -685,6 +691,95 @@ fast-signoff: $(FAST_SOURCE_STAMP)
 	tail -n 1 $(ROOT)/build/signoff_hge_fast.log; \
 	cat $(ROOT)/build/own_checks_fast.log; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Release 2.1: STATUS.AXI_STRAY, a metal-only ECO on release 2.0's spares
+# ---------------------------------------------------------------------------
+
+# Release 2.0's source copy with the change's RTL and bench patches. The
+# RTL is synthesized again for the sign-off's equivalence check only; the
+# layout is release 2.0's final database with the change wired by hand
+# onto its spare cells and routed incrementally, then finished as before.
+MECO_PATCHES := $(ROOT)/meco/axi_stray_rtl.patch $(ROOT)/meco/axi_stray_bench.patch
+MECO_SOURCE  := $(ROOT)/build/meco/source
+MECO_BUILD   := $(ROOT)/build/meco/flow
+MECO_RESULTS := $(MECO_BUILD)/results/asap7/hge/base
+MECO_REPORTS := $(MECO_BUILD)/reports/asap7/hge/base
+MECO_LOGS    := $(MECO_BUILD)/logs/asap7/hge/base
+MECO_STAMPS  := $(ROOT)/build/meco/stamps
+MECO_STAGES  := meco-source meco-synth meco-layout meco-final
+
+MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/fast/config.mk \
+            WORK_HOME=$(MECO_BUILD) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(MECO_SOURCE)/rtl
+
+# Each stage runs in a make call with GRADE = fast, where the release
+# 1.x and 2.0 source hashes name other files; the source copy is hashed by
+# the content of release 2.0's copy, which the top-level call builds first
+MECO_SOURCE_HASH := $(call hash,$(MECO_PATCHES) $(ROOT)/meco/design_json.py \
+                      $(sort $(wildcard $(FAST_SOURCE)/rtl/* $(FAST_SOURCE)/tb/* $(FAST_SOURCE)/model/*)) \
+                      $(wildcard $(FAST_SOURCE)/design.json),)
+MECO_SYNTH_HASH  := $(call hash,$(ROOT)/constraints/hge_fast_func.sdc $(ROOT)/fast/config.mk $(ROOT)/flow/config.mk \
+                      $(ROOT)/flow/synth.tcl $(ROOT)/fast/synth.tcl,$(MECO_SOURCE_HASH) $(DONT_USE))
+MECO_LAYOUT_HASH := $(call hash,$(ROOT)/meco/spare_eco.tcl,$(FINAL_HASH) $(ROUTE_CORES))
+MECO_FINAL_HASH  := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(MECO_LAYOUT_HASH))
+
+MECO_SOURCE_STAMP := $(MECO_STAMPS)/source-$(MECO_SOURCE_HASH)
+MECO_SYNTH_STAMP  := $(MECO_STAMPS)/synth-$(MECO_SYNTH_HASH)
+MECO_LAYOUT_STAMP := $(MECO_STAMPS)/layout-$(MECO_LAYOUT_HASH)
+MECO_FINAL_STAMP  := $(MECO_STAMPS)/final-$(MECO_FINAL_HASH)
+
+define meco_stamp
+	rm -f $(MECO_STAMPS)/$(1)-*
+	mkdir -p $(MECO_STAMPS)
+	echo $(2) > $(MECO_STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: $(MECO_STAGES)
+ifeq ($(GRADE),fast)
+meco-source: $(MECO_SOURCE_STAMP)
+meco-synth: $(MECO_SYNTH_STAMP)
+meco-layout: $(MECO_LAYOUT_STAMP)
+meco-final: $(MECO_FINAL_STAMP)
+else
+# Release 2.0's stamps are named with GRADE = fast
+$(MECO_STAGES): $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast $@
+endif
+
+# Both patches must apply exactly; design.json names the copy and adds
+# the new bench runs
+$(MECO_SOURCE_STAMP):
+	test -s $(FAST_SOURCE)/design.json
+	rm -rf $(MECO_SOURCE)
+	mkdir -p $(MECO_SOURCE)
+	cp -r $(FAST_SOURCE)/rtl $(FAST_SOURCE)/tb $(FAST_SOURCE)/model $(MECO_SOURCE)/
+	$(foreach patch,$(MECO_PATCHES),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_SOURCE) < $(patch) &&) true
+	python3 $(ROOT)/meco/design_json.py $(FAST_SOURCE)/design.json $(MECO_SOURCE)/design.json
+	$(call meco_stamp,source,$(MECO_SOURCE_HASH))
+
+$(MECO_SYNTH_STAMP): | $(MECO_SOURCE_STAMP)
+	$(MECO_ORFS) clean_synth
+	$(MECO_ORFS) synth
+	$(call meco_stamp,synth,$(MECO_SYNTH_HASH))
+
+# The change on release 2.0's final database: spares wired, tie pins
+# freed, touched nets routed again. The stage writes its change list and
+# the scan chain report with the spare flops in their chains.
+$(MECO_LAYOUT_STAMP): | $(FINAL_STAMP)
+	rm -rf $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
+	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(MECO_RESULTS)/7_0_start.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc $(MECO_RESULTS)/
+	HGE_MECO_START=$(MECO_RESULTS)/7_0_start.odb HGE_MECO_OUTPUT=$(MECO_RESULTS)/7_1_meco.odb \
+	HGE_MECO_CHANGES=$(MECO_REPORTS)/7_1_changes.txt \
+	HGE_MECO_CHAINS_IN=$(REPORTS)/3_3_scan_chains.txt HGE_MECO_CHAINS=$(MECO_REPORTS)/3_3_scan_chains.txt \
+	  $(MECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/meco/spare_eco.tcl RUN_LOG_NAME_STEM=7_1_meco
+	$(call meco_stamp,layout,$(MECO_LAYOUT_HASH))
+
+$(MECO_FINAL_STAMP): | $(MECO_LAYOUT_STAMP)
+	cp $(MECO_RESULTS)/7_1_meco.odb $(MECO_RESULTS)/5_route.odb
+	$(MECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
+	$(call meco_stamp,final,$(MECO_FINAL_HASH))
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -40,6 +40,7 @@ signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants -j 5
 function_fast_job=$!
 
 step model-selftest python3 build/eco/source/model/hge_model.py --selftest
+step refill-digit-proof make --no-print-directory refill-digit-proof
 # Release 1.3 changes no RTL or bench; its configuration is read and its
 # lock compared. Where no lock lies beside the clone, lock alone judges
 # nothing, which fails, so the design check runs with it

@@ -781,6 +781,109 @@ $(MECO_FINAL_STAMP): | $(MECO_LAYOUT_STAMP)
 	$(MECO_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call meco_stamp,final,$(MECO_FINAL_HASH))
 
+# Own checks of release 2.1 on its final database: release 2.0's, with the
+# scan chain report that the ECO stage wrote and the spare check against
+# its change list, then every setup endpoint at SS and hold endpoint at FF
+# of both modes against release 2.0's final database, and the new flops'
+# paths
+MECO_CHECKS   := $(ROOT)/build/own_checks_meco
+MECO_POWER    := $(ROOT)/build/power_meco
+MECO_DATABASE := $(MECO_RESULTS)/6_final.odb
+MECO_FLOPS     = $(shell sed -n 's/^spare used  \(spare_[0-9]*_SDFHx1\)  .*/\1/p' $(MECO_REPORTS)/7_1_changes.txt)
+
+meco_extract = HGE_DATABASE=$(1) HGE_SPEF=$(2).partial HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+  timeout 3600 openroad -exit -no_splash -threads 4 $(ROOT)/scripts/power_extract.tcl > $(2).log 2>&1 && \
+  mv $(2).partial $(2)
+# $(1) database in the ECO's results, $(2) SPEF, $(3) mode, $(4) its
+# constraints in the ECO's results, $(5) name
+meco_endpoints = HGE_MECO_INPUT=$(1) HGE_MECO_SPEF=$(2) HGE_MECO_MODE=$(3) HGE_MECO_SDC=$(4) \
+  HGE_MECO_ENDPOINTS=$(MECO_CHECKS)/endpoints_$(5).txt HGE_MECO_FLOPS="$(if $(filter final%,$(5)),$(MECO_FLOPS))" \
+  HGE_MECO_FLOP_REPORT=$(MECO_CHECKS)/new_flops_$(3).txt \
+  $(MECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/meco/endpoints.tcl RUN_LOG_NAME_STEM=9_endpoints_$(5) \
+  > $(MECO_CHECKS)/endpoints_$(5).log 2>&1
+
+.PHONY: meco-own-checks meco-own-checks-run meco-endpoints
+ifeq ($(GRADE),fast)
+meco-own-checks-run: $(MECO_FINAL_STAMP)
+	rm -rf $(MECO_CHECKS)
+	mkdir -p $(MECO_CHECKS)
+	status=0; \
+	HGE_CHECK_FOLDER=$(MECO_CHECKS)/scan_shift bash scripts/scan_shift.sh $(MECO_DATABASE) \
+	  $(MECO_REPORTS)/3_3_scan_chains.txt > $(MECO_CHECKS)/scan_shift.log 2>&1 & scan=$$!; \
+	HGE_CHECK_FOLDER=$(MECO_CHECKS)/reset_x bash scripts/reset_x.sh $(MECO_DATABASE) \
+	  > $(MECO_CHECKS)/reset_x.log 2>&1 & reset=$$!; \
+	HGE_CHECK_FOLDER=$(MECO_CHECKS)/power HGE_DESIGN=$(MECO_SOURCE)/design.json \
+	  $(MAKE) --no-print-directory power POWER_DATABASE=$(MECO_DATABASE) POWER_FOLDER=$(MECO_POWER) \
+	  > $(MECO_CHECKS)/power.log 2>&1 & power=$$!; \
+	$(MAKE) --no-print-directory GRADE=fast meco-endpoints > $(MECO_CHECKS)/endpoints.log 2>&1 & endpoints=$$!; \
+	HGE_DATABASE=$(MECO_DATABASE) openroad -exit -no_splash -threads 1 scripts/shares.tcl \
+	  > $(MECO_CHECKS)/shares.log 2>&1 || status=1; \
+	HGE_DATABASE=$(MECO_DATABASE) HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
+	HGE_MECO_CHANGES=$(MECO_REPORTS)/7_1_changes.txt \
+	  openroad -exit -no_splash -threads 1 $(ROOT)/meco/check_spares.tcl > $(MECO_CHECKS)/spares.log 2>&1 || status=1; \
+	HGE_DATABASE=$(MECO_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
+	  > $(MECO_CHECKS)/routed_nets.log 2>&1 || status=1; \
+	grep -q -x "routed_nets: PASS" $(MECO_CHECKS)/routed_nets.log || status=1; \
+	wait $$scan || status=1; \
+	wait $$reset || status=1; \
+	wait $$power || status=1; \
+	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(MECO_POWER)/6_final.spef HGE_PWR_REPORT=$(MECO_CHECKS)/slack.txt \
+	  $(MECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
+	  > $(MECO_CHECKS)/slack.log 2>&1 || status=1; \
+	HGE_DESIGN=$(MECO_SOURCE)/design.json bash scripts/power_breakdown.sh $(MECO_DATABASE) \
+	  $(MECO_POWER)/6_final.spef $(MECO_CHECKS)/power $(MECO_CHECKS)/breakdown \
+	  > $(MECO_CHECKS)/breakdown.log 2>&1 || status=1; \
+	wait $$endpoints || status=1; \
+	python3 $(ROOT)/fast/fast_targets.py $(MECO_CHECKS)/power.log $(MECO_CHECKS)/shares.log \
+	  $(MECO_CHECKS)/slack.txt $(MECO_CHECKS)/spares.log > $(MECO_CHECKS)/targets.log 2>&1 || status=1; \
+	tail -n 3 $(MECO_CHECKS)/scan_shift.log $(MECO_CHECKS)/reset_x.log $(MECO_CHECKS)/power.log \
+	  $(MECO_CHECKS)/shares.log $(MECO_CHECKS)/spares.log; \
+	cat $(MECO_CHECKS)/targets.log; \
+	grep "^power_breakdown: \(flavour\|total\|PASS\|FAIL\)" $(MECO_CHECKS)/breakdown/breakdown_slow_leakage.log \
+	  $(MECO_CHECKS)/breakdown.log || status=1; \
+	grep "^routed_nets" $(MECO_CHECKS)/routed_nets.log; \
+	cat $(MECO_CHECKS)/endpoints.log; \
+	exit $$status
+
+# Endpoints of release 2.0's final database (the ECO's start) and of
+# release 2.1's, in both modes, each on its own extraction
+meco-endpoints: $(MECO_FINAL_STAMP)
+	mkdir -p $(MECO_CHECKS)
+	cp $(ROOT)/constraints/hge_shift.sdc $(MECO_RESULTS)/9_shift.sdc
+	$(call meco_extract,$(MECO_RESULTS)/7_0_start.odb,$(MECO_CHECKS)/start.spef)
+	$(call meco_extract,$(MECO_DATABASE),$(MECO_CHECKS)/final.spef)
+	status=0; \
+	$(call meco_endpoints,7_0_start.odb,$(MECO_CHECKS)/start.spef,func,5_route.sdc,start_func) || status=1; \
+	$(call meco_endpoints,6_final.odb,$(MECO_CHECKS)/final.spef,func,5_route.sdc,final_func) || status=1; \
+	$(call meco_endpoints,7_0_start.odb,$(MECO_CHECKS)/start.spef,shift,9_shift.sdc,start_shift) || status=1; \
+	$(call meco_endpoints,6_final.odb,$(MECO_CHECKS)/final.spef,shift,9_shift.sdc,final_shift) || status=1; \
+	python3 $(ROOT)/meco/endpoint_compare.py $(MECO_CHECKS)/endpoints_start_func.txt \
+	  $(MECO_CHECKS)/endpoints_start_shift.txt --after $(MECO_CHECKS)/endpoints_final_func.txt \
+	  $(MECO_CHECKS)/endpoints_final_shift.txt > $(MECO_CHECKS)/endpoint_compare.log 2>&1 || status=1; \
+	cat $(MECO_CHECKS)/endpoint_compare.log; \
+	exit $$status
+else
+meco-own-checks meco-endpoints: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast $(if $(filter meco-own-checks,$@),meco-own-checks-run,$@)
+endif
+
+# Release 2.1 from an empty build folder: release 2.0's stages, the
+# change's synthesis and layout, then its sign-off run beside its own
+# checks
+.PHONY: meco-signoff
+meco-signoff: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast final
+	$(MAKE) --no-print-directory meco-source
+	$(MAKE) --no-print-directory meco-synth
+	$(MAKE) --no-print-directory meco-final
+	status=0; \
+	$(MAKE) --no-print-directory meco-own-checks > $(ROOT)/build/own_checks_meco.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_meco.toml -j 8 $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_meco.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	tail -n 1 $(ROOT)/build/signoff_hge_meco.log; \
+	cat $(ROOT)/build/own_checks_meco.log; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------

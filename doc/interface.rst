@@ -163,14 +163,15 @@ any order and interleaved across lanes and fill slots. Each beat is routed by
 ``axi_rlast`` is not used.
 
 A beat whose ID is not outstanding (a stray beat, including a second beat for
-a read already answered) is accepted, dropped and sets ``STATUS.AXI_ERROR``.
-It changes no feature.
+a read already answered) is accepted, dropped and sets ``STATUS.AXI_STRAY``,
+whatever its response. It changes no feature. Releases up to 2.0 set
+``STATUS.AXI_ERROR`` for such a beat instead (Section 6.4).
 
 5.3 Errors
 ----------
 
-A beat with ``axi_rresp`` bit 1 set (SLVERR or DECERR) gives its corner the
-entry 0 and sets ``STATUS.AXI_ERROR``. The fill is still used by every lookup
+A beat with ``axi_rresp`` bit 1 set (SLVERR or DECERR) to an outstanding read
+gives its corner the entry 0 and sets ``STATUS.AXI_ERROR``. The fill is still used by every lookup
 already waiting for it, and the line is then made invalid unless a younger
 miss to the same line is waiting, so the next lookup of that cell reads the
 table again. Where the fabric answers an address with an error every time, every
@@ -217,7 +218,8 @@ Address           Register           Bits     Access  Reset    Meaning
 0x000             CTRL               [0]      RW      0        ENABLE, 0 holds ``smp_ready`` low (Section 7)
 \                 \                  [1]      W1P     0        INVALIDATE, 1 clears every line valid bit, reads 0
 0x004             STATUS             [0]      RO      1        IDLE (Section 7)
-\                 \                  [1]      W1C     0        AXI_ERROR, sticky, set by an error or a stray R beat
+\                 \                  [1]      W1C     0        AXI_ERROR, sticky, set by an error response to an outstanding read
+\                 \                  [2]      W1C     0        AXI_STRAY, sticky, set by an R beat whose ID is not outstanding
 0x008             BATCH_TIMEOUT      [15:0]   RW      0x0100   Cycles without an accepted sample that close a partial batch
 0x100 + 16 L      LEVEL_RES[L]       [10:0]   RW      1        Resolution R, 1 to 1,024, held to that range on write
 0x104 + 16 L      LEVEL_BASE[L]      [31:1]   RW      0        Table byte base, bit 0 reads 0
@@ -250,6 +252,19 @@ accepted sample still left with eight beats. Release 1.2 holds the field to
 the range 1 to 1,024 on write, as given in Section 6.2. The reset value, the
 other registers, the handshake and every feature for a value of 1 to 1,024
 are as in release 1.1.
+
+6.4 Changes from release 2.0
+----------------------------
+
+Release 2.1 tells a fabric that answers twice or with a wrong ID from one that
+answers with an error. It adds ``STATUS[2]``, ``AXI_STRAY``, which a stray R
+beat sets whatever its response, and ``AXI_ERROR`` is then set only by an
+error response to an outstanding read. Both bits are sticky and write-1 to
+clear, reset to 0 with the core, and a new event wins over a clear in the same
+cycle. A read of ``STATUS`` in the cycle that an event arrives returns the bit
+as it stood before the event. Features, miss counts, throughput, hit latency,
+the handshake and every other register are as in release 2.0. Releases 1.1 to
+2.0 read ``STATUS[2]`` as 0 and set ``AXI_ERROR`` for both kinds of event.
 
 7. Enable, idle and configuration changes
 =========================================

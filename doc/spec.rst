@@ -902,12 +902,19 @@ inverted                                   inverted output also feeds the regist
 Release 2.0's draw in run R18 catches 26 of 30 mutants and 18 of 20 in
 control logic. Its survivors are the first three rows and the digit
 register over all modules, and the third and fourth rows in control
-logic. The digit register's case holds for every bit of
-``cell_y_digits`` and ``cell_z_digits`` in both lanes. A k-induction proof
-at depth 4 on a copy of the refill module with the mutation and an
-unmutated shadow register showed the multiplier's digits equal to the
-shadow's in ``PRODUCT``. That proof is not among the project's checks
-(run record R19, section 7).
+logic. The surviving mutant inverts bit 11 of ``cell_y_digits``, the sign
+of Booth digit 3, at the register's output. ``make refill-digit-proof``
+(``tests/refill_digit_proof.sh``), run in CI, proves it equivalent. It
+builds the mutant from the released RTL by an exact patch, compares a
+copy of the refill module with the mutation against the unmutated one
+(ports and every other register, each cycle, with inputs and reset free
+and both copies from zero), and proves the miter unbounded by PDR in
+about 30 s. A control mutant one token away, whose hold path reads the
+stored bit, must fail the same proof with a counterexample, and it does
+so at step 5. The proof covers that one bit. The same argument for the
+other bits of ``cell_y_digits`` and ``cell_z_digits`` is not proved, and
+the proof starts both copies from zero, not from a random power-up
+state.
 
 10.4 Sign-off
 -------------

@@ -58,6 +58,19 @@ fast-views: $(FAST_SOURCE_STAMP)
 	  VIEWS_RTL="$(FAST_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(FAST_SOURCE)/rtl/*.sv)))" \
 	  VIEWS_SDC_func=$(ROOT)/constraints/hge_fast_func.sdc
 
+# Release 2.1's views, from its final database and RTL; its constraints
+# are release 2.0's
+MECO_VIEWS_RESULTS := $(ROOT)/build/meco/flow/results/asap7/hge/base
+MECO_VIEWS_SOURCE  := $(ROOT)/build/meco/source
+
+.PHONY: meco-views
+meco-views: $(FAST_SOURCE_STAMP)
+	HGE_CLK_PERIOD=800 $(MAKE) --no-print-directory -f $(ROOT)/Makefile -j $(VIEWS_JOBS) views-all \
+	  VIEWS_DATABASE=$(MECO_VIEWS_RESULTS)/6_final.odb VIEWS_GDS=$(MECO_VIEWS_RESULTS)/6_final.gds \
+	  VIEWS_DESIGN=$(MECO_VIEWS_SOURCE)/design.json VIEWS_FOLDER=$(ROOT)/build/views_meco \
+	  VIEWS_RTL="$(MECO_VIEWS_SOURCE)/rtl/hge_pkg.sv $(filter-out %/hge_pkg.sv,$(sort $(wildcard $(MECO_VIEWS_SOURCE)/rtl/*.sv)))" \
+	  VIEWS_SDC_func=$(ROOT)/constraints/hge_fast_func.sdc
+
 ifneq ($(filter views-%,$(MAKECMDGOALS)),)
 
 # ---------------------------------------------------------------------------

@@ -440,7 +440,11 @@ foreach key [array names guarded] {
 }
 set used [lsort [array names taken]]
 foreach name $used {
-  note "spare used" $name [[[inst_of $name] getMaster] getName] {*}[centre_of $name]
+  set output ""
+  foreach iterm [[inst_of $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [[$iterm getNet] getName] }
+  }
+  note "spare used" $name [[[inst_of $name] getMaster] getName] {*}[centre_of $name] $output
 }
 puts "meco: [llength $used] spares used, [dict size $touched] nets touched"
 
@@ -458,6 +462,11 @@ dict for {name net} $touched {
 }
 puts "meco: $destroyed wires removed"
 global_route -end_incremental -allow_congestion
+
+# The detailed router checks every net's guide against its layer range,
+# and the untouched nets keep release 2.0's guides up to M7; the new
+# guides lie on M2 to M5
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set drc_report $::env(REPORTS_DIR)/7_1_meco_drc.rpt
 file delete -force $drc_report
@@ -496,15 +505,32 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [array size cell_before]} { incr cells_changed }
 if {$cells_changed} { fail "$cells_changed cells added, removed, moved or resized" }
 
-# Nets whose wires changed, the touched ones first
+# Nets whose wires changed, the touched ones first, and the layers on
+# which their shapes changed
+proc layer_shapes {text} {
+  set shapes [dict create]
+  foreach token $text {
+    if {[regexp {^[pertv]([^:]+)} $token -> layer]} { dict lappend shapes $layer $token }
+  }
+  return $shapes
+}
+set changed_layers [dict create]
 set rerouted 0
 set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set before [expr {[info exists wire_before($name)] ? $wire_before($name) : ""}]
-  if {$before eq [wire_text $net]} continue
+  set after [wire_text $net]
+  if {$before eq $after} continue
   incr rerouted
+  set shapes_before [layer_shapes $before]
+  set shapes_after  [layer_shapes $after]
+  foreach layer [lsort -unique [concat [dict keys $shapes_before] [dict keys $shapes_after]]] {
+    set old_shapes [expr {[dict exists $shapes_before $layer] ? [lsort [dict get $shapes_before $layer]] : {}}]
+    set new_shapes [expr {[dict exists $shapes_after $layer] ? [lsort [dict get $shapes_after $layer]] : {}}]
+    if {$old_shapes ne $new_shapes} { dict incr changed_layers $layer }
+  }
   if {[dict exists $touched $name]} {
     note "net rerouted" $name touched
   } else {
@@ -512,8 +538,12 @@ foreach net [$block getNets] {
     incr neighbours
   }
 }
+dict for {layer count} $changed_layers {
+  note "layer changed" $layer "nets $count"
+}
 note "summary" "spares [llength $used]" "nets touched [dict size $touched]" "nets rerouted $rerouted" "neighbours $neighbours"
 puts "meco: $rerouted nets rerouted, $neighbours of them untouched neighbours"
+puts "meco: wires changed on [lsort [dict keys $changed_layers]]"
 
 # Scan chain report: the chain that holds each new flop grows by one
 proc chain_end {flop} {

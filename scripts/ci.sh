@@ -27,17 +27,22 @@ step() {
 
 # The released RTL, bench and model are release 1.2's: release 1.1's with
 # the ECO patch applied to a copy. Release 2.0's are that copy with the
-# speed grade's patch.
+# speed grade's patch, and release 2.1's release 2.0's with the AXI_STRAY
+# patches.
 step eco-source make --no-print-directory eco-source
 step fast-source make --no-print-directory fast-source
+step meco-source make --no-print-directory meco-source
 
-# Function checks of both RTLs beside the flows, five jobs each
-signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 5 \
+# Function checks of the three RTLs beside the flows, four jobs each
+signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
-signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants -j 5 \
+signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/function_fast" > "$out/function_fast.log" 2>&1 &
 function_fast_job=$!
+signoff run signoff/hge_meco.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out "$out/function_meco" > "$out/function_meco.log" 2>&1 &
+function_meco_job=$!
 
 step model-selftest python3 build/eco/source/model/hge_model.py --selftest
 step refill-digit-proof make --no-print-directory refill-digit-proof
@@ -73,8 +78,14 @@ finish() {
 }
 
 finish place-fast "$place_fast_job" "$out/place_fast.log"
+
+# Release 2.1's ECO checks on bad inputs, the spare check on release
+# 2.0's placed database, whose spares are all tied
+step meco-checks bash tests/meco_checks.sh "$fast_results/3_3_place_gp.odb" \
+  build/fast/flow/reports/asap7/hge/base/3_3_spare_cells.txt
 finish function "$function_job" "$out/function.log"
 finish function-fast "$function_fast_job" "$out/function_fast.log"
+finish function-meco "$function_meco_job" "$out/function_meco.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -6,8 +6,13 @@
 """Writes release 2.1's design.json from release 2.0's source copy.
 
 Release 2.1 keeps release 2.0's RTL file list, clocks, flow settings and
-bench runs, moves every path to its own source copy and adds the bench
-runs of STATUS.AXI_STRAY at release 2.0's period.
+bench runs, moves every path to its own source copy and adds any new bench
+runs at release 2.0's period.
+
+Release 2.0 already has the twelve runs that the sign-off allows, so the
+tests of STATUS.AXI_STRAY run inside its runs errors, registers and resets.
+Each of them also runs alone with +test=NAME (stray, error, stray_error,
+stray_clear, error_clear, status_read and stray_reset).
 """
 
 import argparse

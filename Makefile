@@ -712,14 +712,16 @@ MECO_STAGES  := meco-source meco-synth meco-layout meco-final
 MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/fast/config.mk \
             WORK_HOME=$(MECO_BUILD) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" HGE_RTL=$(MECO_SOURCE)/rtl
 
+# Synthesis depends on the RTL alone, so a bench change leaves it.
 # Each stage runs in a make call with GRADE = fast, where the release
 # 1.x and 2.0 source hashes name other files; the source copy is hashed by
 # the content of release 2.0's copy, which the top-level call builds first
 MECO_SOURCE_HASH := $(call hash,$(MECO_PATCHES) $(ROOT)/meco/design_json.py \
                       $(sort $(wildcard $(FAST_SOURCE)/rtl/* $(FAST_SOURCE)/tb/* $(FAST_SOURCE)/model/*)) \
                       $(wildcard $(FAST_SOURCE)/design.json),)
+MECO_RTL_HASH    := $(call hash,$(ROOT)/meco/axi_stray_rtl.patch $(sort $(wildcard $(FAST_SOURCE)/rtl/*)),)
 MECO_SYNTH_HASH  := $(call hash,$(ROOT)/constraints/hge_fast_func.sdc $(ROOT)/fast/config.mk $(ROOT)/flow/config.mk \
-                      $(ROOT)/flow/synth.tcl $(ROOT)/fast/synth.tcl,$(MECO_SOURCE_HASH) $(DONT_USE))
+                      $(ROOT)/flow/synth.tcl $(ROOT)/fast/synth.tcl,$(MECO_RTL_HASH) $(DONT_USE))
 MECO_LAYOUT_HASH := $(call hash,$(ROOT)/meco/spare_eco.tcl,$(FINAL_HASH) $(ROUTE_CORES))
 MECO_FINAL_HASH  := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(MECO_LAYOUT_HASH))
 
@@ -883,6 +885,17 @@ meco-signoff: $(FAST_SOURCE_STAMP)
 	tail -n 1 $(ROOT)/build/signoff_hge_meco.log; \
 	cat $(ROOT)/build/own_checks_meco.log; \
 	exit $$status
+
+# Release 2.1's final database with the used spares ringed in red
+MECO_PICTURE ?= runs/layout_meco.png
+
+.PHONY: meco-picture
+meco-picture:
+	test -s $(MECO_DATABASE) || { echo "meco-picture: no database $(MECO_DATABASE)" >&2; exit 1; }
+	HGE_DATABASE=$(MECO_DATABASE) HGE_BOXES=$(ROOT)/build/layout_meco.boxes \
+	HGE_MARKED="$$(sed -n 's/^spare used  \(spare_[0-9]*_[A-Za-z0-9]*\)  .*/\1/p' $(MECO_REPORTS)/7_1_changes.txt)" \
+	  openroad -exit -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py $(ROOT)/build/layout_meco.boxes $(MECO_PICTURE)
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -437,11 +437,12 @@ again. A scene change therefore runs as follows.
    change.
 4. Write ``CTRL`` = 0x2 (``INVALIDATE``, with ``ENABLE`` still 0).
 5. Where counts per scene are wanted, read each ``LEVEL_MISSES`` and write it
-   0, and write ``STATUS`` = 0x2 to clear ``AXI_ERROR``.
+   0, and write ``STATUS`` = 0x6 to clear ``AXI_ERROR`` and ``AXI_STRAY``
+   (bit 2 is read as 0 and ignored on write up to release 2.0).
 6. Write ``CTRL`` = 0x1.
 
-``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES`` and
-``STATUS.AXI_ERROR`` may be written at any time. A ``BATCH_TIMEOUT`` of 0
+``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES``, ``STATUS.AXI_ERROR``
+and ``STATUS.AXI_STRAY`` may be written at any time. A ``BATCH_TIMEOUT`` of 0
 written while the batch timer runs has one exception, given in the interface
 specification, section 4.3.
 

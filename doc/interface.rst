@@ -19,8 +19,11 @@ scan ports. Every port except the clocks and resets is registered at the
 boundary, every ready and valid output is a register output, and no path runs
 from an input port to an output port. The arithmetic and the internal design
 are given in the specification, and the reference model gives every expected
-feature. This document describes release 1.2. Section 6.3 gives what differs
-from release 1.1.
+feature. This document describes release 2.1. Section 6.3 gives what
+release 1.2 changed from release 1.1, and section 6.4 what release 2.1
+changes from release 2.0. Releases 1.3 and 2.0 have release 1.2's
+interface. Releases 2.0 and 2.1 run ``clk`` at 800 ps with the same
+external budgets.
 
 2. Ports
 ========
@@ -283,8 +286,8 @@ cycle after the last beat is taken.
 The level registers and ``CTRL.INVALIDATE`` may be written only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A change of ``LEVEL_RES``,
 ``LEVEL_BASE`` or ``LEVEL_MODE`` must be followed by an invalidate before the
-block is enabled again. ``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES``
-and ``STATUS.AXI_ERROR`` may be written at any time.
+block is enabled again. ``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES``,
+``STATUS.AXI_ERROR`` and ``STATUS.AXI_STRAY`` may be written at any time.
 
 8. Where requests meet
 ======================
@@ -303,15 +306,17 @@ Two increments of one counter                 Cannot meet. Each level belongs to
 Counter read and increment                    The read returns the value before or after the increment. The order is
                                               free.
 AXI_ERROR clear and a new error in one cycle  The flag stays set.
+AXI_STRAY clear and a new stray in one cycle  The flag stays set.
 Register read and a change of IDLE            The read returns the value before or after the change. The order is
                                               free.
 Two lanes on AR                               Round robin between the lanes that have a read waiting. The order
                                               between lanes is free. Within a lane, corners 0 to 7 of a fill, fills in
                                               miss order.
 R beats of outstanding reads                  Any order and any interleave. Each is routed by its ID.
-Stray or repeated R beat                      Accepted, dropped, sets AXI_ERROR, changes no feature.
-Error response                                The corner is 0, AXI_ERROR is set, the line is fetched again later
-                                              (Section 5.3).
+Stray or repeated R beat                      Accepted, dropped, sets AXI_STRAY whatever its response, changes no
+                                              feature. Releases up to 2.0 set AXI_ERROR instead.
+Error response                                To an outstanding read, the corner is 0, AXI_ERROR is set, the line is
+                                              fetched again later (Section 5.3).
 Fill write and lookup read on the line SRAM   Internal. The fill write takes the port for one cycle. Lookups ahead of
                                               the miss read the old line, lookups behind it read the new line.
 Tag write and tag read on the tag SRAM        Internal. Tag writes happen only in cycles without a lookup read. Until
@@ -343,7 +348,8 @@ high from the eighth edge at the latest. ``smp_ready`` stays low until
 their reset values, so the configuration must be written again and the caches
 start invalid. The AXI interconnect port must be reset with ``rst_n``. An R beat
 offered in the first cycle after the reset is accepted once ``axi_rready`` is
-high, and, as no read is outstanding, is dropped and flagged. ``rst_n`` must be
+high, and, as no read is outstanding, is dropped and sets
+``STATUS.AXI_STRAY`` (``STATUS.AXI_ERROR`` up to release 2.0). ``rst_n`` must be
 held low for at least 32 ``clk`` cycles.
 
 9.2 Configuration reset

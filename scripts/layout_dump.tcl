@@ -24,4 +24,17 @@ foreach inst [$block getInsts] {
   }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
+
+# Marked cells, drawn over the density
+if {[info exists ::env(HGE_MARKED)]} {
+  foreach name $::env(HGE_MARKED) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts stderr "layout_dump: no instance $name"
+      exit 1
+    }
+    set box [$inst getBBox]
+    puts $out "mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
 close $out

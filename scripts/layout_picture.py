@@ -18,10 +18,14 @@ height = int((die[3] - die[1]) * scale)
 # Cell area per pixel
 density = [[0.0] * width for _ in range(height)]
 macros = []
+marks = []
 for kind, *values in rows[1:]:
     x0, y0, x1, y1 = ((int(v) - die[i % 2]) * scale for i, v in enumerate(values))
     if kind == "macro":
         macros.append((x0, y0, x1, y1))
+        continue
+    if kind == "mark":
+        marks.append(((x0 + x1) / 2, (y0 + y1) / 2))
         continue
     column = min(width - 1, int((x0 + x1) / 2))
     row = min(height - 1, int((y0 + y1) / 2))
@@ -52,6 +56,14 @@ for x0, y0, x1, y1 in macros:
             edge = row in (int(y0), int(y1)) or column in (int(x0), int(x1))
             colour = (40, 40, 40) if edge else (200, 120, 60)
             pixels[height - 1 - row][3 * column:3 * column + 3] = bytes(colour)
+
+# Marked cells as red rings
+for x, y in marks:
+    for row in range(max(0, int(y) - 6), min(height, int(y) + 7)):
+        for column in range(max(0, int(x) - 6), min(width, int(x) + 7)):
+            distance = ((row - y) ** 2 + (column - x) ** 2) ** 0.5
+            if 4.0 <= distance <= 6.0:
+                pixels[height - 1 - row][3 * column:3 * column + 3] = bytes((220, 0, 0))
 
 for row in (0, height - 1):
     pixels[row][:] = bytes((0, 0, 0)) * width

@@ -791,6 +791,7 @@ $(MECO_FINAL_STAMP): | $(MECO_LAYOUT_STAMP)
 MECO_CHECKS   := $(ROOT)/build/own_checks_meco
 MECO_POWER    := $(ROOT)/build/power_meco
 MECO_DATABASE := $(MECO_RESULTS)/6_final.odb
+MECO_FROZEN_LAYERS := V5,M6,V6,M7,V7,M8,V8,M9,V9
 MECO_FLOPS     = $(shell sed -n 's/^spare used  \(spare_[0-9]*_SDFHx1\)  .*/\1/p' $(MECO_REPORTS)/7_1_changes.txt)
 
 meco_extract = HGE_DATABASE=$(1) HGE_SPEF=$(2).partial HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
@@ -823,6 +824,9 @@ meco-own-checks-run: $(MECO_FINAL_STAMP)
 	HGE_DATABASE=$(MECO_DATABASE) HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
 	HGE_MECO_CHANGES=$(MECO_REPORTS)/7_1_changes.txt \
 	  openroad -exit -no_splash -threads 1 $(ROOT)/meco/check_spares.tcl > $(MECO_CHECKS)/spares.log 2>&1 || status=1; \
+	python3 $(ROOT)/meco/mask_compare.py $(RESULTS)/6_final.gds $(MECO_RESULTS)/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --frozen $(MECO_FROZEN_LAYERS) \
+	  > $(MECO_CHECKS)/masks.log 2>&1 || status=1; \
 	HGE_DATABASE=$(MECO_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
 	  > $(MECO_CHECKS)/routed_nets.log 2>&1 || status=1; \
 	grep -q -x "routed_nets: PASS" $(MECO_CHECKS)/routed_nets.log || status=1; \
@@ -844,6 +848,7 @@ meco-own-checks-run: $(MECO_FINAL_STAMP)
 	grep "^power_breakdown: \(flavour\|total\|PASS\|FAIL\)" $(MECO_CHECKS)/breakdown/breakdown_slow_leakage.log \
 	  $(MECO_CHECKS)/breakdown.log || status=1; \
 	grep "^routed_nets" $(MECO_CHECKS)/routed_nets.log; \
+	grep "changed\|PASS\|FAIL" $(MECO_CHECKS)/masks.log; \
 	cat $(MECO_CHECKS)/endpoints.log; \
 	exit $$status
 
@@ -885,6 +890,17 @@ meco-signoff: $(FAST_SOURCE_STAMP)
 	tail -n 1 $(ROOT)/build/signoff_hge_meco.log; \
 	cat $(ROOT)/build/own_checks_meco.log; \
 	exit $$status
+
+# Release 2.1's change list and spare table as documents, from the ECO
+# stage's change list and the final database of run MECO_RUN
+MECO_RUN ?= R22
+
+.PHONY: meco-tables
+meco-tables:
+	test -s $(MECO_DATABASE) || { echo "meco-tables: no database $(MECO_DATABASE)" >&2; exit 1; }
+	python3 meco/change_table.py $(MECO_REPORTS)/7_1_changes.txt doc/axi_stray_eco.rst $(MECO_RUN)
+	openroad -exit -no_splash -python meco/spare_table.py $(MECO_DATABASE) $(MECO_REPORTS)/7_1_changes.txt \
+	  doc/spare_cells_release21.rst $(MECO_RUN)
 
 # Release 2.1's final database with the used spares ringed in red
 MECO_PICTURE ?= runs/layout_meco.png

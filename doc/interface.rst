@@ -281,7 +281,9 @@ accepted is still released, looked up and sent as eight beats. Setting
 tag write or output beat remains anywhere in the block. The binner banks and
 the input skid are empty, the issue stage is idle, the lanes are empty and the
 output unit holds no beat. It is computed in a register, so it may rise a
-cycle after the last beat is taken.
+cycle after the last beat is taken. An R beat counts as activity while it
+is taken, so a stray beat reaching an idle block clears ``IDLE`` for one
+cycle.
 
 The level registers and ``CTRL.INVALIDATE`` may be written only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A change of ``LEVEL_RES``,

@@ -18,11 +18,11 @@ gds   = "build/meco/flow/results/asap7/hge/base/6_final.gds"
 
 # Release 2.0's final database is the start. Every cell stays in place
 # with its master, and the metal and via layers above the change's
-# routing stay as drawn.
+# routing (M2 to M5) stay as drawn.
 [frozen]
 start  = "build/fast/flow/results/asap7/hge/base/6_final.odb"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[goal]]
 figure = "cells_added"

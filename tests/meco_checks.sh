@@ -54,6 +54,16 @@ expect endpoints_unreadable fail "is not 'check mode corner pin slack'" \
 expect changes_unknown_line fail "is not a change" \
   python3 "$root/meco/change_table.py" "$cases/changes_bad.txt" "$folder/changes_bad.rst" test
 
+# Mask comparison on small layouts
+layers=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/KLayout/asap7.lyp
+python3 "$cases/mask_layouts.py" "$folder"
+expect masks_redrawn pass "0 of 3 drawn layers changed" \
+  python3 "$root/meco/mask_compare.py" "$folder/start.gds" "$folder/redrawn.gds" --layers "$layers" --frozen M7
+expect masks_metal2 pass "1 of 3 drawn layers changed: M2" \
+  python3 "$root/meco/mask_compare.py" "$folder/start.gds" "$folder/metal2.gds" --layers "$layers" --frozen M7
+expect masks_frozen fail "frozen layer M7 changed" \
+  python3 "$root/meco/mask_compare.py" "$folder/start.gds" "$folder/metal7.gds" --layers "$layers" --frozen M7
+
 # Spare check on spares that the change list names but the database ties
 if [ $# -eq 2 ]; then
   expect spares_unwired fail "still on a tie cell" \

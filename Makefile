@@ -697,12 +697,14 @@ fast-signoff: $(FAST_SOURCE_STAMP)
 # ---------------------------------------------------------------------------
 
 # Release 2.0's source copy with the change's RTL and bench patches. The
-# RTL is synthesized again for the sign-off's equivalence check only; the
-# layout is release 2.0's final database with the change wired by hand
-# onto its spare cells and routed incrementally, then finished as before.
+# RTL is synthesized again, in a folder of its own, for the sign-off's
+# equivalence check only. The layout is release 2.0's final database with
+# the change wired by hand onto its spare cells and routed incrementally,
+# then finished as before.
 MECO_PATCHES := $(ROOT)/meco/axi_stray_rtl.patch $(ROOT)/meco/axi_stray_bench.patch
 MECO_SOURCE  := $(ROOT)/build/meco/source
 MECO_BUILD   := $(ROOT)/build/meco/flow
+MECO_SYNTH_BUILD := $(ROOT)/build/meco/synth
 MECO_RESULTS := $(MECO_BUILD)/results/asap7/hge/base
 MECO_REPORTS := $(MECO_BUILD)/reports/asap7/hge/base
 MECO_LOGS    := $(MECO_BUILD)/logs/asap7/hge/base
@@ -760,8 +762,8 @@ $(MECO_SOURCE_STAMP):
 	$(call meco_stamp,source,$(MECO_SOURCE_HASH))
 
 $(MECO_SYNTH_STAMP): | $(MECO_SOURCE_STAMP)
-	$(MECO_ORFS) clean_synth
-	$(MECO_ORFS) synth
+	$(MECO_ORFS) WORK_HOME=$(MECO_SYNTH_BUILD) clean_synth
+	$(MECO_ORFS) WORK_HOME=$(MECO_SYNTH_BUILD) synth
 	$(call meco_stamp,synth,$(MECO_SYNTH_HASH))
 
 # The change on release 2.0's final database: spares wired, tie pins

@@ -12,7 +12,7 @@ wrote it. Every line must be one that the stage writes.
 
 import sys
 
-KINDS = ("net made", "tie removed", "pin moved", "pin joined", "spare used",
+KINDS = ("net made", "tie removed", "pin moved", "pin joined", "spare used", "chain hop",
          "net rerouted", "layer changed", "chain grown", "summary")
 
 
@@ -80,6 +80,9 @@ def main():
             output.write("\nThe scan chains that took a spare flop are listed below.\n\n")
             output.write(table([(f[0], f[1][len("length "):]) for f in entries["chain grown"]],
                                ("Chain", "Length")))
+        if entries["chain hop"]:
+            output.write("\nEach spare flop stands between these two flops of its chain.\n\n")
+            output.write(table([tuple(f) for f in entries["chain hop"]], ("Before", "Spare flop", "After")))
         output.write(f"\nThe router gave new wires to {len(touched)} touched nets and to these "
                      f"{len(neighbours)} untouched neighbours.\n\n")
         output.write(table([(name,) for name in neighbours] or [("none",)], ("Net",)))

@@ -8,8 +8,8 @@
 # clusters nearest the cells that it joins; no cell is added, removed,
 # moved, resized or changed in flavour. Used spare pins leave their
 # cluster's tie net, the touched nets lose their wires, and those nets
-# are routed again incrementally on M2 to M5, so M6 and above stay as
-# drawn. The stage writes its change list and release 2.1's scan chain
+# are routed again incrementally on M2 to M5 while every other net is
+# held fixed, so M6 and above stay as drawn. The stage writes its change list and release 2.1's scan chain
 # report.
 #
 # Logic, in release 2.0's netlist terms (every flop is SDFHx1, QN only):
@@ -27,11 +27,13 @@
 #   sticky_held_n     = OAI21(status_word_n, write_bit2_n, sticky)
 #   sticky_next       = AOI21(stray_n_far, sticky_held_n, reset)
 #   sticky_n          = sticky flop, the register unit's gated clock
+#   status_word       = INV(status_word_n)
+#   read_bit2_new_n   = NAND2(sticky, status_word)
 #   read_bit2_old_n   = INV(read_bit2_old)
-#   read_bit2         = OAI21(sticky_n, status_word_n, read_bit2_old_n)
+#   read_bit2         = NAND2(read_bit2_old_n, read_bit2_new_n)
 #
-# The stray flop follows the response event flop in its scan chain, and
-# the sticky flop follows axi_error in its chain.
+# The stray flop joins a chain between two flops gated from its own clock
+# leaf, and the sticky flop follows axi_error in its chain.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(HGE_MECO_START)] 5_route.sdc
@@ -54,6 +56,15 @@ proc fail {message} {
 # Start state
 # ---------------------------------------------------------------------------
 
+# A patch rectangle's four offsets follow its opcode in the wire's data;
+# the decoder's own accessor takes output arguments that Tcl cannot pass
+proc rect_offsets {wire index} {
+  if {[$wire getOpcode $index] != 14} { fail "no patch rectangle at $index of [[$wire getNet] getName]" }
+  set offsets {}
+  for {set k 0} {$k < 4} {incr k} { lappend offsets [$wire getData [expr {$index + $k}]] }
+  return $offsets
+}
+
 # Each net's wire as text, to find the nets whose wires the router changed
 proc wire_text {net} {
   set wire [$net getWire]
@@ -71,16 +82,62 @@ proc wire_text {net} {
       $odb::dbWireDecoder_POINT_EXT { lappend text "e$name:[$decoder getPoint_ext]" } \
       $odb::dbWireDecoder_VIA { lappend text "v[[$decoder getVia] getName]" } \
       $odb::dbWireDecoder_TECH_VIA { lappend text "t[[$decoder getTechVia] getName]" } \
-      $odb::dbWireDecoder_RECT { lappend text "r$name" } \
+      $odb::dbWireDecoder_RECT { lappend text "r$name:[rect_offsets $wire [$decoder getJunctionId]]" } \
+      $odb::dbWireDecoder_JUNCTION { lappend text "j$name:[$decoder getJunctionValue]" } \
       default { lappend text "o$op$name" }
   }
   return [join $text " "]
 }
 
-array set wire_before {}
+# Each net's shapes by layer: segments with their end extensions, vias
+# by name at their point, and patches at their point
+proc wire_shapes {net} {
+  set shapes [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [expr {$op == $odb::dbWireDecoder_POINT ? [concat [$decoder getPoint] -] : [$decoder getPoint_ext]}]
+        if {$last ne "" && [lrange $last 0 1] ne [lrange $point 0 1]} {
+          dict lappend shapes $layer [lsort [list $last $point]]
+        }
+        set last $point
+      } \
+      $odb::dbWireDecoder_VIA - \
+      $odb::dbWireDecoder_TECH_VIA {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        dict lappend shapes [$via getName] [lrange $last 0 1]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        set last [concat [lrange $last 0 1] -]
+      } \
+      $odb::dbWireDecoder_RECT {
+        dict lappend shapes $layer [list [lrange $last 0 1] [rect_offsets $wire [$decoder getJunctionId]]]
+      }
+  }
+  dict for {key items} $shapes { dict set shapes $key [lsort $items] }
+  return $shapes
+}
+
+array set shapes_before {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set wire_before([$net getName]) [wire_text $net]
+  set shapes_before([$net getName]) [wire_shapes $net]
 }
 array set cell_before {}
 foreach inst [$block getInsts] {
@@ -195,7 +252,6 @@ set read_bit2_old [net_of $read_buffer A]
 # wires stay below M6 (the response event's own leaf has M6 wires)
 set sticky_clock [net_of $error_flop CLK]
 set stray_clock  [net_named clknet_leaf_71_clk]
-set error_event_leaf [net_of $event_flop CLK]
 
 # Scan: each new flop takes its predecessor's place ahead of the next flop
 proc chain_successor {flop} {
@@ -208,7 +264,6 @@ proc chain_successor {flop} {
   if {[llength $found] != 1} { fail "$flop has [llength $found] scan successors" }
   return [lindex $found 0]
 }
-set stray_successor  [chain_successor $event_flop]
 set sticky_successor [chain_successor $error_flop]
 
 # ---------------------------------------------------------------------------
@@ -355,14 +410,60 @@ wire_pin $stray_nand Y $stray_blocked
 wire_pin $stray_nor A $beat_valid_n
 wire_pin $stray_nor B $stray_blocked
 wire_pin $stray_nor Y $stray_next
+# The stray flop enters a chain between two flops of the clock gates on
+# its own leaf, the pair nearest to it, so that each chain hop sees one
+# gate's delay of skew. Behind the response event flop, whose register
+# tree arrives 65 ps later at FF, the hop into its successor missed hold
+# at FF by 39.3 ps in mode func (run R22).
+set leaf_flops [dict create]
+foreach iterm [$stray_clock getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach sink [$gated getITerms] {
+    set inst [$sink getInst]
+    if {[$sink isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]} { dict set leaf_flops [$inst getName] 1 }
+  }
+}
+lassign [centre_of $stray_flop] fx fy
+set stray_predecessor ""
+set best_distance 1e9
+dict for {name unused} $leaf_flops {
+  set output [[[inst_of $name] findITerm QN] getNet]
+  if {$output eq "NULL"} continue
+  set successors {}
+  foreach other [$output getITerms] {
+    if {[$other isInputSignal] && [[$other getMTerm] getName] eq "SI"} { lappend successors [[$other getInst] getName] }
+  }
+  if {[llength $successors] != 1 || ![dict exists $leaf_flops [lindex $successors 0]]} continue
+  lassign [centre_of $name] px py
+  set distance [expr {abs($px - $fx) + abs($py - $fy)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set stray_predecessor $name
+  }
+}
+if {$stray_predecessor eq ""} { fail "no chain hop between gated flops of [$stray_clock getName]" }
+set stray_successor [chain_successor $stray_predecessor]
+note "chain hop" $stray_predecessor $stray_flop $stray_successor
+
 wire_pin $stray_flop D $stray_next
 wire_pin $stray_flop CLK $stray_clock
-wire_pin $stray_flop SE [net_of $event_flop SE]
-wire_pin $stray_flop SI [net_of $event_flop QN]
+wire_pin $stray_flop SE [net_of $stray_predecessor SE]
+wire_pin $stray_flop SI [net_of $stray_predecessor QN]
 wire_pin $stray_flop QN $stray_n
 wire_pin $stray_successor SI $stray_n
 wire_pin $stray_buffer A $stray_n
 wire_pin $stray_buffer Y $stray_n_far
+
+# Register unit: the read of bit 2 adds two gates to release 2.0's read
+# path, which kept 42.7 ps at SS, so its gates are taken first, beside
+# the read buffer. With the other gates taken first they lay 17 and 20 um
+# away and the path missed setup by 60.7 ps (run R22).
+lassign [centre_of $read_buffer] bx by
+set read_inverter [pick_spare INVx2 $bx $by]
+set read_nand     [pick_spare NAND2x1 $bx $by]
 
 # Register unit: AXI_ERROR's set masked by the stray event, beside axi_error
 lassign [centre_of $error_flop] rx ry
@@ -392,9 +493,8 @@ set sticky_oai       [pick_spare OAI21x1 $rx $ry]
 set sticky_aoi       [pick_spare AOI21x1 $rx $ry]
 set word_nand        [pick_spare NAND2x1 $rx $ry]
 set write_nand       [pick_spare NAND2x1 $rx $ry]
-lassign [centre_of $read_buffer] bx by
-set read_inverter    [pick_spare INVx2 $bx $by]
-set read_oai         [pick_spare OAI21x1 $bx $by]
+set word_inverter    [pick_spare INVx2 $rx $ry]
+set new_nand         [pick_spare NAND2x1 $rx $ry]
 
 set status_word_n   [new_net meco_status_word_n]
 set write_bit2_n    [new_net meco_write_bit2_n]
@@ -402,6 +502,8 @@ set sticky_n        [new_net meco_sticky_n]
 set sticky          [new_net meco_sticky]
 set sticky_held_n   [new_net meco_sticky_held_n]
 set sticky_next     [new_net meco_sticky_next]
+set status_word     [new_net meco_status_word]
+set read_bit2_new_n [new_net meco_read_bit2_new_n]
 set read_bit2_old_n [new_net meco_read_bit2_old_n]
 set read_bit2       [new_net meco_read_bit2]
 
@@ -427,12 +529,17 @@ wire_pin $sticky_flop SE [net_of $error_flop SE]
 wire_pin $sticky_flop SI $axi_error_n
 wire_pin $sticky_flop QN $sticky_n
 wire_pin $sticky_successor SI $sticky_n
+note "chain hop" $error_flop $sticky_flop $sticky_successor
+wire_pin $word_inverter A $status_word_n
+wire_pin $word_inverter Y $status_word
+wire_pin $new_nand A $sticky
+wire_pin $new_nand B $status_word
+wire_pin $new_nand Y $read_bit2_new_n
 wire_pin $read_inverter A $read_bit2_old
 wire_pin $read_inverter Y $read_bit2_old_n
-wire_pin $read_oai A1 $sticky_n
-wire_pin $read_oai A2 $status_word_n
-wire_pin $read_oai B $read_bit2_old_n
-wire_pin $read_oai Y $read_bit2
+wire_pin $read_nand A $read_bit2_old_n
+wire_pin $read_nand B $read_bit2_new_n
+wire_pin $read_nand Y $read_bit2
 wire_pin $read_buffer A $read_bit2
 
 foreach key [array names guarded] {
@@ -463,10 +570,71 @@ dict for {name net} $touched {
 puts "meco: $destroyed wires removed"
 global_route -end_incremental -allow_congestion
 
-# The detailed router checks every net's guide against its layer range,
-# and the untouched nets keep release 2.0's guides up to M7; the new
-# guides lie on M2 to M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Every untouched net is held fixed while the router runs, without its
+# guides, since the detailed router checks every guide against the layer
+# range and release 2.0's guides reach M7. The router stays on M2 to M5.
+# In run R22 all nets were free on M2 to M7: the router moved eight
+# untouched nets and took three new nets onto M6.
+proc recode_wire {net type} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer]] } \
+      $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue]] } \
+      $odb::dbWireDecoder_SHORT { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]] } \
+      $odb::dbWireDecoder_VWIRE { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]] } \
+      $odb::dbWireDecoder_POINT { lappend ops [list point {*}[$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend ops [list point_ext {*}[$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_VIA { lappend ops [list via [$decoder getVia]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via [$decoder getTechVia]] } \
+      $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+      $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+      $odb::dbWireDecoder_RULE { lappend ops [list rule [$decoder getRule]] } \
+      $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[rect_offsets $wire [$decoder getJunctionId]]] } \
+      default { fail "wire of [$net getName] holds opcode $op, which the stage cannot copy" }
+  }
+
+  odb::dbWire_destroy $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  for {set i 0} {$i < [llength $ops]} {incr i} {
+    set entry [lindex $ops $i]
+    set rule {}
+    if {[lindex $entry 0] in {path junction short vwire} && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
+      set rule [list [lindex $ops [incr i] 1]]
+    }
+    set values [lrange $entry 1 end]
+    switch -- [lindex $entry 0] {
+      path - junction { $encoder newPath [lindex $values 0] $type {*}$rule }
+      short           { $encoder newPathShort {*}$values $type {*}$rule }
+      vwire           { $encoder newPathVirtualWire {*}$values $type {*}$rule }
+      point - point_ext { $encoder addPoint {*}$values }
+      via             { $encoder addVia {*}$values }
+      tech_via        { $encoder addTechVia {*}$values }
+      iterm           { $encoder addITerm {*}$values }
+      bterm           { $encoder addBTerm {*}$values }
+      rect            { $encoder addRect {*}$values }
+      rule            { fail "wire of [$net getName] has a rule without a path" }
+    }
+  }
+  $encoder end
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set text [wire_text $net]
+  recode_wire $net FIXED
+  if {[wire_text $net] ne $text} { fail "wire of [$net getName] changed when held fixed" }
+  $net clearGuides
+  lappend held $net
+}
+puts "meco: [llength $held] untouched nets held fixed"
 
 set drc_report $::env(REPORTS_DIR)/7_1_meco_drc.rpt
 file delete -force $drc_report
@@ -484,6 +652,13 @@ while {[gets $report line] >= 0} {
 close $report
 puts "meco: $violations router violations"
 if {$violations} { fail "$violations router violations left; see $drc_report" }
+
+# Held nets back to routed, as release 2.0 wrote them
+foreach net $held {
+  set text [wire_text $net]
+  recode_wire $net ROUTED
+  if {[wire_text $net] ne $text} { fail "wire of [$net getName] changed when released" }
+}
 
 # ---------------------------------------------------------------------------
 # Checks and reports
@@ -506,31 +681,28 @@ if {[llength [$block getInsts]] != [array size cell_before]} { incr cells_change
 if {$cells_changed} { fail "$cells_changed cells added, removed, moved or resized" }
 
 # Nets whose wires changed, the touched ones first, and the layers on
-# which their shapes changed
-proc layer_shapes {text} {
-  set shapes [dict create]
-  foreach token $text {
-    if {[regexp {^[pertv]([^:]+)} $token -> layer]} { dict lappend shapes $layer $token }
-  }
-  return $shapes
-}
+# which their shapes changed. Shapes are compared as segments, vias and
+# patches, since the router may write an unchanged wire in another path
+# order.
 set changed_layers [dict create]
 set rerouted 0
 set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set before [expr {[info exists wire_before($name)] ? $wire_before($name) : ""}]
-  set after [wire_text $net]
-  if {$before eq $after} continue
-  incr rerouted
-  set shapes_before [layer_shapes $before]
-  set shapes_after  [layer_shapes $after]
-  foreach layer [lsort -unique [concat [dict keys $shapes_before] [dict keys $shapes_after]]] {
-    set old_shapes [expr {[dict exists $shapes_before $layer] ? [lsort [dict get $shapes_before $layer]] : {}}]
-    set new_shapes [expr {[dict exists $shapes_after $layer] ? [lsort [dict get $shapes_after $layer]] : {}}]
-    if {$old_shapes ne $new_shapes} { dict incr changed_layers $layer }
+  set before [expr {[info exists shapes_before($name)] ? $shapes_before($name) : [dict create]}]
+  set after [wire_shapes $net]
+  set changed 0
+  foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old_shapes [expr {[dict exists $before $layer] ? [dict get $before $layer] : {}}]
+    set new_shapes [expr {[dict exists $after $layer] ? [dict get $after $layer] : {}}]
+    if {$old_shapes ne $new_shapes} {
+      dict incr changed_layers $layer
+      set changed 1
+    }
   }
+  if {!$changed} continue
+  incr rerouted
   if {[dict exists $touched $name]} {
     note "net rerouted" $name touched
   } else {
@@ -582,7 +754,7 @@ proc chain_end {flop} {
 }
 set grown [dict create]
 set new_last [dict create]
-foreach {flop predecessor} [list $stray_flop $event_flop $sticky_flop $error_flop] {
+foreach {flop predecessor} [list $stray_flop $stray_predecessor $sticky_flop $error_flop] {
   set chain [chain_end $flop]
   dict incr grown $chain
   dict set new_last $chain,$predecessor $flop

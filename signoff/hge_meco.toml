@@ -10,7 +10,7 @@ design   = "build/meco/source/design.json"
 patience = 4
 
 [files]
-synth = "build/meco/flow/results/asap7/hge/base/1_2_yosys.v"
+synth = "build/meco/synth/results/asap7/hge/base/1_2_yosys.v"
 odb   = "build/meco/flow/results/asap7/hge/base/6_final.odb"
 gds   = "build/meco/flow/results/asap7/hge/base/6_final.gds"
 

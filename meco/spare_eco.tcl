@@ -716,6 +716,9 @@ dict for {layer count} $changed_layers {
 note "summary" "spares [llength $used]" "nets touched [dict size $touched]" "nets rerouted $rerouted" "neighbours $neighbours"
 puts "meco: $rerouted nets rerouted, $neighbours of them untouched neighbours"
 puts "meco: wires changed on [lsort [dict keys $changed_layers]]"
+foreach layer [dict keys $changed_layers] {
+  if {$layer in {M6 M7 M8 M9 VIA56 VIA67 VIA78 VIA89}} { fail "wires changed on $layer, which the change keeps as drawn" }
+}
 
 # Scan chain report: the chain that holds each new flop grows by one
 proc chain_end {flop} {

@@ -1782,3 +1782,266 @@ table.
      - None needed. A hold buffer's wire adds delay to a hold path, and
        the report step's extraction judges the round.
      - run R20's stage logs
+
+5. Review of release 2.1
+========================
+
+Rows MC-01 to MC-11 review release 2.1, the metal-only change that adds
+``STATUS.AXI_STRAY`` on release 2.0's spare cells. The RTL patch
+(``meco/axi_stray_rtl.patch``), the bench patch
+(``meco/axi_stray_bench.patch``), the mapping and routing stage
+(``meco/spare_eco.tcl``), the own checks of the change, the Makefile's
+release 2.1 stages and the sign-off configuration at commit ``5b3b48a``
+were reviewed against the statement of work, the interface specification
+(sections 5, 6 and 8) and the draft of the specification's section 12.
+Each case was worked through the patched RTL and through two netlists of
+run R22's build, release 2.0's final netlist and the final netlist of
+the ECO stage, which routed at its first attempt with no router
+violation. The mapped logic was compared with the RTL's next-state
+functions over every input combination. Timing was read with OpenSTA on
+both final netlists with the flow's extracted parasitics and the kit's
+SS and FF Liberty, in mode func. On release 2.0's database this gives
+its signed-off figures (+8.1 ps setup at SS, +5.7 ps hold at FF), but it
+is not sign-off's own extraction. The bench of release 2.1 was run on
+its RTL with ``signoff run signoff/hge_meco.toml --only bench`` in a
+clone at ``5b3b48a`` holding R22's source copy, where it passed its
+twelve runs in 27 s. ``scripts/changed_windows.py`` was run on R22's DEF
+files and sign-off folder. No equivalence, gate-level, DRC or timing
+sign-off run was made for the review. The rows cite R22's own checks and
+its sign-off run, which had reported every check but mutants, goals and
+the verdict when they were written. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - MC-01
+     - A stray beat is taken so that ``stray_event`` is high in the cycle
+       in which a write of 0x4 to ``STATUS`` is performed. The RTL tests
+       the event before the clear. In the netlist the sticky flop's D is
+       AOI21(``meco_stray_n_far``, OAI21(``meco_status_word_n``,
+       ``meco_write_bit2_n``, ``meco_sticky``), ``reset``). It is high
+       when reset is low and either the event is set or the bit is set
+       and not cleared, so the event wins and the bit stays 1. A read in
+       that cycle takes the flop's ``QN`` before the edge and returns the
+       old value. The write reaches the register unit with its gate open,
+       because the bridge's busy term opens it a cycle ahead, as for
+       ``AXI_ERROR`` in release 2.0.
+     - none
+     - None needed. The word decode (``net11344``, ``_090208_``), the
+       write term (``_072931_``) and write data bit 2 (``net11606``) were
+       traced to the bridge's access registers and match the RTL's, and
+       the mapped next states equal the RTL's for all 1,024 input
+       combinations.
+     - test=stray_clear and test=status_read (sweeps of 24 edges, equal
+       read and clear boundaries), test=stray_error; sign-off rtl (R22,
+       final netlist against the RTL, passed); gatesim (R22, every run
+       passed on the final netlist from four starts)
+   * - MC-02
+     - A stray beat reaches an idle block with the register unit's gate
+       closed. The beat taken at edge N makes ``beat_valid`` high in
+       cycle N, which sets ``regs_clock_on`` at edge N+1 through
+       ``response_active``, so the gate passes edge N+2, which samples
+       ``stray_event``. Every stray beat also raises ``error_event``,
+       whose cone the change leaves as it was, so the wake terms are
+       release 2.0's. The sticky flop joins
+       ``u_gate_regs.u_icg_clone_22_clock`` beside ``axi_error``, and the
+       clone's enable is ``regs_clock_on``. The stray flop is on an
+       ungated leaf.
+     - none
+     - None needed.
+     - test=stray (idle block, each response), test=stray_clear (idle
+       sweeps); sign-off rtl (R22, passed); gatesim (R22, final netlist
+       passed)
+   * - MC-03
+     - A stray beat carries SLVERR. ``error_event`` and ``stray_event``
+       rise together. The new D of ``axi_error`` is release 2.0's ANDed
+       with (no stray, or the flag kept), which equals "kept, or an error
+       that is not stray". ``AXI_ERROR`` therefore holds its value, a
+       clear of bit 1 in that cycle wins, and ``AXI_STRAY`` is set, as the
+       interface specification (sections 5.2 and 6.4) states.
+       ``r_valid`` needs an outstanding ID, so no corner takes the beat's
+       data.
+     - none
+     - None needed.
+     - test=error (SLVERR and DECERR on stray beats), test=stray (four
+       responses), test=stray_error; sign-off rtl (R22, passed); gatesim
+       (R22, final netlist passed)
+   * - MC-04
+     - Hold at FF of the two spare flops. The stray flop
+       (``spare_042_SDFHx1``) is clocked from ``clknet_leaf_71_clk``, a
+       leaf of the gate tree that drives eleven ICGx2 and a lane 1 gate
+       clone, 9 um from its buffer. It arrives at 145.6 ps at FF, about
+       38 ps before the register tree (``clk_regs``, behind three delay
+       buffers) that clocks the response event flop. As a capture it
+       keeps +78.6 ps at D and +34.2 ps at SI. Its launches reach the
+       sticky flop's D with +21.8 ps and ``axi_error``'s D with +33.6 ps
+       through the BUFx2 and 118 um of new wire. The sticky flop, 10 um
+       from clone 22, passes +50.7 ps to its chain successor.
+     - none
+     - None needed for these paths. The early leaf is the cause of MC-05.
+     - sign-off slack, hold (R22, no endpoint of these paths misses);
+       meco/endpoints.tcl (new_flops_func.txt)
+   * - MC-05
+     - The stray flop takes the place after the response event flop in
+       its chain, so in shift it launches into the SI of
+       ``g_lane[0].u_lane.busy``, 6 um away with no gate. That flop sits
+       at the far end of ``clknet_4_3__leaf_clk_regs``, 40 to 77 um from
+       the leaf's buffer on M6, and is clocked at 211.3 ps against
+       145.6 ps at the stray flop. Hold at its SI reads -39.3 ps at FF and
+       -29.6 ps at SS on R22's final database, where the hop from the
+       response event flop read +19.1 ps. It is the only endpoint below
+       +5.66 ps at FF. Inversion and order are right.
+       ``scripts/scan_trace.tcl`` takes each chain's parity from the
+       netlist, and neither new flop is the last of its chain, so the
+       chain report changes only in the lengths of chains 4 and 10
+       (1,079 flops each).
+     - high
+     - Clock the stray flop from the response event's leaf
+       (``clknet_4_3__leaf_clk_regs``), as the RTL's ``clk`` gives both
+       registers, or keep it out of the chain with its faults listed.
+       The free spares of cluster 42 cannot add 40 ps on the hop. The
+       stage at ``4e6edb4`` keeps ``clknet_leaf_71_clk`` and puts the
+       stray flop between two flops gated from that leaf, the pair
+       nearest to it, so each hop sees one gate's delay of skew. Not yet
+       built through sign-off.
+     - sign-off slack (R22 FAIL, hold in func and shift at -29.6,
+       -35.8 and -39.3 ps at SS, TT and FF); meco/endpoint_compare.py
+       (R22 FAIL); scripts/scan_shift.sh for order and inversion (R22,
+       passed with chains 4 and 10 at 1,079 flops)
+   * - MC-06
+     - Equivalence of the final netlist, which holds 78 unused SDFHx1
+       spares with ``CLK``, ``D``, ``SI`` and ``SE`` on their cluster's
+       tie-low net and no load on ``QN``, and 787 unused gates. Release
+       2.0's netlist held 80 such flops and passed equiv (R20), and the
+       two used flops (``spare_042_SDFHx1``, ``spare_025_SDFHx1``) have to
+       be matched as renamed registers. Sign-off's rtl check did so in
+       R22, comparing the final netlist with the RTL of release 2.1 and
+       passing (2 of 52,885 points, the refill's ``factor_z[1]``, rest on
+       random cycles). Its equiv, against the resynthesised netlist, did
+       not run. The layout stage's recipe empties
+       ``build/meco/flow/results/asap7/hge/base`` before it copies the
+       start database, and meco-synth wrote the resynthesised netlist
+       ``1_2_yosys.v`` into that folder, since both stages share one
+       WORK_HOME. The synthesis stamp survives, so no later make call
+       writes the netlist again. Sign-off's size and equiv ended in ERROR
+       ("there is no file build/meco/flow/results/asap7/hge/base/1_2_yosys.v"),
+       and so did gatesim's build on that file, while its 48 runs on the
+       final netlist passed.
+     - high
+     - Give the change's synthesis its own WORK_HOME, or let the layout
+       stage remove only its own files (5_*, 6_*, 7_*). Done at
+       ``4e6edb4``: synthesis writes into ``build/meco/synth``. With the
+       netlist synthesized again there, ``signoff run --only
+       size,equiv,rtl`` on R22's final database passed equiv (6 of 6,
+       the two spare flops matched as renamed registers). The stamp
+       still does not check the netlist's presence.
+     - sign-off size, equiv and gatesim (R22, each ERROR); sign-off
+       equiv on R22's final database in a separate run (passed);
+       sign-off rtl (R22, passed)
+   * - MC-07
+     - The router changed 45 nets, 36 touched and 9 neighbours. The
+       neighbours are all clock root and trunk nets (``clk_regs``,
+       ``delaynet_0_``, ``delaynet_1_``, ``clknet_0_clk_regs``,
+       ``clknet_1_1_0_clk_regs``, ``clknet_1_0_0_clk``,
+       ``clknet_1_1_0_clk``, ``cfg_clk``, ``cfg_clk_regs``), and each moved
+       only its access at a buffer pin, by up to 0.4 um. The touched nets
+       cost slack. At SS 1,093 endpoints lose more than 1 ps. About 100
+       pass the not-outstanding NOR2x1 ``_133045_``, whose net
+       ``_069433_`` gained the stray NAND2's pin and grew from 0.9 to
+       11.3 um. They lose up to 19.6 ps, and the enable checks of gates
+       ``_180568_``, ``_180560_``, ``_180566_`` and ``_180570_`` fall from
+       +19.7 to +21.7 ps to +1.6 to +4.3 ps. Most of the rest (970) are
+       register unit flops behind the write term's NOR2x1 ``_137342_``,
+       whose net ``_072931_`` now also reaches cluster 13 and grew from
+       26.0 to 34.8 um. They lose up to 16.7 ps and keep at least
+       +17.0 ps. At FF 39 endpoints move by more than 1 ps, and none
+       outside MC-05 falls below release 2.0's +5.66 ps.
+     - low
+     - None needed for sign-off, which passes the four checks in R22.
+       To win the margin back, the stray term can be taken from
+       ``_133045_``'s inputs, which come from x2 gates, through a spare
+       of cluster 42, so that the NOR2x1 keeps its release 2.0 load.
+     - meco/endpoint_compare.py (R22, 1,093 setup endpoints in func lost
+       more than 1 ps); sign-off slack (R22, no further endpoint misses)
+   * - MC-08
+     - Sign-off's ASAP7 deck judges a fifth of the die's 10 um windows in
+       each draw, chosen by its seed, and nothing in release 2.1's build
+       chooses or counts the windows that hold the change.
+       ``scripts/changed_windows.py``, run by hand on R22's two DEF files
+       and its sign-off folder, finds 45 changed nets in 67 tiles of
+       10 um. R22's draw passed on 84 windows, 17 of which hold a
+       change. The script cannot list the tiles that no draw judged. At
+       one chance in five per draw, 13 draws as for release 1.2 would
+       judge all 67 tiles with a chance of about 2%.
+     - medium
+     - Have ``changed_windows.py`` list the 10 um tiles that hold a
+       changed wire and that no draw judged, add draws (``signoff run
+       --only drc --seed N``, each with its own ``--out``) until the list
+       is empty, and give the counts in the run record. The router's own
+       check covers the LEF rules on the whole die.
+     - sign-off drc (R22, one draw, 17 windows with a change passed);
+       otherwise not covered (sign-off routing covers the LEF rules
+       die-wide)
+   * - MC-09
+     - A read of a level register or ``BATCH_TIMEOUT`` at SS. Bit 2 of
+       the read data now passes an INVx2 in cluster 13 and an OAI21x1 in
+       cluster 24 before ``place10526``, with 79 um of wire where release
+       2.0 had 1 um. The gates of cluster 25, 4 um away, went to the
+       ``AXI_ERROR`` and sticky paths, which keep +151.0 and +223.0 ps.
+       The path from ``access_address[4]`` to ``core_read_data[2]``
+       reads -60.7 ps at SS on R22's final database, against +42.7 ps
+       before. It is the only failing setup endpoint. With both gates
+       beside the buffer it would still read only about +5.6 ps by a
+       lumped-load estimate.
+     - high
+     - Map the read term first and keep it off the level registers'
+       term. The last read gate ``_136912_`` (AO32) ANDs
+       ``batch_timeout[2]``, the ``BATCH_TIMEOUT`` decode and
+       ``word_low`` in its early term. A spare XOR2 can give "that decode
+       or ``STATUS``" on A2, and a spare AOI22 with an inverter can
+       select ``batch_timeout[2]`` or ``AXI_STRAY`` on A1. The stage at
+       ``4e6edb4`` takes the read gates first, beside the read buffer,
+       as an inverter and a NAND2 on the old path. By this row's
+       estimate that leaves only a few ps, so the early-term mapping is
+       the next step if it misses.
+     - sign-off slack (R22 FAIL, setup/func/SS -60.7 ps);
+       meco/endpoint_compare.py (R22 FAIL)
+   * - MC-10
+     - The specification's section 12.4 gives seeds 9 to 15 for the seven
+       tests run alone, but release 2.1's design.json adds no run, since
+       sign-off allows twelve, and CI runs none. The tests run only
+       inside the runs errors, registers and resets, with seeds 3, 6 and
+       7.
+     - low
+     - Give the seeds of the runs that hold the tests, or state that the
+       runs alone are made by hand. Section 12.4 now says both.
+     - specification, section 12.4
+   * - MC-11
+     - Three new nets leave the change's layers. The stage builds the
+       touched nets' global routes on M2 to M5, then widens the layer
+       range to M2 to M7 so that the detailed router accepts release
+       2.0's guides, which leaves that router free to take new wires up
+       to M7. In R22 it took ``meco_stray_n_far``
+       (the 118 um run from cluster 42 to cluster 25),
+       ``meco_status_word_n`` and ``meco_read_bit2_old_n`` up to M6 with
+       eight new V5 vias. The stage counted them ("layer changed M6 nets
+       3") and still printed "meco: PASS". Sign-off's frozen check failed
+       (layer/V5 and layer/M6, 3 changes each), and the own mask check
+       found 11 of 33 drawn layers changed, V5 and M6 among them.
+     - high
+     - Give the changed nets M5 as their top layer in detailed routing
+       too, and let the stage fail when a changed wire or via lies on a
+       frozen layer, as the mask check does. The specification's section
+       12.1 states that M6 and the vias above M5 are release 2.0's, which
+       R22 does not meet. The stage at ``4e6edb4`` holds every other net
+       fixed, clears its guides and keeps the detailed router on M2 to
+       M5, and it now stops on a changed wire on M6 or above.
+     - sign-off frozen and meco/mask_compare.py (R22, both FAIL on V5
+       and M6)

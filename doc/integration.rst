@@ -542,6 +542,26 @@ setup, are not to be used. Its 960 spare cells are listed in
 ``doc/spare_cells.rst``, with their location and master, for metal-only
 changes.
 
+10.4 Release 2.1
+----------------
+
+Release 2.1 is release 2.0 with ``STATUS.AXI_STRAY`` (interface
+specification, section 6.4). The change is wired in metal on release
+2.0's spare cells, so the outline, the LEF, every pin and its place, the
+supply grid, the clock inputs and the port budgets are release 2.0's,
+and a chip that holds release 2.0 takes release 2.1 without a change of
+floorplan or routing. For the integrator the change is in software: a
+stray or repeated R beat sets ``STATUS[2]`` and no longer sets
+``AXI_ERROR``, and a scene change clears both with ``STATUS`` = 0x6.
+Two scan chains are one flop longer, each holding one of the two new
+flops, so a tester pattern set of release 2.0 must be generated again
+from release 2.1's chain report.
+
+``make meco-views`` writes release 2.1's views into ``build/views_meco``
+from its final database, as ``make fast-views`` does for release 2.0,
+and reads each back. Release 2.1 is not signed off (run record R22), so
+no view of it is for use yet.
+
 11. Typical-only SRAM models
 ============================
 

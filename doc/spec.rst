@@ -1093,3 +1093,117 @@ leakage only. Their names are ``spare_NNN_CELL``, and their table
 (``doc/spare_cells.rst``) is generated from the final database by
 ``fast/spare_table.py``. A metal-only change clears ``dont_touch`` on
 the spare that it uses before connecting it.
+
+12. Metal-only change, release 2.1
+==================================
+
+12.1 Change
+-----------
+
+Release 2.1 adds ``STATUS.AXI_STRAY`` (interface specification, section
+6.4) to release 2.0 as a metal-only change. The RTL change is one patch
+on release 2.0's copy (``meco/axi_stray_rtl.patch``). The AXI read unit
+registers a second event beside its response event, set by a beat whose
+ID is not outstanding, and the register unit keeps ``AXI_ERROR`` for the
+response events that are not stray and a new sticky bit for the stray
+ones. A read of ``STATUS`` returns the bit in position 2. The register
+unit's clock gate opens on every response event of release 2.0, and
+every stray beat is one of them, so the gate is open at the edge that
+samples the new event and needs no change.
+
+The layout is release 2.0's final database with the change wired by
+hand onto its spare cells (section 11.5) by ``meco/spare_eco.tcl``. No
+cell is added, removed, moved, resized or changed in flavour. The fill,
+the grid, M6 to M9 and the vias above M5 are release 2.0's.
+
+12.2 Mapping
+------------
+
+Each gate of the change is taken from the free spares of the cluster
+nearest the release 2.0 cell that it joins, as given in the following
+table. The flops have only an inverted output, so the new events are
+stored in true polarity and read through ``QN``.
+
+=====================  =========  ==============================================  ===========================
+Function               Spare      Inputs                                          Cluster beside
+=====================  =========  ==============================================  ===========================
+stray blocked          NAND2      not outstanding, not reset                      response event's gate
+stray next             NOR2       beat valid (inverted), stray blocked            response event's gate
+stray event            SDFHx1     stray next; clock ``clk`` leaf                  response event's gate
+stray, far end         BUFx2      stray event (inverted)                          response event's gate
+error kept             NOR2       ``axi_error`` (inverted), its clear             ``axi_error``
+error next             OAI21,     stray (inverted), error kept, release 2.0's     ``axi_error``
+                       INV        next state
+status word            NAND2      word decode, low and high halves                ``axi_error``
+write of bit 2         NAND2      write, write data bit 2                         ``axi_error``
+sticky hold            INV,       sticky (inverted), status word, write of bit 2  ``axi_error``
+                       OAI21
+sticky next            AOI21      stray (inverted), sticky hold, reset            ``axi_error``
+sticky bit             SDFHx1     sticky next; ``axi_error``'s gated clock        ``axi_error``
+read of bit 2          INV,       sticky (inverted), status word, release 2.0's   read data buffer of bit 2
+                       OAI21      read data bit 2
+=====================  =========  ==============================================  ===========================
+
+The stray flop takes the ungated ``clk`` leaf nearest the AXI read unit
+whose wires stay below M6 (``clknet_leaf_71_clk``), since the response
+event's own leaf (``clknet_4_3__leaf_clk_regs``) has M6 wires. The
+sticky flop joins ``axi_error``'s gated clock net
+(``u_gate_regs.u_icg_clone_22_clock``). The stray flop follows the
+response event flop in its scan chain, and the sticky flop follows
+``axi_error`` in its chain, so each of two chains grows by one flop,
+and the scan shift check takes the lengths from the chain report that
+the stage writes.
+
+12.3 Routing
+------------
+
+The stage removes the wires of every net that it touches and routes them
+with the incremental global router on M2 to M5 (clock nets M4 to M5).
+Every other net is then held fixed, its wire written again with the
+fixed wire type and its guides cleared, and the detailed router runs on
+M2 to M5, so it can neither move an untouched wire nor reach M6. The
+held wires are written back as routed and compared with their start,
+token by token. The stage writes the change list (spares used, tie
+connections removed, nets made, pins moved, nets whose segments, vias or
+patches changed and the layers where they changed) and stops on any
+router violation, any changed cell, any held wire that differs, or a
+chain that ends without a scan output.
+
+12.4 Verification
+-----------------
+
+The bench of release 2.1 is release 2.0's with ``meco/axi_stray_bench.patch``
+applied to its copy. The AXI responder can send an R beat at an exact
+clock edge, as the answer to a held read or as a stray, with any
+response, and both the bench's model and the reference model follow the
+new rule. Sign-off allows twelve bench runs and release 2.0 has twelve,
+so the tests of the change run inside the runs ``errors``, ``registers``
+and ``resets``, with those runs' seeds, as given in the following table.
+Each test can also run alone with ``+test=NAME`` and the seed in the
+table. Runs alone are made by hand and are not among sign-off's or CI's
+runs. Each of them was seen to fail on release 2.0's RTL.
+
+==================  ====  ===============  ==================================================================
+Test                Seed  Inside run       Content
+==================  ====  ===============  ==================================================================
+``stray``           9     ``errors``       Stray beats with each of the four responses while idle and beside
+                                           outstanding reads, and second beats for reads already answered.
+                                           Features and miss counts do not change.
+``error``           10    ``errors``       SLVERR and DECERR to outstanding reads, each cleared alone. OKAY and
+                                           EXOKAY set nothing, and an errored stray sets ``AXI_STRAY`` only.
+``stray_error``     11    ``errors``       An error beat and a stray beat on adjacent edges in both orders,
+                                           each bit cleared alone and both together.
+``stray_clear``     12    ``registers``    A clear of bit 2 swept over 24 edges against a stray beat.
+``error_clear``     13    ``registers``    A clear of bit 1 swept against an error beat and against strays.
+``status_read``     14    ``resets``       A read of ``STATUS`` swept against each kind of event.
+``stray_reset``     15    ``resets``       Both bits across core reset, configuration reset alone and both
+                                           resets, and a beat with an ID from before the reset.
+==================  ====  ===============  ==================================================================
+
+The ports do not show the cycle in which an access is performed, so a
+sweep moves the beat over 24 edges around one access and each sweep must
+change its outcome exactly once. The first offset at which a read misses
+the beat must equal the first at which the bit survives a clear, which
+checks that an event wins over a clear of its cycle and that a read in
+that cycle returns the old value. A change that delayed both by one
+cycle would look like a longer latency and is not seen at the ports.

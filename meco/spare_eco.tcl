@@ -30,7 +30,8 @@
 #   status_word       = INV(status_word_n)
 #   read_bit2_new_n   = NAND2(sticky, status_word)
 #   read_bit2_old_n   = INV(read_bit2_old)
-#   read_bit2         = NAND2(read_bit2_old_n, read_bit2_new_n)
+#   read_bit2         = NAND2(read_bit2_new_n, read_bit2_old_n), the old
+#                       path on the faster input B
 #
 # The stray flop joins a chain between two flops gated from its own clock
 # leaf, and the sticky flop follows axi_error in its chain.
@@ -537,8 +538,8 @@ wire_pin $new_nand B $status_word
 wire_pin $new_nand Y $read_bit2_new_n
 wire_pin $read_inverter A $read_bit2_old
 wire_pin $read_inverter Y $read_bit2_old_n
-wire_pin $read_nand A $read_bit2_old_n
-wire_pin $read_nand B $read_bit2_new_n
+wire_pin $read_nand A $read_bit2_new_n
+wire_pin $read_nand B $read_bit2_old_n
 wire_pin $read_nand Y $read_bit2
 wire_pin $read_buffer A $read_bit2
 

@@ -2045,3 +2045,12 @@ following table.
        M5, and it now stops on a changed wire on M6 or above.
      - sign-off frozen and meco/mask_compare.py (R22, both FAIL on V5
        and M6)
+
+Run R23 built the stage at ``bd153cc`` (run record R23). There MC-05 is
+met (the hop out of the stray flop keeps +8.1 ps of hold at FF), MC-09
+is met (the read path keeps +14.2 ps at SS), MC-11 is met (sign-off's
+``frozen`` passed, and 9 of 33 drawn layers changed, M1 to M5 and V1 to
+V4), and ``equiv`` passed in the whole run (MC-06). The cost that MC-07
+gives for the write term grew: its NAND2 went to cluster 026, 20 um
+away, and two level register write paths miss setup at SS by 0.89 and
+0.01 ps.

@@ -1121,7 +1121,9 @@ the grid, M6 to M9 and the vias above M5 are release 2.0's.
 
 Each gate of the change is taken from the free spares of the cluster
 nearest the release 2.0 cell that it joins, as given in the following
-table. The flops have only an inverted output, so the new events are
+table. The two gates on release 2.0's read path, which kept 42.7 ps at
+SS, are taken first, so that they lie beside the read buffer, and that
+path enters its NAND2 on the faster input. The flops have only an inverted output, so the new events are
 stored in true polarity and read through ``QN``.
 
 =====================  =========  ==============================================  ===========================
@@ -1140,19 +1142,24 @@ sticky hold            INV,       sticky (inverted), status word, write of bit 2
                        OAI21
 sticky next            AOI21      stray (inverted), sticky hold, reset            ``axi_error``
 sticky bit             SDFHx1     sticky next; ``axi_error``'s gated clock        ``axi_error``
-read of bit 2          INV,       sticky (inverted), status word, release 2.0's   read data buffer of bit 2
-                       OAI21      read data bit 2
+new read term          INV,       status word (inverted), sticky                  ``axi_error``
+                       NAND2
+read of bit 2          INV,       release 2.0's read data bit 2, new read term    read data buffer of bit 2
+                       NAND2      (inverted)
 =====================  =========  ==============================================  ===========================
 
 The stray flop takes the ungated ``clk`` leaf nearest the AXI read unit
 whose wires stay below M6 (``clknet_leaf_71_clk``), since the response
 event's own leaf (``clknet_4_3__leaf_clk_regs``) has M6 wires. The
 sticky flop joins ``axi_error``'s gated clock net
-(``u_gate_regs.u_icg_clone_22_clock``). The stray flop follows the
-response event flop in its scan chain, and the sticky flop follows
-``axi_error`` in its chain, so each of two chains grows by one flop,
-and the scan shift check takes the lengths from the chain report that
-the stage writes.
+(``u_gate_regs.u_icg_clone_22_clock``). The leaf of the stray flop
+drives clock gates only, so its clock arrives one gate's delay ahead of
+the gated flops and about 65 ps at FF ahead of the register tree of
+the response event flop. The stray flop therefore enters a scan chain
+between the nearest two chain neighbours that are both gated from its
+own leaf, and the sticky flop follows ``axi_error`` in its chain. Each
+of two chains grows by one flop, and the scan shift check takes the
+lengths from the chain report that the stage writes.
 
 12.3 Routing
 ------------

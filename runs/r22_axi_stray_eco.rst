@@ -305,5 +305,6 @@ A first trial of the held routing, outside the make flow on R22's start
 database, showed that the detailed router accepts the held nets without
 their guides and starts its iterations on M2 to M5. It was stopped by
 the machine's memory limit during its first iteration, while R22's
-own checks ran beside it, so its outcome is not known. Run R23 builds
-the changed stage through sign-off in R22's clone at ``e6ba84e``.
+own checks ran beside it, so its outcome is not known. Run R23 built
+the changed stage through sign-off in R22's clone at ``bd153cc`` (run
+record R23).

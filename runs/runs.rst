@@ -9,10 +9,10 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's, R13's to R21's and R22's are the whole sign-off run's (for R11
+parasitics, R11's and R13's to R23's are the whole sign-off run's (for R11
 hold in mode shift; mode func meets hold), R13a's are at the tree after
 repair, and R19a's and R19b's at global routing before its repair. Overflow is the global router's, DRC the detailed router's count
-(for R08 after its first iteration). R15 to R17 and R22 routed
+(for R08 after its first iteration). R15 to R17, R22 and R23 routed
 incrementally, so they have no overflow figure.
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
@@ -57,6 +57,8 @@ R21    release 2.0: one make call from empty     sign-off, PASS      +8.1       
        at bafad93
 R22    release 2.1: STATUS.AXI_STRAY on the      sign-off, FAIL      -60.7      -60.7        -39.3    n/a       0       as R20
        spares, one make call from empty
+R23    release 2.1: held routing, chain hop and  sign-off, FAIL      -0.89      -0.90        +5.66    n/a       0       as R20
+       read gates beside the read buffer
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -77,7 +79,8 @@ the gate delay range", "R18 Release 2.0: the 1.25 GHz speed grade" and
 "R19 Release 2.0: port paths, port registers and useful skew", which
 also holds R19a and R19b, "R20 Release 2.0: input capture registers
 and release 2.0's routed ECO", which also holds R21, and "R22 Release
-2.1: STATUS.AXI_STRAY on release 2.0's spare cells".
+2.1: STATUS.AXI_STRAY on release 2.0's spare cells" and "R23 Release
+2.1: held routing, the stray flop's chain hop, read path".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
@@ -89,7 +92,8 @@ final database of R18, and ``layout_r19.png`` with
 PICTURE_FILE=runs/layout_r20.png`` and ``GRADE=fast`` from that of R20.
 ``layout_r22.png`` is drawn by ``make meco-picture
 MECO_PICTURE=runs/layout_r22.png`` from release 2.1's final database of
-R22, with the spare cells that the change uses ringed in red.
+R22, with the spare cells that the change uses ringed in red, and
+``layout_r23.png`` by the same target from that of R23.
 ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml

@@ -139,7 +139,9 @@ shift gives no path of the sticky flop, which was not looked into.
 
 DRC. ``scripts/changed_windows.py`` finds the 39 changed nets in 43
 tiles of 10 um. The whole run's draw judged 84 windows, 13 of which hold
-a change, all without a violation. Three further draws (seeds 2 to 4) were started on the same GDS; their outcome is not part of this record.
+a change, all without a violation. Three further draws (seeds 2 to 4) were started on the same GDS and
+stopped unfinished when a trial of the next change replaced R23's final
+files, so the other 30 tiles with a change were judged by no draw.
 
 5. Release 2.1 against release 2.0
 ==================================
@@ -170,10 +172,14 @@ Drawn layers changed             none                        11 of 33           
 ================================
 
 - Setup at SS misses by 0.89 ps at ``level_res[6]`` and 0.01 ps at
-  ``level_res[9]``. The write NAND2 of bit 2 should tap the write term
-  beside its driver ``_137342_``, or through that cluster's BUFx2, so
-  that the level registers' write paths keep their release 2.0 load.
-  This is the third attempt's change and has not been made.
+  ``level_res[9]``. The write term's driver ``_137342_`` lies at (69,
+  39) um, 7 um from cluster 013, whose NAND2 the STATUS word decode took
+  before the write NAND2 was picked. Each gate that taps a release 2.0
+  net should be taken nearest that net's driver, the write NAND2 before
+  the word decode, so that the write paths keep most of their release
+  2.0 margin (R22, with the write NAND2 in cluster 013, kept +17.0 ps at
+  ``level_res[6]``). This is the third attempt's change and has not been
+  made.
 - ``record`` fails until a whole run passes with ``--record``. A
   ``--record`` run beside the call's own run was stopped once the setup
   miss showed. The release run was not run.

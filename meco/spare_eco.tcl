@@ -492,8 +492,22 @@ set sticky_flop      [pick_spare SDFHx1 $rx $ry]
 set sticky_inverter  [pick_spare INVx2 $rx $ry]
 set sticky_oai       [pick_spare OAI21x1 $rx $ry]
 set sticky_aoi       [pick_spare AOI21x1 $rx $ry]
-set word_nand        [pick_spare NAND2x1 $rx $ry]
-set write_nand       [pick_spare NAND2x1 $rx $ry]
+
+# The write term feeds every register's write path, so its NAND2 is
+# taken beside its driver first, then the word decode's beside the
+# driver of its low half. Taken near axi_error after the word decode,
+# the write NAND2 lay 20 um from the driver and two level register
+# write paths missed setup by 0.89 ps (run R23).
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  fail "net [$net getName] has no driver"
+}
+lassign [centre_of [driver_of $write]] wx wy
+set write_nand       [pick_spare NAND2x1 $wx $wy]
+lassign [centre_of [driver_of $word_low]] lx ly
+set word_nand        [pick_spare NAND2x1 $lx $ly]
 set word_inverter    [pick_spare INVx2 $rx $ry]
 set new_nand         [pick_spare NAND2x1 $rx $ry]
 

@@ -80,8 +80,8 @@ The AXI ID width is log2(``LANES``) + 4, which is 5 at the built value
 A sample is accepted at each ``clk`` edge at which ``smp_valid`` and
 ``smp_ready`` are both high. ``smp_ready`` is high when ``CTRL.ENABLE`` is 1,
 the core is out of reset and the filling bank and input skid have room. The
-sender may raise ``smp_valid`` at any time and may change ``smp_data`` while
-``smp_ready`` is low.
+sender may raise ``smp_valid`` at any time and may lower ``smp_valid`` or change
+``smp_data`` while ``smp_ready`` is low.
 
 Accepted samples are written into the filling bank in arrival order. A bank
 closes as a batch when it holds 256 samples. It also closes when it holds at
@@ -128,15 +128,16 @@ The hit latency is measured on a lone sample. The block is idle, enabled, with
 the sample's sixteen lines valid and ``ftr_ready`` high. The sample is accepted
 at ``clk`` edge *a*, and ``BATCH_TIMEOUT`` is *T*. The binner then reads it
 from the sort bank at edge *a* + *T* + 4 exactly. The hit latency is the edge
-at which ``ftr_valid`` of its beat 0 is first high, less *a* + *T* + 4. It is
-at most 16 cycles, and 15 is planned. The testbench prints it as
+at which the output register raises ``ftr_valid`` of its beat 0, less *a* +
+*T* + 4. The MLP engine first samples that beat one edge later. The hit
+latency is at most 16 cycles, and 15 is planned. The testbench prints it as
 ``FIGURE hit_latency_cycles``.
 
 A ``BATCH_TIMEOUT`` written while the batch timer still counts down an
 earlier value applies from the next accepted sample. When the new value is
-0, that first sample is read one edge later, at *a* + 5, since the release
-clock gate opens ahead only when the running timer is about to expire; its
-hit latency is then 16 cycles.
+0, a sample accepted while more than one cycle of the earlier count is left is
+read one edge later, at *a* + 5, since the release clock gate opens ahead only
+when the running timer is about to expire; its hit latency is then 16 cycles.
 
 5. AXI4 read master
 ===================
@@ -147,14 +148,16 @@ hit latency is then 16 cycles.
 Each miss of a lane reads the eight corner entries of one cell, one read per
 corner. Every read is one beat of 2 bytes (ARLEN 0, ARSIZE 1, ARBURST INCR) at
 an even address. The read ID is {lane, fill slot, corner}, so every outstanding
-read has its own ID. At most 16 reads are outstanding, eight for each of a
-lane's two fill slots. ``axi_arvalid`` stays high with ``axi_araddr`` and
-``axi_arid`` unchanged until ``axi_arready`` is high.
+read has its own ID. At most 16 reads per lane are outstanding (32 at
+``LANES`` = 2), eight for each of its two fill slots. ``axi_arvalid`` stays
+high with ``axi_araddr`` and ``axi_arid`` unchanged until ``axi_arready`` is
+high.
 
 Within one lane the reads of a fill leave in corner order 0 to 7, and the fills
-leave in the lane's miss order. When both lanes have a read waiting, the AR
-channel grants them in round robin. The order of reads between the two lanes is
-free and is not checked.
+leave in the lane's miss order. All eight reads of a fill leave before the next
+fill's first. When both lanes have a read waiting, the AR channel grants them
+in round robin. The order of reads between the two lanes is free and is not
+checked.
 
 5.2 Responses
 -------------
@@ -316,7 +319,9 @@ Two lanes on AR                               Round robin between the lanes that
                                               miss order.
 R beats of outstanding reads                  Any order and any interleave. Each is routed by its ID.
 Stray or repeated R beat                      Accepted, dropped, sets AXI_STRAY whatever its response, changes no
-                                              feature. Releases up to 2.0 set AXI_ERROR instead.
+                                              feature. Releases up to 2.0 set AXI_ERROR instead. A repeat that
+                                              arrives after its ID has been issued again is taken as the new read's
+                                              answer.
 Error response                                To an outstanding read, the corner is 0, AXI_ERROR is set, the line is
                                               fetched again later (Section 5.3).
 Fill write and lookup read on the line SRAM   Internal. The fill write takes the port for one cycle. Lookups ahead of

@@ -261,9 +261,14 @@ Reset          Clock        Minimum length       Outputs low                    
 ``rst_n``      ``clk``      32 cycles, 28.4 ns   ``smp_ready``, ``ftr_valid``,     5th or 6th ``clk`` edge after
                             at 889 ps            ``axi_arvalid``, ``axi_rready``   the rise, ``axi_rready`` high
                                                  from the 3rd ``clk`` edge after   by the 8th
-                                                 the fall
-``cfg_rst_n``  ``cfg_clk``  8 cycles, 32 ns at   ``cfg_ack`` from the 3rd          5th ``cfg_clk`` edge after the
-                            4.0 ns               ``cfg_clk`` edge after the fall   rise
+                                                 the fall, or from the 4th when
+                                                 the fall lies inside the
+                                                 synchronizer's capture window
+``cfg_rst_n``  ``cfg_clk``  8 cycles, 32 ns at   ``cfg_ack`` from the 3rd          5th or 6th ``cfg_clk`` edge
+                            4.0 ns               ``cfg_clk`` edge after the fall,  after the rise
+                                                 or from the 4th when the fall
+                                                 lies inside the synchronizer's
+                                                 capture window
 =============  ===========  ===================  ================================  ===============================
 
 6.2 Reset sequence

@@ -203,11 +203,18 @@ as follows.
 5. The master may raise ``cfg_req`` for the next access once it sees
    ``cfg_ack`` low.
 
+If ``cfg_ack`` falls while ``cfg_req`` is still high, which only ``cfg_rst_n``
+causes, the master keeps ``cfg_req`` and the request fields unchanged until
+``cfg_ack`` rises again, because the request is performed again as a new
+access.
+
 With both domains out of reset, ``cfg_ack`` rises within 16 ``cfg_clk`` cycles
 of ``cfg_req`` and falls within 4 cycles of ``cfg_req`` falling. The exact
 counts are not specified. The block never raises ``cfg_ack`` without a
-request, and an access that starts while the core is in reset is acknowledged
-only after the core has left reset.
+request, except in a ``cfg_rst_n`` reset before ``cfg_ack`` is held low
+(Section 9.2). An access that starts while the core is in reset is
+acknowledged only after the core has left reset. ``cfg_clk`` may stop while
+``cfg_req`` and ``cfg_ack`` are both low. It must run through ``cfg_rst_n``.
 
 6.2 Register map
 ----------------
@@ -291,8 +298,10 @@ cycle.
 The level registers and ``CTRL.INVALIDATE`` may be written only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A change of ``LEVEL_RES``,
 ``LEVEL_BASE`` or ``LEVEL_MODE`` must be followed by an invalidate before the
-block is enabled again. ``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES``,
-``STATUS.AXI_ERROR`` and ``STATUS.AXI_STRAY`` may be written at any time.
+block is enabled again. ``CTRL.INVALIDATE`` and ``CTRL.ENABLE`` may be set by
+one write (``CTRL`` = 0x3) while the block is disabled and idle.
+``CTRL.ENABLE``, ``BATCH_TIMEOUT``, ``LEVEL_MISSES``, ``STATUS.AXI_ERROR`` and
+``STATUS.AXI_STRAY`` may be written at any time.
 
 8. Where requests meet
 ======================
@@ -348,7 +357,8 @@ Request fields changed before ``cfg_ack``     Not allowed. The outcome is unspec
 --------------
 
 ``smp_ready``, ``ftr_valid``, ``axi_arvalid`` and ``axi_rready`` are low from
-the third ``clk`` edge after ``rst_n`` falls. The core leaves reset at the
+the third ``clk`` edge after ``rst_n`` falls, or from the fourth when the fall
+lies inside the synchronizer's capture window. The core leaves reset at the
 fifth ``clk`` edge after ``rst_n`` rises, or at the sixth. ``axi_rready`` is
 high from the eighth edge at the latest. ``smp_ready`` stays low until
 ``CTRL.ENABLE`` is written 1, because its reset value is 0. All registers take
@@ -362,11 +372,13 @@ held low for at least 32 ``clk`` cycles.
 9.2 Configuration reset
 -----------------------
 
-``cfg_ack`` is low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls
-until the configuration side has left reset, at the fifth ``cfg_clk`` edge
-after ``cfg_rst_n`` rises. A ``cfg_req`` that is high in the first cycle after
-the reset ends is performed and acknowledged as a new access. ``cfg_rst_n``
-must be held low for at least 8 ``cfg_clk`` cycles. The core's state and
+``cfg_ack`` is low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+or from the fourth when the fall lies inside the synchronizer's capture
+window. It stays low until the configuration side has left reset, at the
+fifth ``cfg_clk`` edge after ``cfg_rst_n`` rises, or at the sixth when the rise
+falls inside the synchronizer's capture window. A ``cfg_req`` that is high at
+that edge is performed and acknowledged as a new access. ``cfg_rst_n`` must be
+held low for at least 8 ``cfg_clk`` cycles. The core's state and
 traffic are not affected.
 
 9.3 Resets during a register transfer
@@ -389,21 +401,23 @@ I      No access is affected. An access started    No access is affected. A requ
        during the reset is acknowledged after the  during the reset is taken when the          after both resets is performed on the
        core leaves reset and acts on the reset     configuration side leaves reset.            reset state.
        state.
-A      If ``cfg_ack`` rises while ``rst_n`` is     ``cfg_ack`` stays low. A write may or may   ``cfg_ack`` stays low and the registers
-       low, the access was performed before the    not take effect and a read is lost. A       are reset. A request still high after
-       reset, so a write is lost and a read        request still high after the reset is       both resets is performed once on the
-       returns the old value. Otherwise the        performed again as a new access.            reset state.
-       access is performed after the core leaves
-       reset, so a write takes effect and a read
-       returns the value after reset.
+A      If ``cfg_ack`` rises while ``rst_n`` is     ``cfg_ack`` stays low, unless it rises      ``cfg_ack`` stays low, unless it rises
+       low, the access was performed before the    before it is held low (Section 9.2). The    before it is held low (Section 9.2). The
+       reset, so a write is lost and a read        access was then performed, as in phase B.   access was then performed, as in phase B.
+       returns the old value. Otherwise the        Otherwise a write may or may not take       The registers are reset. A request still
+       access is performed after the core leaves   effect and a read is lost. A request still  high after both resets is held until
+       reset, so a write takes effect and a read   high after the reset is held until          ``cfg_ack`` rises and is performed once on
+       returns the value after reset.              ``cfg_ack`` rises and is performed again    the reset state (Section 6.1).
+                                                   as a new access (Section 6.1).
 B      ``cfg_ack`` stays high until ``cfg_req``    ``cfg_ack`` falls. The access was           ``cfg_ack`` falls. A write is lost with
        falls, then falls. The access is never      performed. A request still high after the   the core reset. A request still high after
-       repeated. A write is lost with the reset.   reset is performed again as a new access.   both resets is performed on the reset
-                                                                                               state.
+       repeated. A write is lost with the reset.   reset is held until ``cfg_ack`` rises and   both resets is held until ``cfg_ack``
+                                                   is performed again as a new access          rises and is performed on the reset state
+                                                   (Section 6.1).                              (Section 6.1).
 C      ``cfg_ack`` falls as usual. A write is      ``cfg_ack`` falls. The access was           ``cfg_ack`` falls. A write is lost with
        lost with the reset. The next access waits  performed and a write keeps its effect.     the core reset.
        until the core has left reset.
 =====  ==========================================  ==========================================  ==========================================
 
-Repeating an access is harmless, because no register has a read or write side
-effect beyond its value.
+Under the rule of Section 6.1, repeating an access is harmless, because no
+register has a read or write side effect beyond its value.

@@ -76,11 +76,12 @@ valid bit is low.
 
 The handshake outputs ``smp_ready``, ``ftr_valid``, ``axi_arvalid`` and
 ``axi_rready`` are cleared straight from the synchronizer output, so they are
-low from the third ``clk`` edge after ``rst_n`` falls. In the same way
-``cfg_ack`` is low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls.
-The
-core leaves reset at the fifth ``clk`` edge after ``rst_n`` rises, or at the
-sixth when the rise falls inside the synchronizer's capture window.
+low from the third ``clk`` edge after ``rst_n`` falls, or from the fourth when
+the fall lies inside the synchronizer's capture window. In the same way
+``cfg_ack`` is low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+or from the fourth when the fall lies inside the synchronizer's capture
+window. The core leaves reset at the fifth ``clk`` edge after ``rst_n`` rises,
+or at the sixth when the rise falls inside the synchronizer's capture window.
 
 2.3 Minimum reset length
 ------------------------

@@ -152,11 +152,12 @@ Reset alone        Effect
                    reset, so ``smp_ready`` stays low until software enables the block again. The
                    AXI interconnect port of this master must be reset with ``rst_n``. An R beat
                    whose ID is not outstanding after the reset is accepted, dropped and flagged in
-                   ``STATUS.AXI_ERROR``. The configuration side keeps a ``cfg_ack`` that has
-                   already risen until ``cfg_req`` falls and never repeats that access. An access
-                   not yet acknowledged is performed after the core leaves reset, possibly a
-                   second time, which is harmless because no register has a side effect beyond
-                   its value.
+                   ``STATUS.AXI_STRAY`` (``STATUS.AXI_ERROR`` up to release 2.0). The
+                   configuration side keeps a ``cfg_ack`` that has already risen until
+                   ``cfg_req`` falls and never repeats that access. An access not yet
+                   acknowledged is performed after the core leaves reset, possibly a second
+                   time, which is harmless because no register has a side effect beyond its
+                   value.
 ``cfg_rst_n``      The configuration side of the bridge is cleared, ``cfg_ack`` and the internal
                    request fall. A write in flight may or may not take effect. Core state,
                    traffic and the registers are not affected. After the reset the configuration

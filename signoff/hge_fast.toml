@@ -109,13 +109,13 @@ reason = "registers are 32-bit words; the byte address's two low bits are ignore
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset.u_sync.meta"]
-reason = "core reset, asserted at once and released through two clk stages"
+reason = "core reset, asserted and released through a two-flop clk synchronizer and two stages, so clk must run"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
 to     = ["u_cfg_reset.u_sync.meta"]
-reason = "configuration reset, asserted at once and released through two cfg_clk stages"
+reason = "configuration reset, asserted and released through a two-flop cfg_clk synchronizer and two stages, so cfg_clk must run"
 
 [[crossing]]
 scheme = "synchroniser"

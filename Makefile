@@ -1092,3 +1092,35 @@ signoff: $(FINAL_STAMP)
 -include $(ROOT)/murphi/model.mk
 -include $(ROOT)/flow/views.mk
 -include $(ROOT)/flow/power.mk
+
+# ---------------------------------------------------------------------------
+# Releases 1.4 and 2.2: R beats of reads still waiting on AR
+# ---------------------------------------------------------------------------
+
+# Each grade's latest source copy with its patches from issued/, each of
+# which must apply exactly. A bench patch is applied when present.
+# design.json names the copy.
+ISSUED_BASE_SOURCE  := $(ROOT)/build/issued/base/source
+ISSUED_FAST_SOURCE  := $(ROOT)/build/issued/fast/source
+ISSUED_BASE_PATCHES  = $(ROOT)/issued/base_rtl.patch $(wildcard $(ROOT)/issued/base_bench.patch)
+ISSUED_FAST_PATCHES  = $(ROOT)/issued/fast_rtl.patch $(wildcard $(ROOT)/issued/fast_bench.patch)
+
+# $(1) base copy, $(2) new copy, $(3) patches
+define issued_source
+	test -s $(1)/design.json
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(1)/rtl $(1)/tb $(1)/model $(2)/
+	$(foreach patch,$(3),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) < $(patch) &&) true
+	python3 $(ROOT)/issued/design_json.py $(1)/design.json $(2)/design.json \
+	  --from-folder $(patsubst $(ROOT)/%,%,$(1))/ --to-folder $(patsubst $(ROOT)/%,%,$(2))/
+endef
+
+.PHONY: issued-source issued-fast-source
+issued-source:
+	$(MAKE) --no-print-directory GRADE=base eco-source
+	$(call issued_source,$(ECO_SOURCE),$(ISSUED_BASE_SOURCE),$(ISSUED_BASE_PATCHES))
+
+issued-fast-source:
+	$(MAKE) --no-print-directory GRADE=base meco-source
+	$(call issued_source,$(MECO_SOURCE),$(ISSUED_FAST_SOURCE),$(ISSUED_FAST_PATCHES))

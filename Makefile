@@ -1116,7 +1116,7 @@ define issued_source
 	  --from-folder $(patsubst $(ROOT)/%,%,$(1))/ --to-folder $(patsubst $(ROOT)/%,%,$(2))/
 endef
 
-.PHONY: issued-source issued-fast-source
+.PHONY: issued-source issued-fast-source issued-proof
 issued-source:
 	$(MAKE) --no-print-directory GRADE=base eco-source
 	$(call issued_source,$(ECO_SOURCE),$(ISSUED_BASE_SOURCE),$(ISSUED_BASE_PATCHES))
@@ -1124,3 +1124,12 @@ issued-source:
 issued-fast-source:
 	$(MAKE) --no-print-directory GRADE=base meco-source
 	$(call issued_source,$(MECO_SOURCE),$(ISSUED_FAST_SOURCE),$(ISSUED_FAST_PATCHES))
+
+# The AXI read unit of each copy proved against the reads issued on the
+# port, and the unit of the copy before the change shown to fail
+issued-proof: issued-source issued-fast-source
+	status=0; \
+	bash tests/axi_stray_proof.sh prove $(ISSUED_BASE_SOURCE)/rtl $(ROOT)/build/issued/proof/base || status=1; \
+	bash tests/axi_stray_proof.sh prove $(ISSUED_FAST_SOURCE)/rtl $(ROOT)/build/issued/proof/fast || status=1; \
+	bash tests/axi_stray_proof.sh control $(MECO_SOURCE)/rtl $(ROOT)/build/issued/proof/control || status=1; \
+	exit $$status

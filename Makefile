@@ -34,8 +34,12 @@ ORFS_ARGS       += HGE_RTL=$(FAST_SOURCE)/rtl
 SYNTH_EXTRA     := $(ROOT)/flow/config.mk $(ROOT)/fast/synth.tcl
 GPL_EXTRA       := $(ROOT)/fast/spare_cells.tcl $(ROOT)/fast/port_buffers.tcl
 CTS_EXTRA       := $(ROOT)/fast/post_cts.tcl
-# The speed grade's RTL fills the frozen outline to about 52%
-UTILIZATION_WAIVER := the speed grade keeps release 1.x's frozen outline, and its RTL synthesizes smaller (run record R18)
+# The speed grade's RTL fills the frozen outline to 51.99% (run record
+# R18), under the check's band of 52 to 56%. The waiver covers 51.75% up
+# to that band, which leaves a quarter point (about 90 um^2 of cells) for
+# small netlist changes in a new synthesis.
+UTILIZATION_WAIVER        := the speed grade keeps release 1.x's frozen outline, and its RTL synthesizes smaller (run record R18)
+UTILIZATION_WAIVER_LIMITS := 51.75 52.00
 # Spare cells for metal-only ECOs, on a grid after global placement
 SPARE_STEP       = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3_3_place_gp.odb \
                    HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
@@ -930,6 +934,7 @@ ci-place: $(GPL_STAMP)
 .PHONY: check-floorplan
 check-floorplan: $(GPL_STAMP)
 	HGE_DATABASE=$(RESULTS)/3_3_place_gp.odb HGE_UTILIZATION_WAIVER="$(UTILIZATION_WAIVER)" \
+	HGE_UTILIZATION_WAIVER_LIMITS="$(UTILIZATION_WAIVER_LIMITS)" \
 	  $(call run,scripts/check_floorplan.tcl,3_3_check_floorplan)
 
 # Draws a database that a stage has already written. With a stamp as its

@@ -75,13 +75,29 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "Core %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height $utilization]
 # A derived build in the frozen outline may carry a written waiver, which
-# is printed with the figure
+# covers only the figures between its lower and upper limit and is printed
+# with the figure
+set waiver ""
+set waiver_limits {}
+if {[info exists ::env(HGE_UTILIZATION_WAIVER)]} { set waiver [string trim $::env(HGE_UTILIZATION_WAIVER)] }
+if {[info exists ::env(HGE_UTILIZATION_WAIVER_LIMITS)]} { set waiver_limits $::env(HGE_UTILIZATION_WAIVER_LIMITS) }
+if {$waiver ne "" || [llength $waiver_limits]} {
+  lassign $waiver_limits waiver_low waiver_high
+  if {$waiver eq "" || [llength $waiver_limits] != 2 || ![string is double -strict $waiver_low] ||
+      ![string is double -strict $waiver_high] || $waiver_low >= $waiver_high} {
+    fail "utilization waiver needs a reason and a lower and an upper limit, got '$waiver_limits'"
+    set waiver ""
+  }
+}
 if {abs($utilization - 54.0) > 2.0} {
-  if {[info exists ::env(HGE_UTILIZATION_WAIVER)] && $::env(HGE_UTILIZATION_WAIVER) ne ""} {
-    puts [format "WAIVED: starting utilization %.2f%% is not within 2 points of 54%%: %s" \
-      $utilization $::env(HGE_UTILIZATION_WAIVER)]
-  } else {
+  if {$waiver eq ""} {
     fail [format "starting utilization %.2f%% is not within 2 points of 54%%" $utilization]
+  } elseif {$utilization < $waiver_low || $utilization > $waiver_high} {
+    fail [format "starting utilization %.2f%% is not within 2 points of 54%% nor within the waiver's %.2f%% to %.2f%%" \
+      $utilization $waiver_low $waiver_high]
+  } else {
+    puts [format "WAIVED: starting utilization %.2f%% is not within 2 points of 54%%, waived from %.2f%% to %.2f%%: %s" \
+      $utilization $waiver_low $waiver_high $waiver]
   }
 }
 

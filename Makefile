@@ -1097,3 +1097,53 @@ signoff: $(FINAL_STAMP)
 -include $(ROOT)/murphi/model.mk
 -include $(ROOT)/flow/views.mk
 -include $(ROOT)/flow/power.mk
+
+# ---------------------------------------------------------------------------
+# Scan enable timing
+# ---------------------------------------------------------------------------
+
+# Sign-off holds scan_en constant in both modes, so its network from the
+# port to every scan flop's and clock gate's SE pin is timed here. The
+# functional constraints are read with scan_en free, one corner a session,
+# and the network must fit the block's share of a clk scan port in mode
+# func: 595 ps at 889 ps and 533 ps at the speed grade's 800 ps
+# (specification, sections 9.2 and 11.1). SCAN_ENABLE_DATABASE is release
+# 1.3's final database, or release 2.0's with GRADE = fast.
+SCAN_ENABLE_DATABASE ?= $(if $(filter fast,$(GRADE)),$(FINAL_DATABASE),$(PWR_FINAL_DATABASE))
+SCAN_ENABLE_FOLDER   ?= $(ROOT)/build/scan_enable$(if $(filter fast,$(GRADE)),_fast)
+SCAN_ENABLE_BUDGET   ?= $(if $(filter fast,$(GRADE)),533,595)
+SCAN_ENABLE_CORES    ?= 4
+
+# $(1) corner
+scan_enable_corner = HGE_DATABASE=$(SCAN_ENABLE_DATABASE) HGE_SPEF=$(SCAN_ENABLE_FOLDER)/final.spef \
+  HGE_CORNER=$(1) HGE_FUNC_SDC=$(FUNC_SDC) HGE_SCAN_ENABLE_BUDGET=$(SCAN_ENABLE_BUDGET) \
+  HGE_SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FOLDER)/scan_enable_$(1).txt \
+  timeout 3600 $(ORFS) NUM_CORES=$(SCAN_ENABLE_CORES) LOG_DIR=$(SCAN_ENABLE_FOLDER) \
+    run RUN_SCRIPT=$(ROOT)/scripts/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable_$(1) > /dev/null 2>&1
+
+.PHONY: scan-enable fast-scan-enable meco-scan-enable
+scan-enable:
+	test -s $(SCAN_ENABLE_DATABASE) || { echo "scan-enable: no database $(SCAN_ENABLE_DATABASE)" >&2; exit 1; }
+	rm -rf $(SCAN_ENABLE_FOLDER)
+	mkdir -p $(SCAN_ENABLE_FOLDER)
+	HGE_DATABASE=$(SCAN_ENABLE_DATABASE) HGE_SPEF=$(SCAN_ENABLE_FOLDER)/final.spef.partial \
+	HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 3600 openroad -exit -no_splash -threads $(SCAN_ENABLE_CORES) $(ROOT)/scripts/power_extract.tcl \
+	  > $(SCAN_ENABLE_FOLDER)/extract.log 2>&1
+	mv $(SCAN_ENABLE_FOLDER)/final.spef.partial $(SCAN_ENABLE_FOLDER)/final.spef
+	status=0; \
+	for corner in slow fast; do \
+	  $(call scan_enable_corner,$$corner) || status=1; \
+	  log=$(SCAN_ENABLE_FOLDER)/scan_enable_$$corner.log; \
+	  grep "^scan_enable: " $$log || echo "scan_enable: FAIL $$corner no verdict ($$log)"; \
+	  grep -q "^scan_enable: PASS $$corner " $$log || status=1; \
+	done; \
+	exit $$status
+
+fast-scan-enable:
+	$(MAKE) --no-print-directory GRADE=fast scan-enable
+
+# Release 2.1's final database, with release 2.0's constraints
+meco-scan-enable:
+	$(MAKE) --no-print-directory GRADE=fast scan-enable SCAN_ENABLE_DATABASE=$(MECO_DATABASE) \
+	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_meco

@@ -777,8 +777,10 @@ Every port in ``shift``     either    10,000       3,000 (30%)       6,973 or 6,
 ==========================  ========  ===========  ================  ==============
 
 ``scan_en`` reaches every clock gate's test enable, and its tree must fit the
-595 ps of a ``clk`` scan port in mode ``func``. The port registers stand within
-30 ps of the mean clock arrival.
+595 ps of a ``clk`` scan port in mode ``func``. Sign-off holds ``scan_en``
+constant in both modes, so ``make scan-enable`` times the tree, with the
+functional constraints and ``scan_en`` free, at SS and at FF. The port
+registers stand within 30 ps of the mean clock arrival.
 
 9.3 Internal paths
 ------------------
@@ -925,8 +927,9 @@ mutants, equivalence, crossings, timing with extracted parasitics, port budgets,
 electrical limits, placement, routing, the grid, static IR drop, DRC and LVS.
 The project's own scripts measure the starting utilization, the SLVT share,
 the gated share of flops, the idle and quarter-load power ratios, the scan
-shift through every chain, and a four-state reset simulation in which no
-control output is unknown after reset. Figures that rest on the
+shift through every chain, the ``scan_en`` tree against its budget of
+section 9.2, and a four-state reset simulation in which no control output is
+unknown after reset. Figures that rest on the
 typical-only SRAM views are marked as estimates in the run records.
 
 11. Speed grade, release 2.0

@@ -49,6 +49,15 @@ PORT_STEP        = HGE_INPUT=$(RESULTS)/3_3_place_gp.odb HGE_OUTPUT=$(RESULTS)/3
                    HGE_PORT_REPORT=$(REPORTS)/3_3_port_buffers.txt \
                    $(call run,fast/port_buffers.tcl,3_3_port_buffers)
 endif
+# Release 1.4, the base grade laid out anew (GRADE = issued), runs the
+# same stages from its own source copy and build folder, with a balanced
+# scan enable tree and release 2.0's recovery and touch-up stages
+ISSUED_BASE_SOURCE := $(ROOT)/build/issued/base/source
+ifeq ($(GRADE),issued)
+BUILD           := $(ROOT)/build/issued/base/flow
+RTL_DIR         := $(ISSUED_BASE_SOURCE)/rtl
+ORFS_ARGS       += HGE_RTL=$(ISSUED_BASE_SOURCE)/rtl
+endif
 # The routed ECO's script; release 2.0 has its own (fast/eco.tcl)
 ECO_SCRIPT ?= $(ROOT)/flow/eco.tcl
 # Release 2.0's ECO repairs setup without new nets, so its second round
@@ -138,7 +147,7 @@ FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
 # Release 2.0 adds a flavour recovery stage ahead of the final one
 RECOVER_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_flavour.tcl $(ROOT)/scripts/power_extract.tcl,$(FLAVOR_HASH) $(RECOVER_MARGINS) $(RECOVER_CORES))
 TOUCHUP_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_touchup.tcl $(ROOT)/scripts/power_extract.tcl,$(RECOVER_HASH) $(ROUTE_CORES) $(TOUCHUP_MARGINS))
-FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(TOUCHUP_HASH),$(FLAVOR_HASH))
+FINAL_AFTER    := $(if $(filter fast issued,$(GRADE)),$(TOUCHUP_HASH),$(FLAVOR_HASH))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FINAL_AFTER))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -325,7 +334,7 @@ $(TOUCHUP_STAMP): | $(RECOVER_STAMP)
 	cp $(RESULTS)/5_7_touchup.odb $(RESULTS)/5_route.odb
 	$(call stamp,touchup,$(TOUCHUP_HASH))
 
-$(FINAL_STAMP): | $(if $(filter fast,$(GRADE)),$(TOUCHUP_STAMP),$(FLAVOR_STAMP))
+$(FINAL_STAMP): | $(if $(filter fast issued,$(GRADE)),$(TOUCHUP_STAMP),$(FLAVOR_STAMP))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 
@@ -1105,7 +1114,6 @@ signoff: $(FINAL_STAMP)
 # Each grade's latest source copy with its patches from issued/, each of
 # which must apply exactly. A bench patch is applied when present.
 # design.json names the copy.
-ISSUED_BASE_SOURCE  := $(ROOT)/build/issued/base/source
 ISSUED_FAST_SOURCE  := $(ROOT)/build/issued/fast/source
 ISSUED_BASE_PATCHES  = $(ROOT)/issued/base_rtl.patch $(wildcard $(ROOT)/issued/base_bench.patch)
 ISSUED_FAST_PATCHES  = $(ROOT)/issued/fast_rtl.patch $(wildcard $(ROOT)/issued/fast_bench.patch)
@@ -1121,10 +1129,25 @@ define issued_source
 	  --from-folder $(patsubst $(ROOT)/%,%,$(1))/ --to-folder $(patsubst $(ROOT)/%,%,$(2))/
 endef
 
-.PHONY: issued-source issued-fast-source issued-proof
-issued-source:
-	$(MAKE) --no-print-directory GRADE=base eco-source
+# Release 1.4's copy is stamped by the content of release 1.2's copy and
+# the patches, so that its stages, each a make call of its own with
+# GRADE = issued, hash the copy once it exists
+ISSUED_BASE_STAMPS      := $(ROOT)/build/issued/base/stamps
+ISSUED_BASE_SOURCE_HASH := $(call hash,$(ISSUED_BASE_PATCHES) $(ROOT)/issued/design_json.py,$(ECO_SOURCE_HASH))
+ISSUED_BASE_SOURCE_STAMP := $(ISSUED_BASE_STAMPS)/source-$(ISSUED_BASE_SOURCE_HASH)
+ISSUED_STAGES := synth floorplan global-place place place-repair cts grt route eco flavor recover touchup final ci-place
+
+.PHONY: issued-source issued-fast-source issued-proof $(addprefix issued-,$(ISSUED_STAGES))
+issued-source: $(ISSUED_BASE_SOURCE_STAMP)
+
+$(ISSUED_BASE_SOURCE_STAMP): | $(ECO_SOURCE_STAMP)
 	$(call issued_source,$(ECO_SOURCE),$(ISSUED_BASE_SOURCE),$(ISSUED_BASE_PATCHES))
+	rm -f $(ISSUED_BASE_STAMPS)/source-*
+	mkdir -p $(ISSUED_BASE_STAMPS)
+	echo $(ISSUED_BASE_SOURCE_HASH) > $@
+
+$(addprefix issued-,$(ISSUED_STAGES)): issued-%: $(ISSUED_BASE_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=issued $*
 
 issued-fast-source:
 	$(MAKE) --no-print-directory GRADE=base meco-source
@@ -1188,3 +1211,49 @@ fast-scan-enable:
 meco-scan-enable:
 	$(MAKE) --no-print-directory GRADE=fast scan-enable SCAN_ENABLE_DATABASE=$(MECO_DATABASE) \
 	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_meco
+
+# ---------------------------------------------------------------------------
+# Release 1.4: sign-off and own checks
+# ---------------------------------------------------------------------------
+
+# Own checks of release 1.4 on its final database, run with GRADE =
+# issued: scan shift, four-state reset, power at three loads and the
+# shares, then slack on the power check's extraction, nets without wires
+# and the scan enable network at SS and FF
+ISSUED_CHECKS := $(ROOT)/build/own_checks_issued
+ISSUED_POWER  := $(ROOT)/build/power_issued
+
+.PHONY: own-checks-issued-base own-checks-issued issued-own-checks issued-signoff
+own-checks-issued-base: $(FINAL_STAMP)
+	$(call own_checks,$(FINAL_DATABASE),$(ISSUED_CHECKS),$(ISSUED_BASE_SOURCE)/design.json,$(ISSUED_POWER))
+
+own-checks-issued: $(FINAL_STAMP)
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=issued own-checks-issued-base || status=1; \
+	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(ISSUED_POWER)/6_final.spef HGE_PWR_REPORT=$(ISSUED_CHECKS)/slack.txt \
+	  $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
+	  > $(ISSUED_CHECKS)/slack.log 2>&1 || status=1; \
+	HGE_DATABASE=$(FINAL_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
+	  > $(ISSUED_CHECKS)/routed_nets.log 2>&1 || status=1; \
+	grep -q -x "routed_nets: PASS" $(ISSUED_CHECKS)/routed_nets.log || status=1; \
+	$(MAKE) --no-print-directory GRADE=issued scan-enable SCAN_ENABLE_DATABASE=$(FINAL_DATABASE) \
+	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_issued SCAN_ENABLE_BUDGET=595 \
+	  > $(ISSUED_CHECKS)/scan_enable.log 2>&1 || status=1; \
+	grep "^routed_nets" $(ISSUED_CHECKS)/routed_nets.log; \
+	grep "^scan_enable: " $(ISSUED_CHECKS)/scan_enable.log || status=1; \
+	exit $$status
+
+issued-own-checks: $(ISSUED_BASE_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=issued own-checks-issued
+
+# Release 1.4 from an empty build folder: its stages, then its sign-off
+# run beside its own checks
+issued-signoff: $(ISSUED_BASE_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=issued final
+	status=0; \
+	$(MAKE) --no-print-directory issued-own-checks > $(ROOT)/build/own_checks_issued.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_issued.toml -j 8 $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_issued.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	tail -n 1 $(ROOT)/build/signoff_hge_issued.log; \
+	cat $(ROOT)/build/own_checks_issued.log; \
+	exit $$status

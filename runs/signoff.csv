@@ -54,6 +54,25 @@ hge_fast,standard_cell_power_mw,42.1472
 hge_fast,synth_cells,100532
 hge_fast,timed_endpoints,73280
 hge_fast,wire_length_um,552154
+hge_meco,bench_burst_cycles_per_sample,8
+hge_meco,bench_hit_cycles_per_sample,8
+hge_meco,bench_hit_latency_cycles,15
+hge_meco,bench_window_end_ns,10638
+hge_meco,bench_window_start_ns,5927.6
+hge_meco,cell_area_um2,15010.1
+hge_meco,core_area_um2,36976.7
+hge_meco,die_area_um2,38757.1
+hge_meco,excepted_endpoints,318
+hge_meco,exceptions,16
+hge_meco,hold_slack_ns,0.005656
+hge_meco,max_delays_ns,10.8
+hge_meco,period_ns,0.8
+hge_meco,power_mw,68.1546
+hge_meco,setup_slack_ns,0.002769
+hge_meco,standard_cell_power_mw,42.1529
+hge_meco,synth_cells,100928
+hge_meco,timed_endpoints,73288
+hge_meco,wire_length_um,552624
 hge_pwr,bench_burst_cycles_per_sample,8
 hge_pwr,bench_hit_cycles_per_sample,8
 hge_pwr,bench_hit_latency_cycles,15

@@ -567,6 +567,28 @@ from its final database, as ``make fast-views`` does for release 2.0,
 and reads each back. Release 2.1 is not signed off (run record R22), so
 no view of it is for use yet.
 
+10.5 Releases 1.4 and 2.2
+-------------------------
+
+Releases 1.4 and 2.2 count a read as outstanding from its AR handshake
+(interface specification, section 6.5). An R beat for a read that is not
+yet offered on AR, is still offered there or has its AR handshake at the
+same edge is dropped as a stray. Release 1.4 flags it in ``AXI_ERROR`` and
+release 2.2 in ``AXI_STRAY``. A fabric that answers every read only after
+its AR handshake, as AXI4 requires, sees no other change, and the
+programming of Section 9 stands.
+
+Release 2.2 is an ECO on release 2.1's final database, so its outline, LEF,
+pins and their places are release 2.1's, and a chip that holds release 2.1
+takes release 2.2 in the same place.
+
+Release 1.4 is a new layout of the base grade in the same outline. Its
+floorplan, macro places and pins come from the same scripts as those of
+releases 1.1 to 1.3, so the pin list, the pin order and each pin's place
+are those of Section 2.2. Its scan chains are stitched anew, so tester
+patterns must be generated from release 1.4's chain report. Neither
+release is signed off yet, so no view of either is for use.
+
 11. Typical-only SRAM models
 ============================
 

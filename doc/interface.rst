@@ -19,10 +19,11 @@ scan ports. Every port except the clocks and resets is registered at the
 boundary, every ready and valid output is a register output, and no path runs
 from an input port to an output port. The arithmetic and the internal design
 are given in the specification, and the reference model gives every expected
-feature. This document describes release 2.1. Section 6.3 gives what
-release 1.2 changed from release 1.1, and section 6.4 what release 2.1
-changes from release 2.0. Releases 1.3 and 2.0 have release 1.2's
-interface. Releases 2.0 and 2.1 run ``clk`` at 800 ps with the same
+feature. This document describes release 2.2. Section 6.3 gives what
+release 1.2 changed from release 1.1, section 6.4 what release 2.1
+changed from release 2.0, and section 6.5 what releases 1.4 and 2.2
+change from releases 1.3 and 2.1. Releases 1.3 and 2.0 have release
+1.2's interface. Releases 2.0 to 2.2 run ``clk`` at 800 ps with the same
 external budgets.
 
 2. Ports
@@ -147,11 +148,14 @@ when the running timer is about to expire; its hit latency is then 16 cycles.
 
 Each miss of a lane reads the eight corner entries of one cell, one read per
 corner. Every read is one beat of 2 bytes (ARLEN 0, ARSIZE 1, ARBURST INCR) at
-an even address. The read ID is {lane, fill slot, corner}, so every outstanding
-read has its own ID. At most 16 reads per lane are outstanding (32 at
-``LANES`` = 2), eight for each of its two fill slots. ``axi_arvalid`` stays
-high with ``axi_araddr`` and ``axi_arid`` unchanged until ``axi_arready`` is
-high.
+an even address. The read ID is {lane, fill slot, corner}, and a fill slot
+sends its next fill's reads only after every beat of its last fill, so no
+two reads in flight share an ID. ``axi_arvalid`` stays high with
+``axi_araddr`` and ``axi_arid`` unchanged until ``axi_arready`` is high. A
+read is outstanding from its AR handshake, the edge at which ``axi_arvalid``
+and ``axi_arready`` are both high, until the edge that takes its R beat. At
+most 16 reads per lane are outstanding (32 at ``LANES`` = 2), eight for each
+of its two fill slots.
 
 Within one lane the reads of a fill leave in corner order 0 to 7, and the fills
 leave in the lane's miss order. All eight reads of a fill leave before the next
@@ -168,10 +172,14 @@ any order and interleaved across lanes and fill slots. Each beat is routed by
 ``axi_rdata`` at the byte lane given by the read's address bits [2:0].
 ``axi_rlast`` is not used.
 
-A beat whose ID is not outstanding (a stray beat, including a second beat for
-a read already answered) is accepted, dropped and sets ``STATUS.AXI_STRAY``,
-whatever its response. It changes no feature. Releases up to 2.0 set
-``STATUS.AXI_ERROR`` for such a beat instead (Section 6.4).
+A beat whose ID is not outstanding (a stray beat) is accepted, dropped and
+sets ``STATUS.AXI_STRAY``, whatever its response. It changes no feature.
+Stray beats include a second beat for a read already answered, a beat for a
+read not yet offered on AR or still offered there, and a beat taken at the
+same edge as its read's AR handshake. A read that is not yet outstanding is
+not affected by such a beat and takes the first beat with its ID after its
+handshake. Releases up to 2.0 set ``STATUS.AXI_ERROR`` for a stray beat
+instead (Section 6.4).
 
 5.3 Errors
 ----------
@@ -279,6 +287,22 @@ as it stood before the event. Features, miss counts, throughput, hit latency,
 the handshake and every other register are as in release 2.0. Releases 1.1 to
 2.0 read ``STATUS[2]`` as 0 and set ``AXI_ERROR`` for both kinds of event.
 
+6.5 Changes from releases 1.3 and 2.1
+-------------------------------------
+
+Releases 1.4 and 2.2 count a read as outstanding from its AR handshake, as
+given in Section 5.1. A beat whose read has not had its AR handshake, or
+has it at the same edge, is a stray beat (Section 5.2). Release 1.4 sets
+``AXI_ERROR`` for it, as for every stray beat of releases 1.x. Release 2.2
+sets ``AXI_STRAY`` and leaves ``AXI_ERROR`` clear, whatever the response.
+Releases 1.1 to 1.3, 2.0 and 2.1 count a read as outstanding once it enters
+the block's AR output register or skid, before its handshake. They take a
+beat for such a read as its data, drop the read's own beat later as a stray,
+and set ``AXI_ERROR`` when the early beat carries an error. Where every R
+beat follows its read's AR handshake, as AXI4 requires, releases 1.4 and
+2.2 behave as releases 1.3 and 2.1 in features, miss counts, throughput,
+hit latency, registers and handshake.
+
 7. Enable, idle and configuration changes
 =========================================
 
@@ -328,9 +352,10 @@ Two lanes on AR                               Round robin between the lanes that
                                               miss order.
 R beats of outstanding reads                  Any order and any interleave. Each is routed by its ID.
 Stray or repeated R beat                      Accepted, dropped, sets AXI_STRAY whatever its response, changes no
-                                              feature. Releases up to 2.0 set AXI_ERROR instead. A repeat that
-                                              arrives after its ID has been issued again is taken as the new read's
-                                              answer.
+                                              feature. Releases up to 2.0 set AXI_ERROR instead. A beat for a read
+                                              that has not had its AR handshake, or has it at the same edge, is a
+                                              stray (Section 5.2). A repeat that arrives after the AR handshake of
+                                              a new read with its ID is taken as the new read's answer.
 Error response                                To an outstanding read, the corner is 0, AXI_ERROR is set, the line is
                                               fetched again later (Section 5.3).
 Fill write and lookup read on the line SRAM   Internal. The fill write takes the port for one cycle. Lookups ahead of
@@ -345,7 +370,8 @@ Configuration change during traffic           Not allowed while the block is not
                                               miss counts are then unspecified, but the block never hangs and every
                                               accepted sample leaves with eight beats.
 ``ftr_ready`` low                             The beat is held unchanged until taken.
-``axi_arready`` low                           The read is held unchanged until taken.
+``axi_arready`` low                           The read is held unchanged until taken. It is not outstanding before
+                                              its AR handshake, so an R beat with its ID until then is a stray.
 ``cfg_req`` raised while ``cfg_ack`` is high  Not allowed. The outcome is unspecified.
 Request fields changed before ``cfg_ack``     Not allowed. The outcome is unspecified.
 ============================================  ========================================================================

@@ -192,7 +192,8 @@ Unit                    Function
 ``hge_refill``          Eight corner indices and byte addresses per miss, miss FIFO, two fill slots
 ``hge_line_read``       Line SRAM read for hits, fill write for misses
 ``hge_interp``          Seven lerps per feature, two features, rounded to signed Q7.8
-``hge_axi_read``        Round robin of the lanes' reads onto AR, R input register, routing by ID
+``hge_axi_read``        Round robin of the lanes' reads onto AR through an output register and
+                        skid, R input register, routing by ID, stray beats (Section 13.1)
 ``hge_out``             Result FIFOs, pairing of two levels into a beat, output skid
 ``hge_regs``            Register file, miss counters, error flag, idle computation
 ``hge_cfg_bridge``      Four-phase port on ``cfg_clk`` and the level handshake into ``clk``
@@ -286,7 +287,10 @@ whatever the hit and miss pattern. The following rules achieve this.
    counter is incremented.
 3. Later lookups of the new tag hit and wait behind the miss in the queue.
 4. Fill slots are granted strictly in miss order. A slot sends its eight reads
-   in corner order 0 to 7 and collects the R beats in any order. A third miss
+   in corner order 0 to 7 and collects the R beats in any order. A read is
+   outstanding from its AR handshake on the port until its beat, and only a
+   beat of an outstanding read is written into a slot. Any other beat is a
+   stray, which is dropped and flagged (Section 13.1). A third miss
    waits in the miss FIFO without stopping the queue. The miss at the head of
    the queue therefore always holds a slot, which removes the deadlock of two
    younger misses holding both slots.
@@ -321,6 +325,12 @@ ownership of the slots and lines, the data that each lookup reads, the order
 of lookups and the absence of deadlock, at the smallest size at which two
 misses meet on one line and on one slot. Each counterexample becomes a bench
 case. What the models leave out is stated in their file headers.
+
+The message model issues a read and marks it outstanding in one step. It
+therefore leaves out the AXI read unit's AR output register and skid, in
+which a read has left its lane but has not yet had its AR handshake, and it
+cannot show a beat that arrives for such a read. The formal proof of
+section 13.2 covers the AXI read unit for these cases.
 
 5. Arithmetic
 =============
@@ -859,7 +869,8 @@ Run                     Content
                         consecutive samples, two cells of one line index alternating, random
                         AXI latency and response order, and a line looked up with another tag
                         while its tag write is still in the buffer.
-``test=errors``         SLVERR and DECERR responses on fixed addresses, stray R beats.
+``test=errors``         SLVERR and DECERR responses on fixed addresses, stray R beats. From
+                        releases 1.4 and 2.2, beats for reads held on AR (Section 13.2).
 ``test=backpressure``   Random ``ftr_ready`` and ``axi_arready``.
 ``test=bursts``         Bursty input with pauses longer than the batch timeout, measuring the
                         sample rate.
@@ -1219,3 +1230,90 @@ the beat must equal the first at which the bit survives a clear, which
 checks that an event wins over a clear of its cycle and that a read in
 that cycle returns the old value. A change that delayed both by one
 cycle would look like a longer latency and is not seen at the ports.
+
+13. Beats of reads waiting on AR, releases 1.4 and 2.2
+======================================================
+
+13.1 Change
+-----------
+
+Releases 1.4 and 2.2 count a read as outstanding from its AR handshake on
+the port (interface specification, section 6.5). The RTL change is one
+patch to ``hge_axi_read`` on each grade's latest copy, release 1.3's for
+release 1.4 (``issued/base_rtl.patch``) and release 2.1's for release 2.2
+(``issued/fast_rtl.patch``). ``make issued-source`` and ``make
+issued-fast-source`` apply them to copies.
+
+Each lane sets a read's outstanding bit when the AXI read unit takes the
+read from the lane, before its AR handshake. The AXI read unit therefore
+loads one flop with the R input register at the edge that takes a beat. The
+flop is set when the beat's ID is in the AR output register with
+``axi_arvalid`` high, in the skid with the skid valid, or is the ID that a
+lane hands over at that edge. A beat with the flop set is not outstanding,
+whatever the lane's bit, and takes the stray path. A beat taken at the edge
+of its read's AR handshake still finds the ID in the output register, so it
+is a stray as well, since AXI4 allows no answer before the handshake. The
+flop stands behind the R input register's clock gate. The three ID compares
+lie on the ``axi_rid`` input path ahead of the flop.
+
+Stray beats use the existing event path, so the register unit is unchanged.
+Release 1.4 sets ``AXI_ERROR`` for a stray beat, as releases 1.x do, and
+release 2.2 sets ``AXI_STRAY`` and leaves ``AXI_ERROR`` clear.
+
+Release 1.4 is laid out anew from its copy by the stages of release 1.x,
+with release 2.0's recovery and touch-up stages before the final stage. It
+keeps the outline of section 7.1 and the pin placement of releases 1.1 to
+1.3. Release 2.2 is an ECO on release 2.1's final database.
+
+13.2 Verification
+-----------------
+
+The benches of releases 1.4 and 2.2 are those of releases 1.3 and 2.1 with
+``issued/base_bench.patch`` and ``issued/fast_bench.patch`` applied to their
+copies. The AXI responder can hold ``axi_arready`` low while a chosen ID is
+offered on AR, and send a beat with any ID, data and response. A beat with
+the ID of a known table entry carries that entry's word inverted, so a beat
+taken as data changes a feature. The two tests run inside the run
+``errors``, as given in the following table. Each can also run alone with
+``+test=NAME`` and the seed in the table. Every case was seen to fail on the
+RTL of releases 1.3 and 2.1.
+
+================  ====  ===============  ====================================================================
+Test              Seed  Inside run       Content
+================  ====  ===============  ====================================================================
+``held_beat``     16    ``errors``       Lane 0, fill slot 0. The reads of corners 0 to 2 are taken, the AR
+                                         of ID 0x03 is held and corner 0 is answered. A beat with ID 0x03
+                                         follows, with OKAY, EXOKAY, SLVERR and DECERR in four cases, then
+                                         the AR is released and every read answered.
+``held_slots``    17    ``errors``       Nine cases with one AR held. Beats for the held read and for the
+                                         read behind it in the skid, in fill slots 0 and 1 of both lanes,
+                                         and, with levels 0 to 3 enabled, a beat for every ID not
+                                         outstanding while the AR of 0x03, 0x0D or 0x1A is held.
+================  ====  ===============  ====================================================================
+
+Each case checks every feature against the reference model, the miss
+counters, the address of the held read and that it stays offered, and
+``STATUS`` while the read is held and after every read is answered. Release
+1.4 must show ``AXI_ERROR`` set, and release 2.2 ``AXI_STRAY`` set with
+``AXI_ERROR`` clear. The bench does not place a beat at the edge at which a
+read enters the AR output register from its lane, or at its AR handshake.
+
+Those edges are covered by a formal proof, ``make issued-proof``
+(``tests/axi_stray_proof.sh``), which is not run in CI because it takes
+about 90 s for each grade. It wraps ``hge_axi_read`` at ``LANES`` = 2 with
+the reset unit, the top level's request clock enable and two lanes whose AR
+register and outstanding bits follow ``hge_refill``. Its inputs are free,
+except that a lane offers a tag only while no read with it is outstanding.
+A shadow of the port marks a read as issued at its AR handshake and as
+answered by the first beat with its ID at a later edge. The assertions
+require that a beat reaches its lane as data exactly when it answers an
+issued read, that the response event (and in release 2.2 the stray event)
+follows, and that the request clock gate is closed only while no request
+register would change. They are proved unbounded by PDR (abc pdr) for
+releases 1.4 and 2.2. All 24 covers must be reached, or the check
+fails. They reach a data beat one edge after its handshake and strays at the
+handshake edge, in the AR output register, in the skid and entering from
+the lane, for both lanes and both fill slots. The same target proves
+release 2.1's unit wrong, and fails if it finds no counterexample there. The
+lanes are a model of ``hge_refill``, so the proof covers the AXI read unit
+and not the refill unit.

@@ -59,6 +59,8 @@ R22    release 2.1: STATUS.AXI_STRAY on the      sign-off, FAIL      -60.7      
        spares, one make call from empty
 R23    release 2.1: held routing, chain hop and  sign-off, FAIL      -0.89      -0.90        +5.66    n/a       0       as R20
        read gates beside the read buffer
+R25    release 2.1: write gates beside their     sign-off, PASS      +2.77      0            +5.66    n/a       0       as R20
+       drivers, one make call from empty
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -80,7 +82,8 @@ the gate delay range", "R18 Release 2.0: the 1.25 GHz speed grade" and
 also holds R19a and R19b, "R20 Release 2.0: input capture registers
 and release 2.0's routed ECO", which also holds R21, and "R22 Release
 2.1: STATUS.AXI_STRAY on release 2.0's spare cells" and "R23 Release
-2.1: held routing, the stray flop's chain hop, read path".
+2.1: held routing, the stray flop's chain hop, read path", and "R25
+Release 2.1: one make call from empty, signed off".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
@@ -93,10 +96,12 @@ PICTURE_FILE=runs/layout_r20.png`` and ``GRADE=fast`` from that of R20.
 ``layout_r22.png`` is drawn by ``make meco-picture
 MECO_PICTURE=runs/layout_r22.png`` from release 2.1's final database of
 R22, with the spare cells that the change uses ringed in red, and
-``layout_r23.png`` by the same target from that of R23.
+``layout_r23.png`` and ``layout_r25.png`` by the same target from those
+of R23 and R25.
 ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
 --record`` those of ``hge_pwr`` (replacing R16's), and R20's whole run
-of ``signoff/hge_fast.toml --record`` those of ``hge_fast``; later runs
+of ``signoff/hge_fast.toml --record`` those of ``hge_fast``, and R25's
+whole run of ``signoff/hge_meco.toml --record`` those of ``hge_meco``; later runs
 compare their main figures with it.

@@ -1133,3 +1133,196 @@ issued-proof: issued-source issued-fast-source
 	bash tests/axi_stray_proof.sh prove $(ISSUED_FAST_SOURCE)/rtl $(ROOT)/build/issued/proof/fast || status=1; \
 	bash tests/axi_stray_proof.sh control $(MECO_SOURCE)/rtl $(ROOT)/build/issued/proof/control || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Release 2.2: beats of reads still on AR, a metal-only ECO on release 2.1
+# ---------------------------------------------------------------------------
+
+# issued-fast-source's RTL is synthesized again, in a folder of its own,
+# for the sign-off's equivalence check only. The layout is release 2.1's
+# final database with the change wired by hand onto the spares that
+# release 2.1 left unused and routed incrementally, then finished as
+# before. HGE_ISSUED_STOP_BEFORE_ROUTE=1 stops the layout stage after the
+# wiring and its timing report on placement parasitics, without a stamp.
+ISSUED_FAST_BUILD       := $(ROOT)/build/issued/fast/flow
+ISSUED_FAST_SYNTH_BUILD := $(ROOT)/build/issued/fast/synth
+ISSUED_FAST_RESULTS     := $(ISSUED_FAST_BUILD)/results/asap7/hge/base
+ISSUED_FAST_REPORTS     := $(ISSUED_FAST_BUILD)/reports/asap7/hge/base
+ISSUED_FAST_LOGS        := $(ISSUED_FAST_BUILD)/logs/asap7/hge/base
+ISSUED_FAST_STAMPS      := $(ROOT)/build/issued/fast/stamps
+ISSUED_FAST_STAGES      := issued-fast-synth issued-fast-layout issued-fast-final
+
+ISSUED_FAST_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/fast/config.mk \
+                   WORK_HOME=$(ISSUED_FAST_BUILD) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" \
+                   HGE_RTL=$(ISSUED_FAST_SOURCE)/rtl
+
+# Synthesis depends on the RTL alone. Each stage runs in a make call with
+# GRADE = fast after issued-fast-source, so that release 2.1's copy exists
+# when it is hashed and release 2.1's stamps carry their own names.
+ISSUED_FAST_RTL_HASH    := $(call hash,$(ROOT)/issued/fast_rtl.patch $(sort $(wildcard $(MECO_SOURCE)/rtl/*)),)
+ISSUED_FAST_SYNTH_HASH  := $(call hash,$(ROOT)/constraints/hge_fast_func.sdc $(ROOT)/fast/config.mk $(ROOT)/flow/config.mk \
+                             $(ROOT)/flow/synth.tcl $(ROOT)/fast/synth.tcl,$(ISSUED_FAST_RTL_HASH) $(DONT_USE))
+ISSUED_FAST_LAYOUT_HASH := $(call hash,$(ROOT)/issued/spare_eco.tcl,$(MECO_FINAL_HASH) $(ROUTE_CORES))
+ISSUED_FAST_FINAL_HASH  := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ISSUED_FAST_LAYOUT_HASH))
+
+ISSUED_FAST_SYNTH_STAMP  := $(ISSUED_FAST_STAMPS)/synth-$(ISSUED_FAST_SYNTH_HASH)
+ISSUED_FAST_LAYOUT_STAMP := $(ISSUED_FAST_STAMPS)/layout-$(ISSUED_FAST_LAYOUT_HASH)
+ISSUED_FAST_FINAL_STAMP  := $(ISSUED_FAST_STAMPS)/final-$(ISSUED_FAST_FINAL_HASH)
+
+define issued_fast_stamp
+	rm -f $(ISSUED_FAST_STAMPS)/$(1)-*
+	mkdir -p $(ISSUED_FAST_STAMPS)
+	echo $(2) > $(ISSUED_FAST_STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: $(ISSUED_FAST_STAGES)
+ifeq ($(GRADE),fast)
+issued-fast-synth: $(ISSUED_FAST_SYNTH_STAMP)
+issued-fast-layout: $(ISSUED_FAST_LAYOUT_STAMP)
+issued-fast-final: $(ISSUED_FAST_FINAL_STAMP)
+else
+$(ISSUED_FAST_STAGES):
+	$(MAKE) --no-print-directory issued-fast-source
+	$(MAKE) --no-print-directory GRADE=fast $@
+endif
+
+$(ISSUED_FAST_SYNTH_STAMP):
+	test -s $(ISSUED_FAST_SOURCE)/design.json
+	$(ISSUED_FAST_ORFS) WORK_HOME=$(ISSUED_FAST_SYNTH_BUILD) clean_synth
+	$(ISSUED_FAST_ORFS) WORK_HOME=$(ISSUED_FAST_SYNTH_BUILD) synth
+	$(call issued_fast_stamp,synth,$(ISSUED_FAST_SYNTH_HASH))
+
+# The change on release 2.1's final database: spares wired, tie pins
+# freed, touched nets routed again. The stage writes its change list, the
+# scan chain report with the new flop in its chain and the new paths'
+# timing on placement parasitics.
+$(ISSUED_FAST_LAYOUT_STAMP): | $(MECO_FINAL_STAMP)
+	rm -rf $(ISSUED_FAST_RESULTS) $(ISSUED_FAST_REPORTS) $(ISSUED_FAST_LOGS)
+	mkdir -p $(ISSUED_FAST_RESULTS) $(ISSUED_FAST_REPORTS) $(ISSUED_FAST_LOGS)
+	cp $(MECO_RESULTS)/6_final.odb $(ISSUED_FAST_RESULTS)/7_0_start.odb
+	cp $(MECO_RESULTS)/5_1_grt.sdc $(MECO_RESULTS)/5_route.sdc $(ISSUED_FAST_RESULTS)/
+	HGE_ISSUED_START=$(ISSUED_FAST_RESULTS)/7_0_start.odb HGE_ISSUED_OUTPUT=$(ISSUED_FAST_RESULTS)/7_1_issued.odb \
+	HGE_ISSUED_CHANGES=$(ISSUED_FAST_REPORTS)/7_1_changes.txt \
+	HGE_ISSUED_CHAINS_IN=$(MECO_REPORTS)/3_3_scan_chains.txt HGE_ISSUED_CHAINS=$(ISSUED_FAST_REPORTS)/3_3_scan_chains.txt \
+	HGE_ISSUED_TIMING=$(ISSUED_FAST_REPORTS)/7_1_issued_timing.txt \
+	HGE_ISSUED_WIRED=$(ISSUED_FAST_RESULTS)/7_1_wired.odb HGE_ISSUED_NETLIST=$(ISSUED_FAST_RESULTS)/7_1_wired.v \
+	  $(ISSUED_FAST_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/issued/spare_eco.tcl RUN_LOG_NAME_STEM=7_1_issued
+	if [ "$${HGE_ISSUED_STOP_BEFORE_ROUTE:-0}" = 1 ]; then \
+	  echo "issued-fast-layout: stopped before routing, no stamp written"; \
+	else \
+	  rm -f $(ISSUED_FAST_STAMPS)/layout-* && mkdir -p $(ISSUED_FAST_STAMPS) && \
+	  echo $(ISSUED_FAST_LAYOUT_HASH) > $@; \
+	fi
+
+$(ISSUED_FAST_FINAL_STAMP): | $(ISSUED_FAST_LAYOUT_STAMP)
+	cp $(ISSUED_FAST_RESULTS)/7_1_issued.odb $(ISSUED_FAST_RESULTS)/5_route.odb
+	$(ISSUED_FAST_ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
+	$(call issued_fast_stamp,final,$(ISSUED_FAST_FINAL_HASH))
+
+# Own checks of release 2.2 on its final database: release 2.1's, with the
+# scan chain report that the stage wrote, the spare check against both
+# releases' change lists, the masks against release 2.1's GDS, and every
+# setup endpoint at SS and hold endpoint at FF of both modes against
+# release 2.1's final database with the new flop's paths
+ISSUED_FAST_CHECKS   := $(ROOT)/build/own_checks_issued_fast
+ISSUED_FAST_POWER    := $(ROOT)/build/power_issued_fast
+ISSUED_FAST_DATABASE := $(ISSUED_FAST_RESULTS)/6_final.odb
+ISSUED_FAST_FLOPS     = $(shell sed -n 's/^spare used  \(spare_[0-9]*_SDFHx1\)  .*/\1/p' $(ISSUED_FAST_REPORTS)/7_1_changes.txt)
+
+# $(1) database in the ECO's results, $(2) SPEF, $(3) mode, $(4) its
+# constraints in the ECO's results, $(5) name
+issued_fast_endpoints = HGE_MECO_INPUT=$(1) HGE_MECO_SPEF=$(2) HGE_MECO_MODE=$(3) HGE_MECO_SDC=$(4) \
+  HGE_MECO_ENDPOINTS=$(ISSUED_FAST_CHECKS)/endpoints_$(5).txt \
+  HGE_MECO_FLOPS="$(if $(filter final%,$(5)),$(ISSUED_FAST_FLOPS))" \
+  HGE_MECO_FLOP_REPORT=$(ISSUED_FAST_CHECKS)/new_flops_$(3).txt \
+  $(ISSUED_FAST_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/meco/endpoints.tcl RUN_LOG_NAME_STEM=9_endpoints_$(5) \
+  > $(ISSUED_FAST_CHECKS)/endpoints_$(5).log 2>&1
+
+.PHONY: issued-fast-own-checks issued-fast-own-checks-run issued-fast-endpoints
+ifeq ($(GRADE),fast)
+issued-fast-own-checks-run: $(ISSUED_FAST_FINAL_STAMP)
+	rm -rf $(ISSUED_FAST_CHECKS)
+	mkdir -p $(ISSUED_FAST_CHECKS)
+	cat $(MECO_REPORTS)/7_1_changes.txt $(ISSUED_FAST_REPORTS)/7_1_changes.txt > $(ISSUED_FAST_CHECKS)/changes.txt
+	status=0; \
+	HGE_CHECK_FOLDER=$(ISSUED_FAST_CHECKS)/scan_shift bash scripts/scan_shift.sh $(ISSUED_FAST_DATABASE) \
+	  $(ISSUED_FAST_REPORTS)/3_3_scan_chains.txt > $(ISSUED_FAST_CHECKS)/scan_shift.log 2>&1 & scan=$$!; \
+	HGE_CHECK_FOLDER=$(ISSUED_FAST_CHECKS)/reset_x bash scripts/reset_x.sh $(ISSUED_FAST_DATABASE) \
+	  > $(ISSUED_FAST_CHECKS)/reset_x.log 2>&1 & reset=$$!; \
+	HGE_CHECK_FOLDER=$(ISSUED_FAST_CHECKS)/power HGE_DESIGN=$(ISSUED_FAST_SOURCE)/design.json \
+	  $(MAKE) --no-print-directory power POWER_DATABASE=$(ISSUED_FAST_DATABASE) POWER_FOLDER=$(ISSUED_FAST_POWER) \
+	  > $(ISSUED_FAST_CHECKS)/power.log 2>&1 & power=$$!; \
+	$(MAKE) --no-print-directory GRADE=fast issued-fast-endpoints > $(ISSUED_FAST_CHECKS)/endpoints.log 2>&1 & endpoints=$$!; \
+	HGE_DATABASE=$(ISSUED_FAST_DATABASE) openroad -exit -no_splash -threads 1 scripts/shares.tcl \
+	  > $(ISSUED_FAST_CHECKS)/shares.log 2>&1 || status=1; \
+	HGE_DATABASE=$(ISSUED_FAST_DATABASE) HGE_SPARE_REPORT=$(REPORTS)/3_3_spare_cells.txt \
+	HGE_MECO_CHANGES=$(ISSUED_FAST_CHECKS)/changes.txt \
+	  openroad -exit -no_splash -threads 1 $(ROOT)/meco/check_spares.tcl > $(ISSUED_FAST_CHECKS)/spares.log 2>&1 || status=1; \
+	python3 $(ROOT)/meco/mask_compare.py $(MECO_RESULTS)/6_final.gds $(ISSUED_FAST_RESULTS)/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --frozen $(MECO_FROZEN_LAYERS) \
+	  > $(ISSUED_FAST_CHECKS)/masks.log 2>&1 || status=1; \
+	HGE_DATABASE=$(ISSUED_FAST_DATABASE) openroad -exit -no_splash -threads 1 scripts/routed_nets.tcl \
+	  > $(ISSUED_FAST_CHECKS)/routed_nets.log 2>&1 || status=1; \
+	grep -q -x "routed_nets: PASS" $(ISSUED_FAST_CHECKS)/routed_nets.log || status=1; \
+	wait $$scan || status=1; \
+	wait $$reset || status=1; \
+	wait $$power || status=1; \
+	HGE_PWR_INPUT=6_final.odb HGE_PWR_SPEF=$(ISSUED_FAST_POWER)/6_final.spef HGE_PWR_REPORT=$(ISSUED_FAST_CHECKS)/slack.txt \
+	  $(ISSUED_FAST_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(ROOT)/eco/power_slack.tcl RUN_LOG_NAME_STEM=9_slack \
+	  > $(ISSUED_FAST_CHECKS)/slack.log 2>&1 || status=1; \
+	HGE_DESIGN=$(ISSUED_FAST_SOURCE)/design.json bash scripts/power_breakdown.sh $(ISSUED_FAST_DATABASE) \
+	  $(ISSUED_FAST_POWER)/6_final.spef $(ISSUED_FAST_CHECKS)/power $(ISSUED_FAST_CHECKS)/breakdown \
+	  > $(ISSUED_FAST_CHECKS)/breakdown.log 2>&1 || status=1; \
+	wait $$endpoints || status=1; \
+	python3 $(ROOT)/fast/fast_targets.py $(ISSUED_FAST_CHECKS)/power.log $(ISSUED_FAST_CHECKS)/shares.log \
+	  $(ISSUED_FAST_CHECKS)/slack.txt $(ISSUED_FAST_CHECKS)/spares.log > $(ISSUED_FAST_CHECKS)/targets.log 2>&1 || status=1; \
+	tail -n 3 $(ISSUED_FAST_CHECKS)/scan_shift.log $(ISSUED_FAST_CHECKS)/reset_x.log $(ISSUED_FAST_CHECKS)/power.log \
+	  $(ISSUED_FAST_CHECKS)/shares.log $(ISSUED_FAST_CHECKS)/spares.log; \
+	cat $(ISSUED_FAST_CHECKS)/targets.log; \
+	grep "^power_breakdown: \(flavour\|total\|PASS\|FAIL\)" $(ISSUED_FAST_CHECKS)/breakdown/breakdown_slow_leakage.log \
+	  $(ISSUED_FAST_CHECKS)/breakdown.log || status=1; \
+	grep "^routed_nets" $(ISSUED_FAST_CHECKS)/routed_nets.log; \
+	grep "changed\|PASS\|FAIL" $(ISSUED_FAST_CHECKS)/masks.log; \
+	cat $(ISSUED_FAST_CHECKS)/endpoints.log; \
+	exit $$status
+
+# Endpoints of release 2.1's final database (the ECO's start) and of
+# release 2.2's, in both modes, each on its own extraction
+issued-fast-endpoints: $(ISSUED_FAST_FINAL_STAMP)
+	mkdir -p $(ISSUED_FAST_CHECKS)
+	cp $(ROOT)/constraints/hge_shift.sdc $(ISSUED_FAST_RESULTS)/9_shift.sdc
+	$(call meco_extract,$(ISSUED_FAST_RESULTS)/7_0_start.odb,$(ISSUED_FAST_CHECKS)/start.spef)
+	$(call meco_extract,$(ISSUED_FAST_DATABASE),$(ISSUED_FAST_CHECKS)/final.spef)
+	status=0; \
+	$(call issued_fast_endpoints,7_0_start.odb,$(ISSUED_FAST_CHECKS)/start.spef,func,5_route.sdc,start_func) || status=1; \
+	$(call issued_fast_endpoints,6_final.odb,$(ISSUED_FAST_CHECKS)/final.spef,func,5_route.sdc,final_func) || status=1; \
+	$(call issued_fast_endpoints,7_0_start.odb,$(ISSUED_FAST_CHECKS)/start.spef,shift,9_shift.sdc,start_shift) || status=1; \
+	$(call issued_fast_endpoints,6_final.odb,$(ISSUED_FAST_CHECKS)/final.spef,shift,9_shift.sdc,final_shift) || status=1; \
+	python3 $(ROOT)/meco/endpoint_compare.py $(ISSUED_FAST_CHECKS)/endpoints_start_func.txt \
+	  $(ISSUED_FAST_CHECKS)/endpoints_start_shift.txt --after $(ISSUED_FAST_CHECKS)/endpoints_final_func.txt \
+	  $(ISSUED_FAST_CHECKS)/endpoints_final_shift.txt > $(ISSUED_FAST_CHECKS)/endpoint_compare.log 2>&1 || status=1; \
+	cat $(ISSUED_FAST_CHECKS)/endpoint_compare.log; \
+	exit $$status
+else
+issued-fast-own-checks issued-fast-endpoints:
+	$(MAKE) --no-print-directory issued-fast-source
+	$(MAKE) --no-print-directory GRADE=fast $(if $(filter issued-fast-own-checks,$@),issued-fast-own-checks-run,$@)
+endif
+
+# Release 2.2 from an empty build folder: release 2.0's and 2.1's stages,
+# the change's synthesis and layout, then its sign-off run beside its own
+# checks
+.PHONY: issued-fast-signoff
+issued-fast-signoff: $(FAST_SOURCE_STAMP)
+	$(MAKE) --no-print-directory GRADE=fast final
+	$(MAKE) --no-print-directory meco-source
+	$(MAKE) --no-print-directory meco-final
+	$(MAKE) --no-print-directory issued-fast-synth
+	$(MAKE) --no-print-directory issued-fast-final
+	status=0; \
+	$(MAKE) --no-print-directory issued-fast-own-checks > $(ROOT)/build/own_checks_issued_fast.log 2>&1 & own=$$!; \
+	signoff run signoff/hge_issued_fast.toml -j 8 $(SIGNOFF_ARGS) > $(ROOT)/build/signoff_hge_issued_fast.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	tail -n 1 $(ROOT)/build/signoff_hge_issued_fast.log; \
+	cat $(ROOT)/build/own_checks_issued_fast.log; \
+	exit $$status

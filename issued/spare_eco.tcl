@@ -138,14 +138,17 @@ proc wire_shapes {net} {
   return $shapes
 }
 
+# Every net's shapes and every cell's place, for the checks after routing
 array set shapes_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set shapes_before([$net getName]) [wire_shapes $net]
-}
 array set cell_before {}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+if {!$stop_before_route} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set shapes_before([$net getName]) [wire_shapes $net]
+  }
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 
 # ---------------------------------------------------------------------------

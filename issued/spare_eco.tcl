@@ -14,18 +14,22 @@
 # stage writes its change list and release 2.2's scan chain report.
 #
 # Logic, in release 2.1's netlist terms (every flop is SDFHx1, QN only).
-# For candidate k (A: AR output register, S: skid, C: accept) and bit i,
-# e is the equality and d the mismatch of axi_rid and the candidate's ID,
-# each one XOR2 or XNOR2 as the two inputs' polarities give:
+# The skid and the ID that a lane hands over at the edge are merged into
+# one second candidate first, since a lane is given AR only while the
+# skid is empty. For candidate A (AR output register) or 2 (second) and
+# bit i, e is the equality and d the mismatch of axi_rid and the
+# candidate's ID, each one XOR2 or XNOR2 as the inputs' polarities give:
 #
-#   a_k, b_k     = NAND2(e_k0, e_k1), NAND2(e_k2, e_k3)      k = A, S
-#   x_k          = NOR2(a_k, b_k)
-#   r_k          = NOR2(d_k4, valid_k_n)
-#   p_C, q_C     = NOR2(d_C0, d_C1), NOR2(d_C2, d_C3)
-#   c_id_n       = NAND2(p_C, q_C)
-#   c_top_n      = NAND2(e_C4, accept)
-#   waiting_ar_n = AOI22(x_A, r_A, x_S, r_S)
-#   id_waiting   = OAI21(c_id_n, c_top_n, waiting_ar_n)
+#   second_n_i   = AOI22(skid_valid, skid_id_i, skid_valid_n, accept_id_i)
+#   second_valid = NAND2(skid_valid_n, accept_n)
+#   a, b         = NAND2(e_A0, e_A1), NAND2(e_A2, e_A3)
+#   x            = NOR2(a, b)
+#   r            = NOR2(d_A4, arvalid_n)
+#   ar_waiting_n = NAND2(x, r)
+#   p, q         = NOR2(d_20, d_21), NOR2(d_22, d_23)
+#   second_id_n  = NAND2(p, q)
+#   second_top_n = NAND2(e_24, second_valid)
+#   id_waiting   = OAI21(second_id_n, second_top_n, ar_waiting_n)
 #   waiting_n    = beat_waiting flop, on the R input register's gated clock
 #   beat_valid_n = NAND2(beat_valid, waiting_n), to the lanes' R valid NOR2
 #                  in place of the beat valid flop's QN
@@ -33,8 +37,9 @@
 #                  events in place of the mux's NOR2
 #
 # The gated clock is the enable, so the flop's D is id_waiting alone. Every
-# existing net that the comparators read is tapped by an INVx2 or BUFx2
-# beside that net's driver, whose output alone travels to them.
+# existing net that the comparators read is read by a spare beside that
+# net's driver (an INVx2, a BUFx2 or the merge's AOI22), whose output
+# alone travels to them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(HGE_ISSUED_START)] 5_route.sdc
@@ -658,96 +663,105 @@ proc beside {function picked} {
   return [place_gate $function {*}[centre_of [lindex $picked 0]]]
 }
 
-# Comparator bit: the candidate's ID net is tapped beside its driver by an
-# inverter or a buffer, whichever leaves the nearer XOR2 or XNOR2 for the
-# wanted output (e: equal, d: differ) beside the gate that it feeds. The
-# tap's distance counts twice, since the AR register's IDs also drive the
-# AR port.
+# Comparator bit against an ID net that lies beside the comparators'
+# side already: the XOR2 or XNOR2 that gives the wanted output (e: equal,
+# d: differ) from the two inputs' polarities, beside the gate that it feeds
 proc compare_bit {label bit id_net id_polarity want next} {
   global rid_tap rid_polarity
-  set driver_point [centre_of [driver_of $id_net]]
-  set next_point [centre_of [lindex $next 0]]
-  set best ""
-  foreach tap {INV BUF} {
-    set polarity [expr {$tap eq "INV" ? 1 - $id_polarity : $id_polarity}]
-    set same [expr {$polarity == $rid_polarity($bit)}]
-    set kind [expr {($want eq "e") == $same ? "XNOR2" : "XOR2"}]
-    set cost [expr {2 * [distance_to_spare ${tap}x2 {*}$driver_point] + [distance_to_spare ${kind}x1 {*}$next_point]}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap $kind] }
-  }
-  lassign $best cost tap kind
-  set tapped [new_net [format "issued_%s_id_%d" $label $bit]]
-  wire_gate [place_gate $tap {*}$driver_point] $tap [list $id_net] $tapped early
+  set same [expr {$id_polarity == $rid_polarity($bit)}]
+  set kind [expr {($want eq "e") == $same ? "XNOR2" : "XOR2"}]
   set output [new_net [format "issued_%s_%s_%d" $label $want $bit]]
-  wire_gate [place_gate $kind {*}$next_point] $kind [list $rid_tap($bit) $tapped] $output
+  wire_gate [place_gate $kind {*}[centre_of [lindex $next 0]]] $kind [list $rid_tap($bit) $id_net] $output
   return $output
 }
-proc tap_valid {label net kind} {
-  set tapped [new_net "issued_${label}_valid"]
+proc tap {label net kind} {
+  set tapped [new_net "issued_${label}"]
   wire_gate [place_gate $kind {*}[centre_of [driver_of $net]]] $kind [list $net] $tapped early
   return $tapped
 }
 
-# Final OR of the three candidates beside the flop, the AR register's
-# and skid's AOI22 beside it
-set final_gate    [place_gate OAI21 {*}[centre_of $waiting_flop]]
-set ar_skid_gate  [beside AOI22 $final_gate]
-set accept_id_gate  [beside NAND2 $final_gate]
-set accept_top_gate [beside NAND2 $final_gate]
-foreach label {ar skid} {
-  set match_gate($label) [beside NOR2 $ar_skid_gate]
-  set top_gate($label)   [beside NOR2 $ar_skid_gate]
-  set low_gate($label)   [beside NAND2 $match_gate($label)]
-  set high_gate($label)  [beside NAND2 $match_gate($label)]
-}
-set accept_low_gate  [beside NOR2 $accept_id_gate]
-set accept_high_gate [beside NOR2 $accept_id_gate]
-
-# Candidates A (AR output register) and S (skid): bits 0 to 3 equal,
-# bit 4 different or the candidate not valid. The valid flops' QN is the
-# valid's complement, which the NOR2 wants, so it passes a buffer.
-foreach label {ar skid} valid_flop [list $ar_valid_flop $skid_valid_flop] {
-  foreach bit $bits {
-    set id_flop [expr {$label eq "ar" ? $ar_flop($bit) : $skid_flop($bit)}]
-    set next [expr {$bit < 2 ? $low_gate($label) : ($bit < 4 ? $high_gate($label) : $top_gate($label))}]
-    set want [expr {$bit < 4 ? "e" : "d"}]
-    set compared($label,$bit) [compare_bit $label $bit [net_of $id_flop QN] 0 $want $next]
-  }
-  set valid_n($label) [tap_valid $label [net_of $valid_flop QN] BUF]
-}
-
-# Candidate C (accept): accept_id is true polarity, accept_n the
-# complement, which an inverter turns
+# The skid and the accepted ID never hold a read together, since a lane is
+# given AR only while the skid is empty, so they are merged into one
+# second candidate beside the accept term before the comparison: per bit
+# second_n = AOI22(skid_valid, skid_id, skid_valid_n, accept_id), and
+# second_valid = NAND2(skid_valid_n, accept_n).
+set skid_valid   [tap skid_valid [net_of $skid_valid_flop QN] INV]
+set skid_valid_n [tap skid_valid_n [net_of $skid_valid_flop QN] BUF]
+set accept_n_tap [tap accept_n $accept_n BUF]
 foreach bit $bits {
-  set next [expr {$bit < 2 ? $accept_low_gate : ($bit < 4 ? $accept_high_gate : $accept_top_gate)}]
-  set want [expr {$bit < 4 ? "d" : "e"}]
-  set compared(accept,$bit) [compare_bit accept $bit $accept_id($bit) 1 $want $next]
+  set skid_id($bit) [tap "skid_id_$bit" [net_of $skid_flop($bit) QN] INV]
+  set second_n($bit) [new_net "issued_second_n_$bit"]
+  wire_gate [place_gate AOI22 {*}[centre_of [driver_of $accept_id($bit)]]] AOI22 \
+    [list $skid_valid $skid_id($bit) $skid_valid_n $accept_id($bit)] $second_n($bit) early
 }
-set accept [tap_valid accept $accept_n INV]
+set second_valid [new_net issued_second_valid]
+wire_gate [place_gate NAND2 {*}[centre_of [driver_of $accept_n]]] NAND2 [list $skid_valid_n $accept_n_tap] $second_valid early
+
+# Gates from the flop outwards: the final OR, then each candidate's
+# reduction. The AR register's candidate passes NAND2, NOR2, NAND2, the
+# second one NOR2, NAND2, both into the final OAI21.
+set final_gate  [place_gate OAI21 {*}[centre_of $waiting_flop]]
+set ar_gate     [beside NAND2 $final_gate]
+set second_id_gate  [beside NAND2 $final_gate]
+set second_top_gate [beside NAND2 $final_gate]
+set ar_match_gate [beside NOR2 $ar_gate]
+set ar_top_gate   [beside NOR2 $ar_gate]
+set ar_low_gate   [beside NAND2 $ar_match_gate]
+set ar_high_gate  [beside NAND2 $ar_match_gate]
+set second_low_gate  [beside NOR2 $second_id_gate]
+set second_high_gate [beside NOR2 $second_id_gate]
+
+# AR register: its IDs and valid are tapped beside their flops, an
+# inverter or a buffer, whichever leaves the nearer XOR2 or XNOR2; the
+# tap's distance counts twice, since those flops also drive the AR port
+foreach bit $bits {
+  set next [expr {$bit < 2 ? $ar_low_gate : ($bit < 4 ? $ar_high_gate : $ar_top_gate)}]
+  set want [expr {$bit < 4 ? "e" : "d"}]
+  set id_net [net_of $ar_flop($bit) QN]
+  set driver_point [centre_of [driver_of $id_net]]
+  set next_point [centre_of [lindex $next 0]]
+  set best ""
+  foreach kind {INV BUF} {
+    set polarity [expr {$kind eq "INV" ? 1 : 0}]
+    set same [expr {$polarity == $rid_polarity($bit)}]
+    set gate [expr {($want eq "e") == $same ? "XNOR2" : "XOR2"}]
+    set cost [expr {2 * [distance_to_spare ${kind}x2 {*}$driver_point] + [distance_to_spare ${gate}x1 {*}$next_point]}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $kind $polarity] }
+  }
+  lassign $best cost kind polarity
+  set ar_id($bit) [tap "ar_id_$bit" $id_net $kind]
+  set ar_compared($bit) [compare_bit ar $bit $ar_id($bit) $polarity $want $next]
+}
+set ar_valid_n [tap ar_valid_n [net_of $ar_valid_flop QN] BUF]
+
+# Second candidate: bits 0 to 3 differ, bit 4 equal
+foreach bit $bits {
+  set next [expr {$bit < 2 ? $second_low_gate : ($bit < 4 ? $second_high_gate : $second_top_gate)}]
+  set want [expr {$bit < 4 ? "d" : "e"}]
+  set second_compared($bit) [compare_bit second $bit $second_n($bit) 0 $want $next]
+}
 
 # Reduction
-foreach label {ar skid} {
-  set low($label) [new_net "issued_${label}_low_n"]
-  wire_gate $low_gate($label) NAND2 [list $compared($label,0) $compared($label,1)] $low($label)
-  set high($label) [new_net "issued_${label}_high_n"]
-  wire_gate $high_gate($label) NAND2 [list $compared($label,2) $compared($label,3)] $high($label)
-  set top($label) [new_net "issued_${label}_top"]
-  wire_gate $top_gate($label) NOR2 [list $compared($label,4) $valid_n($label)] $top($label)
-  set match($label) [new_net "issued_${label}_low_high"]
-  wire_gate $match_gate($label) NOR2 [list $low($label) $high($label)] $match($label)
-}
-set accept_low [new_net issued_accept_low]
-wire_gate $accept_low_gate NOR2 [list $compared(accept,0) $compared(accept,1)] $accept_low
-set accept_high [new_net issued_accept_high]
-wire_gate $accept_high_gate NOR2 [list $compared(accept,2) $compared(accept,3)] $accept_high
-set accept_id_n [new_net issued_accept_id_n]
-wire_gate $accept_id_gate NAND2 [list $accept_low $accept_high] $accept_id_n
-set accept_top_n [new_net issued_accept_top_n]
-wire_gate $accept_top_gate NAND2 [list $compared(accept,4) $accept] $accept_top_n
-set waiting_ar_n [new_net issued_waiting_ar_n]
-wire_gate $ar_skid_gate AOI22 [list $match(ar) $top(ar) $match(skid) $top(skid)] $waiting_ar_n
+set ar_low [new_net issued_ar_low_n]
+wire_gate $ar_low_gate NAND2 [list $ar_compared(0) $ar_compared(1)] $ar_low
+set ar_high [new_net issued_ar_high_n]
+wire_gate $ar_high_gate NAND2 [list $ar_compared(2) $ar_compared(3)] $ar_high
+set ar_top [new_net issued_ar_top]
+wire_gate $ar_top_gate NOR2 [list $ar_compared(4) $ar_valid_n] $ar_top
+set ar_match [new_net issued_ar_low_high]
+wire_gate $ar_match_gate NOR2 [list $ar_low $ar_high] $ar_match
+set ar_waiting_n [new_net issued_ar_waiting_n]
+wire_gate $ar_gate NAND2 [list $ar_match $ar_top] $ar_waiting_n
+set second_low [new_net issued_second_low]
+wire_gate $second_low_gate NOR2 [list $second_compared(0) $second_compared(1)] $second_low
+set second_high [new_net issued_second_high]
+wire_gate $second_high_gate NOR2 [list $second_compared(2) $second_compared(3)] $second_high
+set second_id_n [new_net issued_second_id_n]
+wire_gate $second_id_gate NAND2 [list $second_low $second_high] $second_id_n
+set second_top_n [new_net issued_second_top_n]
+wire_gate $second_top_gate NAND2 [list $second_compared(4) $second_valid] $second_top_n
 set id_waiting [new_net issued_id_waiting]
-wire_gate $final_gate OAI21 [list $accept_id_n $accept_top_n $waiting_ar_n] $id_waiting
+wire_gate $final_gate OAI21 [list $second_id_n $second_top_n $ar_waiting_n] $id_waiting
 
 # The flop, on its leaf of the R input register's gated clock
 set waiting_n [new_net issued_beat_waiting_n]

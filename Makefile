@@ -1190,15 +1190,17 @@ meco-scan-enable:
 	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_meco
 
 # ---------------------------------------------------------------------------
-# Release 2.2: beats of reads still on AR, a metal-only ECO on release 2.1
+# Release 2.2: beats of reads still on AR, a functional ECO on release 2.1
 # ---------------------------------------------------------------------------
 
 # issued-fast-source's RTL is synthesized again, in a folder of its own,
 # for the sign-off's equivalence check only. The layout is release 2.1's
-# final database with the change wired by hand onto the spares that
-# release 2.1 left unused and routed incrementally, then finished as
-# before. HGE_ISSUED_STOP_BEFORE_ROUTE=1 stops the layout stage after the
-# wiring and its timing report on placement parasitics, without a stamp.
+# final database with the change added as new cells, each placed on a
+# free site beside its pins while every existing cell stays locked, and
+# routed incrementally, then finished as before.
+# HGE_ISSUED_STOP_BEFORE_ROUTE=1 stops the layout stage after the wiring,
+# its timing report on placement parasitics and the cone check, without a
+# stamp.
 ISSUED_FAST_BUILD       := $(ROOT)/build/issued/fast/flow
 ISSUED_FAST_SYNTH_BUILD := $(ROOT)/build/issued/fast/synth
 ISSUED_FAST_RESULTS     := $(ISSUED_FAST_BUILD)/results/asap7/hge/base
@@ -1217,7 +1219,7 @@ ISSUED_FAST_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
 ISSUED_FAST_RTL_HASH    := $(call hash,$(ROOT)/issued/fast_rtl.patch $(sort $(wildcard $(MECO_SOURCE)/rtl/*)),)
 ISSUED_FAST_SYNTH_HASH  := $(call hash,$(ROOT)/constraints/hge_fast_func.sdc $(ROOT)/fast/config.mk $(ROOT)/flow/config.mk \
                              $(ROOT)/flow/synth.tcl $(ROOT)/fast/synth.tcl,$(ISSUED_FAST_RTL_HASH) $(DONT_USE))
-ISSUED_FAST_LAYOUT_HASH := $(call hash,$(ROOT)/issued/spare_eco.tcl,$(MECO_FINAL_HASH) $(ROUTE_CORES))
+ISSUED_FAST_LAYOUT_HASH := $(call hash,$(ROOT)/issued/functional_eco.tcl $(ROOT)/issued/cone_check.py,$(MECO_FINAL_HASH) $(ROUTE_CORES))
 ISSUED_FAST_FINAL_HASH  := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl),$(ISSUED_FAST_LAYOUT_HASH))
 
 ISSUED_FAST_SYNTH_STAMP  := $(ISSUED_FAST_STAMPS)/synth-$(ISSUED_FAST_SYNTH_HASH)
@@ -1247,10 +1249,11 @@ $(ISSUED_FAST_SYNTH_STAMP):
 	$(ISSUED_FAST_ORFS) WORK_HOME=$(ISSUED_FAST_SYNTH_BUILD) synth
 	$(call issued_fast_stamp,synth,$(ISSUED_FAST_SYNTH_HASH))
 
-# The change on release 2.1's final database: spares wired, tie pins
-# freed, touched nets routed again. The stage writes its change list, the
-# scan chain report with the new flop in its chain and the new paths'
-# timing on placement parasitics.
+# The change on release 2.1's final database: new cells placed and wired,
+# touched nets and nets over the new cells routed again. The stage writes
+# its change list, the scan chain report with the new flop in its chain,
+# the new paths' timing on placement parasitics and the wired netlist,
+# whose added cells cone_check.py proves against release 2.2's RTL.
 $(ISSUED_FAST_LAYOUT_STAMP): | $(MECO_FINAL_STAMP)
 	rm -rf $(ISSUED_FAST_RESULTS) $(ISSUED_FAST_REPORTS) $(ISSUED_FAST_LOGS)
 	mkdir -p $(ISSUED_FAST_RESULTS) $(ISSUED_FAST_REPORTS) $(ISSUED_FAST_LOGS)
@@ -1261,7 +1264,8 @@ $(ISSUED_FAST_LAYOUT_STAMP): | $(MECO_FINAL_STAMP)
 	HGE_ISSUED_CHAINS_IN=$(MECO_REPORTS)/3_3_scan_chains.txt HGE_ISSUED_CHAINS=$(ISSUED_FAST_REPORTS)/3_3_scan_chains.txt \
 	HGE_ISSUED_TIMING=$(ISSUED_FAST_REPORTS)/7_1_issued_timing.txt \
 	HGE_ISSUED_WIRED=$(ISSUED_FAST_RESULTS)/7_1_wired.odb HGE_ISSUED_NETLIST=$(ISSUED_FAST_RESULTS)/7_1_wired.v \
-	  $(ISSUED_FAST_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/issued/spare_eco.tcl RUN_LOG_NAME_STEM=7_1_issued
+	  $(ISSUED_FAST_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/issued/functional_eco.tcl RUN_LOG_NAME_STEM=7_1_issued
+	python3 $(ROOT)/issued/cone_check.py $(ISSUED_FAST_RESULTS)/7_1_wired.v $(ISSUED_FAST_REPORTS)/cone_check
 	if [ "$${HGE_ISSUED_STOP_BEFORE_ROUTE:-0}" = 1 ]; then \
 	  echo "issued-fast-layout: stopped before routing, no stamp written"; \
 	else \
@@ -1276,13 +1280,13 @@ $(ISSUED_FAST_FINAL_STAMP): | $(ISSUED_FAST_LAYOUT_STAMP)
 
 # Own checks of release 2.2 on its final database: release 2.1's, with the
 # scan chain report that the stage wrote, the spare check against both
-# releases' change lists, the masks against release 2.1's GDS, and every
+# releases' change lists (release 2.2 uses no spare), the masks against release 2.1's GDS, and every
 # setup endpoint at SS and hold endpoint at FF of both modes against
 # release 2.1's final database with the new flop's paths
 ISSUED_FAST_CHECKS   := $(ROOT)/build/own_checks_issued_fast
 ISSUED_FAST_POWER    := $(ROOT)/build/power_issued_fast
 ISSUED_FAST_DATABASE := $(ISSUED_FAST_RESULTS)/6_final.odb
-ISSUED_FAST_FLOPS     = $(shell sed -n 's/^spare used  \(spare_[0-9]*_SDFHx1\)  .*/\1/p' $(ISSUED_FAST_REPORTS)/7_1_changes.txt)
+ISSUED_FAST_FLOPS     = $(shell sed -n 's/^cell added  \(issued_[a-z_]*\)  SDFH.*/\1/p' $(ISSUED_FAST_REPORTS)/7_1_changes.txt)
 
 # $(1) database in the ECO's results, $(2) SPEF, $(3) mode, $(4) its
 # constraints in the ECO's results, $(5) name

@@ -1,6 +1,6 @@
 # ============================================================================
 # hge_issued_fast.toml
-# Sign-off configuration of release 2.2, a metal-only ECO on release 2.1
+# Sign-off configuration of release 2.2, a functional ECO on release 2.1
 # ============================================================================
 
 # Release 2.1's settings follow in full, since included files cannot
@@ -14,19 +14,23 @@ synth = "build/issued/fast/synth/results/asap7/hge/base/1_2_yosys.v"
 odb   = "build/issued/fast/flow/results/asap7/hge/base/6_final.odb"
 gds   = "build/issued/fast/flow/results/asap7/hge/base/6_final.gds"
 
-# ---------------------------------------------------------------- metal-only change
+# ---------------------------------------------------------------- functional change
 
-# Release 2.1's final database is the start. Every cell stays in place
-# with its master, and the metal and via layers above the change's
-# routing (M2 to M5) stay as drawn.
+# Release 2.1's final database is the start. Every existing cell stays in
+# place with its master, pins and pin order, and the metal and via layers
+# above the change's routing (M2 to M5) stay as drawn. The change adds 58
+# cells (issued_*), the new flop among them, and removes only the fill
+# and decap cells on their sites.
 [frozen]
 start  = "build/meco/flow/results/asap7/hge/base/6_final.odb"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
+keep   = ["placement", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["FILLER*", "DECAP*"]
+reason = "fill and decap cells on the added cells' sites give way, and the finish stage fills the gaps again"
 
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 58
 
 [[goal]]
 figure = "cells_removed"
@@ -42,7 +46,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 300
 
 # ---------------------------------------------------------------- speed grade
 

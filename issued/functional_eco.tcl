@@ -1,45 +1,46 @@
 # ============================================================================
-# spare_eco.tcl
-# Release 2.2: beats of reads on AR, wired onto spares
+# functional_eco.tcl
+# Release 2.2: beats of reads on AR, added cells
 # ============================================================================
 
-# Release 2.2's change as a metal-only ECO on release 2.1's final
+# Release 2.2's change as a functional ECO on release 2.1's final
 # database. A beat whose ID sits in the AR output register or skid, or
 # enters them from a lane at the edge that takes the beat, is a stray. The
-# new logic is mapped by hand onto spare cells that release 2.1 left
-# unused; no cell is added, removed, moved, resized or changed in flavour.
-# Used spare pins leave their cluster's tie net, the touched nets lose
-# their wires, and those nets are routed again incrementally on M2 to M5
-# while every other net is held fixed, so M6 and above stay as drawn. The
-# stage writes its change list and release 2.2's scan chain report.
+# new logic is added as new cells, each placed on a free site beside the
+# pins that it serves; every existing cell keeps its master, place and
+# orientation, and the spares keep their ties. Fill cells on the new
+# cells' sites give way. The touched nets, and the nets whose M1 and M2
+# wires cross a new cell, lose their wires and are routed again
+# incrementally on M2 to M5 while every other net is held fixed, so M6
+# and above stay as drawn. The stage writes its change list and release
+# 2.2's scan chain report.
 #
 # Logic, in release 2.1's netlist terms (every flop is SDFHx1, QN only).
 # The skid and the ID that a lane hands over at the edge are merged into
 # one second candidate first, since a lane is given AR only while the
 # skid is empty. For candidate A (AR output register) or 2 (second) and
-# bit i, e is the equality and d the mismatch of axi_rid and the
-# candidate's ID, each one XOR2 or XNOR2 as the inputs' polarities give:
+# bit i, e is the equality of axi_rid and the candidate's ID, one XOR2 or
+# XNOR2 as the inputs' polarities give:
 #
 #   second_n_i   = AOI22(skid_valid, skid_id_i, skid_valid_n, accept_id_i)
 #   second_valid = NAND2(skid_valid_n, accept_n)
-#   a, b         = NAND2(e_A0, e_A1), NAND2(e_A2, e_A3)
-#   x            = NOR2(a, b)
-#   r            = NOR2(d_A4, arvalid_n)
-#   ar_waiting_n = NAND2(x, r)
-#   p, q         = NOR2(d_20, d_21), NOR2(d_22, d_23)
-#   second_id_n  = NAND2(p, q)
-#   second_top_n = NAND2(e_24, second_valid)
-#   id_waiting   = OAI21(second_id_n, second_top_n, ar_waiting_n)
+#   low_A_n      = NAND3(e_A0, e_A1, e_A2)
+#   high_A_n     = NAND3(e_A3, e_A4, arvalid)
+#   low_2_n      = NAND3(e_20, e_21, e_22)
+#   high_2_n     = NAND3(e_23, e_24, second_valid)
+#   id_waiting   = OAI22(low_A_n, high_A_n, low_2_n, high_2_n)
 #   waiting_n    = beat_waiting flop, on the R input register's gated clock
 #   beat_valid_n = NAND2(beat_valid, waiting_n), to the lanes' R valid NOR2
 #                  in place of the beat valid flop's QN
 #   not_outstanding = OAI21(mux_low, mux_high, waiting_n), to the response
 #                  events in place of the mux's NOR2
 #
-# The gated clock is the enable, so the flop's D is id_waiting alone. Every
-# existing net that the comparators read is read by a spare beside that
-# net's driver (an INVx2, a BUFx2 or the merge's AOI22), whose output
-# alone travels to them.
+# The gated clock is the enable, so the flop's D is id_waiting alone.
+# axi_rid arrives late (490 ps of the 800 ps period outside), so the
+# comparison sits beside the port buffers and leaves axi_rid two gates and
+# an OAI22 from the flop. Every existing net that the change reads is
+# read by one small cell beside that net's driver; the registered IDs
+# travel to the comparison from strong taps, since they arrive early.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(HGE_ISSUED_START)] 5_route.sdc
@@ -47,8 +48,8 @@ load_design [file tail $::env(HGE_ISSUED_START)] 5_route.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# HGE_ISSUED_STOP_BEFORE_ROUTE = 1 wires the spares, reports the new paths
-# on placement parasitics and stops before any routing
+# HGE_ISSUED_STOP_BEFORE_ROUTE = 1 places and wires the new cells, reports
+# the new paths on placement parasitics and stops before any routing
 set stop_before_route [expr {[info exists ::env(HGE_ISSUED_STOP_BEFORE_ROUTE)] && $::env(HGE_ISSUED_STOP_BEFORE_ROUTE) eq "1"}]
 
 set changes [open $::env(HGE_ISSUED_CHANGES).partial w]
@@ -369,93 +370,6 @@ proc chain_successor {flop} {
   return [lindex $found 0]
 }
 
-# ---------------------------------------------------------------------------
-# Spare clusters
-# ---------------------------------------------------------------------------
-
-array set cluster_cells {}
-array set cluster_x {}
-array set cluster_y {}
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> cluster kind]} continue
-  lappend cluster_cells($cluster) [$inst getName]
-  set box [$inst getBBox]
-  lappend cluster_x($cluster) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  lappend cluster_y($cluster) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-if {![array size cluster_cells]} { fail "no spare cells in the start database" }
-array set cluster_centre {}
-foreach cluster [array names cluster_cells] {
-  set cluster_centre($cluster) [list \
-    [expr {[tcl::mathop::+ {*}$cluster_x($cluster)] / [llength $cluster_x($cluster)]}] \
-    [expr {[tcl::mathop::+ {*}$cluster_y($cluster)] / [llength $cluster_y($cluster)]}]]
-}
-
-# A spare is free while every input is on its cluster's tie-low net and no
-# output has a net; release 2.1's used spares fail this
-proc spare_free {name} {
-  set inst [inst_of $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL"} { return 0 }
-      continue
-    }
-    if {![$iterm isInputSignal]} continue
-    if {$net eq "NULL"} { return 0 }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
-    }
-    if {!$tied} { return 0 }
-  }
-  return 1
-}
-
-# The free spare nearest a point among kinds, each with a distance
-# penalty in um, as {name kind}. A kind other than the function's own
-# cell stands in only where its penalty still leaves it nearest.
-array set taken {}
-proc pick_spare {kinds x y} {
-  global cluster_cells cluster_centre taken
-  set best ""
-  set best_kind ""
-  set best_distance 1e9
-  foreach cluster [array names cluster_cells] {
-    lassign $cluster_centre($cluster) cx cy
-    foreach {kind penalty} $kinds {
-      set distance [expr {abs($cx - $x) + abs($cy - $y) + $penalty}]
-      if {$distance >= $best_distance} continue
-      foreach name $cluster_cells($cluster) {
-        if {![string match "spare_${cluster}_${kind}*" $name]} continue
-        if {[info exists taken($name)] || ![spare_free $name]} continue
-        set best $name
-        set best_kind $kind
-        set best_distance $distance
-        break
-      }
-    }
-  }
-  if {$best eq ""} { fail "no free spare among $kinds" }
-  set taken($best) 1
-  return [list $best $best_kind]
-}
-proc distance_to_spare {kind x y} {
-  global cluster_cells cluster_centre taken
-  set best 1e9
-  foreach cluster [array names cluster_cells] {
-    lassign $cluster_centre($cluster) cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance >= $best} continue
-    foreach name $cluster_cells($cluster) {
-      if {[string match "spare_${cluster}_${kind}*" $name] && ![info exists taken($name)] && [spare_free $name]} {
-        set best $distance
-        break
-      }
-    }
-  }
-  return $best
-}
 
 # ---------------------------------------------------------------------------
 # Edits
@@ -476,9 +390,8 @@ proc new_net {name} {
   return $net
 }
 
-# Moves a pin onto a net, noting the net it leaves
-# Spare cells and their tie nets are dont_touch; the flag is lifted for
-# the edit and set again on every cell and net that had it
+# Moves a pin onto a net, noting the net it leaves. A dont_touch flag on
+# a cell or net is lifted for the edit and set again at the end.
 array set guarded {}
 proc unguard {object kind} {
   global guarded
@@ -492,13 +405,9 @@ proc wire_pin {name pin net} {
   unguard [$iterm getInst] cell
   unguard $net net
   set old [$iterm getNet]
-  if {$old ne "NULL"} { unguard $old net }
   if {$old ne "NULL"} {
-    set tie 0
-    foreach other [$old getITerms] {
-      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tie 1 }
-    }
-    note [expr {$tie ? "tie removed" : "pin moved"}] "$name/$pin" "from [$old getName]" "to [$net getName]"
+    unguard $old net
+    note "pin moved" "$name/$pin" "from [$old getName]" "to [$net getName]"
     touch $old
     $iterm disconnect
   } else {
@@ -507,71 +416,35 @@ proc wire_pin {name pin net} {
   $iterm connect $net
   touch $net
 }
-proc free_pin {name pin} {
-  set iterm [iterm_of $name $pin]
-  set old [$iterm getNet]
-  if {$old eq "NULL"} return
-  unguard [$iterm getInst] cell
-  unguard $old net
-  note "pin freed" "$name/$pin" "from [$old getName]"
-  touch $old
-  $iterm disconnect
-}
 
-# Gates by function: the spare's kind and how the function's inputs
-# reach its pins. NAND2 and NOR2 also come from an OAI21 or AOI21 with
-# both A inputs on one net, further off by their penalty.
-set gate_kinds [dict create \
-  NAND2 {NAND2x1 0 OAI21x1 12} \
-  NOR2  {NOR2x1 0 AOI21x1 12 AOI22x1 16} \
-  XOR2  {XOR2x1 0} \
-  XNOR2 {XNOR2x1 0} \
-  AOI22 {AOI22x1 0} \
-  OAI21 {OAI21x1 0} \
-  INV   {INVx2 0} \
-  BUF   {BUFx2 0}]
-set pin_maps [dict create \
-  NAND2x1 {A B} OAI21x1,NAND2 {{A1 A2} B} \
-  NOR2x1 {A B} AOI21x1,NOR2 {{A1 A2} B} AOI22x1,NOR2 {{A1 A2} {B1 B2}} \
-  XOR2x1 {A B} XNOR2x1 {A B} \
-  AOI22x1 {A1 A2 B1 B2} OAI21x1 {A1 A2 B} \
-  INVx2 {A} BUFx2 {A}]
-
-array set gate_at {}
-proc place_gate {function x y} {
-  global gate_kinds
-  return [pick_spare [dict get $gate_kinds $function] $x $y]
-}
-# An early output (a tap of a registered net) does not pull the gates
-# that it feeds toward itself
-proc wire_gate {picked function inputs output {timing late}} {
-  global pin_maps gate_at
-  lassign $picked name kind
-  set key [expr {[dict exists $pin_maps $kind,$function] ? "$kind,$function" : $kind}]
-  foreach pins [dict get $pin_maps $key] input $inputs {
-    foreach pin $pins { wire_pin $name $pin $input }
+# Inputs in the function's order onto the master's pins, output on Y
+set pin_maps [dict create INV {A} BUF {A} XOR2 {A B} XNOR2 {A B} NAND2 {A B} NAND3 {A B C} \
+  AOI22 {A1 A2 B1 B2} OAI22 {A1 A2 B1 B2} OAI21 {A1 A2 B}]
+proc wire_gate {name function inputs output} {
+  global pin_maps
+  foreach pin [dict get $pin_maps $function] input $inputs {
+    if {$input eq ""} { fail "$name has no net for $pin" }
+    wire_pin $name $pin $input
   }
   wire_pin $name Y $output
-  if {$timing eq "late"} { set gate_at([$output getName]) [centre_of $name] }
   note "gate" $name $function [$output getName]
   return $name
-}
-proc at {net} {
-  global gate_at
-  if {![info exists gate_at([$net getName])]} { return "" }
-  return $gate_at([$net getName])
 }
 
 # The router keeps to M2 to M5 (clock nets M4 to M5, as the flow's lower
 # bound). Nets that keep their wires are not routed again, so congestion
 # of their global routes on the fewer layers does not stop the step.
-if {!$stop_before_route} {
+proc start_routing {} {
+  global stop_before_route
+  if {$stop_before_route} return
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental -allow_congestion
 }
 
-# Worst setup slack at SS through each existing net that the change
-# reads, before the change, on placement parasitics
+# ---------------------------------------------------------------------------
+# Timing before the change
+# ---------------------------------------------------------------------------
+
 estimate_parasitics -placement
 # Static timing takes a bus bit's net by its plain name and other names
 # with their brackets escaped
@@ -580,32 +453,74 @@ proc sta_net {net} {
   if {![catch {get_nets $name} found] && [llength $found]} { return $found }
   return [get_nets [string map {[ \\[ ] \\]} $name]]
 }
-# Paths into the new flop are the change's own, so they are left out
-proc worst_through {net} {
-  global waiting_flop
-  set paths [find_timing_paths -through [sta_net $net] -path_delay max -scenes slow \
-               -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint]
+proc sta_cell {name} {
+  if {![catch {get_cells $name} found] && [llength $found]} { return $found }
+  return [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+
+# Worst slack of each endpoint among the paths through a net, or from or
+# to a set of cells, as endpoint and slack pairs. Endpoints on new cells
+# are the change's own and are left out.
+proc endpoint_slacks {how objects delay scene {own 0}} {
+  set paths [find_timing_paths $how $objects -path_delay $delay -scenes $scene \
+               -group_path_count 400 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set found [dict create]
   foreach path $paths {
     set slack [get_property $path slack]
     if {$slack eq "INF"} continue
-    if {[info exists waiting_flop] && [string match "$waiting_flop/*" [get_full_name [get_property $path endpoint]]]} continue
-    return [format %.1f [expr {$slack * 1.0}]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {!$own && [string match issued_* $endpoint]} continue
+    set slack [expr {$slack * 1.0}]
+    if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} { dict set found $endpoint $slack }
   }
-  return "none"
+  return $found
 }
+proc worst_of {slacks} {
+  set worst ""
+  dict for {endpoint slack} $slacks {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+# Existing nets that the change reads or rewires, and the flops of the
+# new flop's clock leaf, with their endpoints' slacks at SS (setup) and
+# FF (hold)
 set read_nets [list {*}[lmap bit $bits {set rid($bit)}] {*}[lmap bit $bits {net_of $beat_flop($bit) D}] {*}[lmap bit $bits {net_of $ar_flop($bit) QN}] \
   {*}[lmap bit $bits {net_of $skid_flop($bit) QN}] {*}[lmap bit $bits {set accept_id($bit)}] \
   [net_of $ar_valid_flop QN] [net_of $skid_valid_flop QN] $accept_n $mux_low $mux_high $not_outstanding $beat_valid]
-array set slack_before {}
-foreach net $read_nets { set slack_before([$net getName]) [worst_through $net] }
+proc measure {} {
+  global read_nets leaf_cells
+  set result [dict create]
+  foreach net $read_nets {
+    set object [sta_net $net]
+    dict set result "through [$net getName]" [list [endpoint_slacks -through $object max slow] [endpoint_slacks -through $object min fast]]
+  }
+  set cells [get_cells -quiet {}]
+  foreach name $leaf_cells { set cells [concat $cells [sta_cell $name]] }
+  dict set result "from clock leaf" [list [endpoint_slacks -from $cells max slow] [endpoint_slacks -from $cells min fast]]
+  dict set result "to clock leaf" [list [endpoint_slacks -to $cells max slow] [endpoint_slacks -to $cells min fast]]
+  return $result
+}
 
-# The new flop: the free SDFHx1 nearest the R input register's flop that
-# lies nearest the ID's ports, so that the late input stays short
+# ---------------------------------------------------------------------------
+# Places
+# ---------------------------------------------------------------------------
+
+# The new flop: on beat_id[0]'s leaf of the R input register's gated
+# clock, beside that leaf's flop nearest the ID's ports. axi_rid's
+# minimum input delay is 0 ps, and at FF that leaf's clock comes about
+# 60 ps after the input's reference clock, so the D path needs that much
+# delay as well. The 80 um from the ports to that leaf give part of it
+# as wire delay, which grows less than gate delay from FF to SS; leaves
+# nearer the ports left the D path's hold short at FF.
 set rid_source_points [lmap bit $bits {pin_point $bit}]
 lassign [middle $rid_source_points] sx sy
+set beat_leaf [net_of $beat_flop(0) CLK]
 set anchor_flop ""
 set best_distance 1e9
 dict for {name net} $leaf_flops {
+  if {$net ne $beat_leaf} continue
   lassign [centre_of $name] fx fy
   set distance [expr {abs($fx - $sx) + abs($fy - $sy)}]
   if {$distance < $best_distance} {
@@ -613,14 +528,17 @@ dict for {name net} $leaf_flops {
     set anchor_flop $name
   }
 }
-set waiting_flop [lindex [pick_spare {SDFHx1 0} {*}[centre_of $anchor_flop]] 0]
-lassign [centre_of $waiting_flop] wx wy
+if {$anchor_flop eq ""} { fail "beat_id\[0\]'s clock leaf [$beat_leaf getName] has wires on M6 or above" }
+set flop_point [centre_of $anchor_flop]
+lassign $flop_point wx wy
+set waiting_clock [dict get $leaf_flops $anchor_flop]
 
 # The flop enters a chain between two flops of its own clock leaf, the
 # pair nearest to it, so that each chain hop sees that leaf's skew only
 set predecessor ""
 set best_distance 1e9
 dict for {name net} $leaf_flops {
+  if {$net ne $waiting_clock} continue
   set output [[[inst_of $name] findITerm QN] getNet]
   if {$output eq "NULL"} continue
   set successors {}
@@ -637,155 +555,302 @@ dict for {name net} $leaf_flops {
     set predecessor $name
   }
 }
-if {$predecessor eq ""} { fail "no chain hop between two flops of one leaf under $gate_cells" }
+if {$predecessor eq ""} { fail "no chain hop between two flops of the leaf [$waiting_clock getName]" }
 set successor [chain_successor $predecessor]
-set waiting_clock [dict get $leaf_flops $predecessor]
-note "chain hop" $predecessor $waiting_flop $successor
+set leaf_cells {}
+foreach iterm [$waiting_clock getITerms] {
+  if {[$iterm isInputSignal]} { lappend leaf_cells [[$iterm getInst] getName] }
+}
 
-# Taps of axi_rid: an inverter beside each port pin, or the buffer where
-# the nearest inverters are taken. Polarity 1 is the signal itself.
-array set rid_tap {}
-array set rid_polarity {}
+# The comparison sits beside the port buffers, a tenth of the way toward
+# the flop, and its BUFx4f drives the rest of the way
+array set rid_load {}
 foreach bit $bits {
-  set picked [pick_spare {INVx2 0 BUFx2 8} {*}[pin_point $bit]]
-  set function [expr {[lindex $picked 1] eq "INVx2" ? "INV" : "BUF"}]
-  set rid_polarity($bit) [expr {$function eq "INV" ? 0 : 1}]
-  set rid_tap($bit) [new_net [format issued_rid_%d $bit]]
-  wire_gate $picked $function [list $rid($bit)] $rid_tap($bit)
-}
-
-# Gates are taken from the new flop outwards, each beside the gate that
-# it feeds, so that the x1 gates drive short wires and the long runs are
-# the taps' x2 outputs
-
-# A gate of a function beside a picked gate
-proc beside {function picked} {
-  return [place_gate $function {*}[centre_of [lindex $picked 0]]]
-}
-
-# Comparator bit against an ID net that lies beside the comparators'
-# side already: the XOR2 or XNOR2 that gives the wanted output (e: equal,
-# d: differ) from the two inputs' polarities, beside the gate that it feeds
-proc compare_bit {label bit id_net id_polarity want next} {
-  global rid_tap rid_polarity
-  set same [expr {$id_polarity == $rid_polarity($bit)}]
-  set kind [expr {($want eq "e") == $same ? "XNOR2" : "XOR2"}]
-  set output [new_net [format "issued_%s_%s_%d" $label $want $bit]]
-  wire_gate [place_gate $kind {*}[centre_of [lindex $next 0]]] $kind [list $rid_tap($bit) $id_net] $output
-  return $output
-}
-proc tap {label net kind} {
-  set tapped [new_net "issued_${label}"]
-  wire_gate [place_gate $kind {*}[centre_of [driver_of $net]]] $kind [list $net] $tapped early
-  return $tapped
-}
-
-# The skid and the accepted ID never hold a read together, since a lane is
-# given AR only while the skid is empty, so they are merged into one
-# second candidate beside the accept term before the comparison: per bit
-# second_n = AOI22(skid_valid, skid_id, skid_valid_n, accept_id), and
-# second_valid = NAND2(skid_valid_n, accept_n).
-set skid_valid   [tap skid_valid [net_of $skid_valid_flop QN] INV]
-set skid_valid_n [tap skid_valid_n [net_of $skid_valid_flop QN] BUF]
-set accept_n_tap [tap accept_n $accept_n BUF]
-foreach bit $bits {
-  set skid_id($bit) [tap "skid_id_$bit" [net_of $skid_flop($bit) QN] INV]
-  set second_n($bit) [new_net "issued_second_n_$bit"]
-  wire_gate [place_gate AOI22 {*}[centre_of [driver_of $accept_id($bit)]]] AOI22 \
-    [list $skid_valid $skid_id($bit) $skid_valid_n $accept_id($bit)] $second_n($bit) early
-}
-set second_valid [new_net issued_second_valid]
-wire_gate [place_gate NAND2 {*}[centre_of [driver_of $accept_n]]] NAND2 [list $skid_valid_n $accept_n_tap] $second_valid early
-
-# Gates from the flop outwards: the final OR, then each candidate's
-# reduction. The AR register's candidate passes NAND2, NOR2, NAND2, the
-# second one NOR2, NAND2, both into the final OAI21.
-set final_gate  [place_gate OAI21 {*}[centre_of $waiting_flop]]
-set ar_gate     [beside NAND2 $final_gate]
-set second_id_gate  [beside NAND2 $final_gate]
-set second_top_gate [beside NAND2 $final_gate]
-set ar_match_gate [beside NOR2 $ar_gate]
-set ar_top_gate   [beside NOR2 $ar_gate]
-set ar_low_gate   [beside NAND2 $ar_match_gate]
-set ar_high_gate  [beside NAND2 $ar_match_gate]
-set second_low_gate  [beside NOR2 $second_id_gate]
-set second_high_gate [beside NOR2 $second_id_gate]
-
-# AR register: its IDs and valid are tapped beside their flops, an
-# inverter or a buffer, whichever leaves the nearer XOR2 or XNOR2; the
-# tap's distance counts twice, since those flops also drive the AR port
-foreach bit $bits {
-  set next [expr {$bit < 2 ? $ar_low_gate : ($bit < 4 ? $ar_high_gate : $ar_top_gate)}]
-  set want [expr {$bit < 4 ? "e" : "d"}]
-  set id_net [net_of $ar_flop($bit) QN]
-  set driver_point [centre_of [driver_of $id_net]]
-  set next_point [centre_of [lindex $next 0]]
-  set best ""
-  foreach kind {INV BUF} {
-    set polarity [expr {$kind eq "INV" ? 1 : 0}]
-    set same [expr {$polarity == $rid_polarity($bit)}]
-    set gate [expr {($want eq "e") == $same ? "XNOR2" : "XOR2"}]
-    set cost [expr {2 * [distance_to_spare ${kind}x2 {*}$driver_point] + [distance_to_spare ${gate}x1 {*}$next_point]}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $kind $polarity] }
+  set loads {}
+  foreach iterm [$rid($bit) getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [centre_of [[$iterm getInst] getName]] }
   }
-  lassign $best cost kind polarity
-  set ar_id($bit) [tap "ar_id_$bit" $id_net $kind]
-  set ar_compared($bit) [compare_bit ar $bit $ar_id($bit) $polarity $want $next]
+  if {![llength $loads]} { fail "axi_rid\[$bit\] has no load" }
+  set rid_load($bit) [middle $loads]
 }
-set ar_valid_n [tap ar_valid_n [net_of $ar_valid_flop QN] BUF]
+proc toward {from to fraction} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+}
+set port_side     [middle [lmap bit $bits {set rid_load($bit)}]]
+set compare_point [toward $port_side $flop_point 0.1]
+set drive_point   [toward $port_side $flop_point 0.2]
 
-# Second candidate: bits 0 to 3 differ, bit 4 equal
+# ---------------------------------------------------------------------------
+# New cells
+# ---------------------------------------------------------------------------
+
+# Masters by role. The path from axi_rid to the new flop is SLVT, with a
+# BUFx2 beside the flop for the D path's hold at FF; taps of registered
+# nets are small LVT cells beside their drivers, and each long run from
+# the AR register and the skid to the comparison gets an LVT BUFx4f half
+# way. XNOR2x2 buffers its inputs, which keeps its fastest arc at FF
+# closer to its slowest at SS than XNOR2x1's.
+set masters [dict create \
+  rid_tap     INVx1_ASAP7_75t_SL \
+  id_tap      BUFx2_ASAP7_75t_L \
+  valid_tap   INVx1_ASAP7_75t_L \
+  local_inv   INVx1_ASAP7_75t_L \
+  local_buf   BUFx2_ASAP7_75t_L \
+  merge       AOI22x1_ASAP7_75t_L \
+  merge_valid NAND2x1_ASAP7_75t_L \
+  haul        BUFx4f_ASAP7_75t_L \
+  compare     XNOR2x2_ASAP7_75t_SL \
+  reduce      NAND3x1_ASAP7_75t_SL \
+  final       OAI22x1_ASAP7_75t_SL \
+  final_drive BUFx4f_ASAP7_75t_SL \
+  hold        BUFx2_ASAP7_75t_SL \
+  flop        SDFHx1_ASAP7_75t_L \
+  waiting_tap BUFx4f_ASAP7_75t_L \
+  valid_nand  NAND2x1_ASAP7_75t_L \
+  stray       OAI21x1_ASAP7_75t_SL]
+
+# A planned cell: master and target centre in um
+set planned [dict create]
+proc plan {name role point} {
+  global planned masters
+  if {[dict exists $planned $name]} { fail "cell $name planned twice" }
+  dict set planned $name [list [dict get $masters $role] {*}$point]
+  return $name
+}
+proc halfway {from to} {
+  return [toward $from $to 0.5]
+}
+
+set waiting_flop [plan issued_beat_waiting flop $flop_point]
+plan issued_waiting_tap waiting_tap $flop_point
+plan issued_id_waiting final $compare_point
+plan issued_id_drive final_drive $drive_point
+plan issued_id_hold hold $flop_point
 foreach bit $bits {
-  set next [expr {$bit < 2 ? $second_low_gate : ($bit < 4 ? $second_high_gate : $second_top_gate)}]
-  set want [expr {$bit < 4 ? "d" : "e"}]
-  set second_compared($bit) [compare_bit second $bit $second_n($bit) 0 $want $next]
+  set ar_point [centre_of [driver_of [net_of $ar_flop($bit) QN]]]
+  set second_point [centre_of [driver_of $accept_id($bit)]]
+  plan issued_rid_tap_$bit rid_tap $rid_load($bit)
+  plan issued_ar_tap_$bit id_tap $ar_point
+  plan issued_ar_haul_$bit haul [halfway $ar_point $compare_point]
+  plan issued_ar_equal_$bit compare $compare_point
+  plan issued_skid_tap_$bit local_inv [centre_of [driver_of [net_of $skid_flop($bit) QN]]]
+  plan issued_second_$bit merge $second_point
+  plan issued_second_haul_$bit haul [halfway $second_point $compare_point]
+  plan issued_second_equal_$bit compare $compare_point
+}
+set ar_valid_point [centre_of [driver_of [net_of $ar_valid_flop QN]]]
+plan issued_ar_valid_tap valid_tap $ar_valid_point
+plan issued_ar_valid_haul haul [halfway $ar_valid_point $compare_point]
+set skid_valid_point [centre_of [driver_of [net_of $skid_valid_flop QN]]]
+plan issued_skid_valid_tap local_inv $skid_valid_point
+plan issued_skid_valid_n_tap local_buf $skid_valid_point
+set accept_point [centre_of [driver_of $accept_n]]
+plan issued_accept_n_tap local_buf $accept_point
+plan issued_second_valid merge_valid $accept_point
+plan issued_second_valid_haul haul [halfway $accept_point $compare_point]
+foreach name {ar_low ar_high second_low second_high} {
+  plan issued_$name reduce $compare_point
+}
+plan issued_beat_valid_n valid_nand [middle [list [centre_of [driver_of $beat_valid]] [centre_of $valid_gate]]]
+plan issued_not_outstanding stray [centre_of $outstanding_gate]
+
+set slacks_before [measure]
+
+# Fill and decap cells within a window around each target give way, so
+# that the new cells find free sites near their targets. Free sites lie
+# under decaps mostly, since fill takes only the gaps that decaps leave.
+set window_x 5.0
+set window_y 2.5
+set removed_fill [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  lassign [centre_of [$inst getName]] fx fy
+  dict for {name entry} $planned {
+    lassign $entry - tx ty
+    if {abs($fx - $tx) <= $window_x && abs($fy - $ty) <= $window_y} {
+      dict set removed_fill [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "issued: [dict size $removed_fill] fill and decap cells cleared around [dict size $planned] targets"
+
+start_routing
+
+# Cells made at their targets, on the supply nets
+set power_net  [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if {$power_net eq "NULL" || $ground_net eq "NULL"} { fail "no VDD or VSS net" }
+set new_cells [dict create]
+dict for {name entry} $planned {
+  lassign $entry master_name tx ty
+  if {[$block findInst $name] ne "NULL"} { fail "cell $name already exists" }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { fail "no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($tx * $dbu - [$master getWidth] / 2.0)}] [expr {round($ty * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    switch -- [$iterm getSigType] {
+      POWER  { $iterm connect $power_net }
+      GROUND { $iterm connect $ground_net }
+    }
+  }
+  dict set new_cells $name $inst
 }
 
-# Reduction
-set ar_low [new_net issued_ar_low_n]
-wire_gate $ar_low_gate NAND2 [list $ar_compared(0) $ar_compared(1)] $ar_low
-set ar_high [new_net issued_ar_high_n]
-wire_gate $ar_high_gate NAND2 [list $ar_compared(2) $ar_compared(3)] $ar_high
-set ar_top [new_net issued_ar_top]
-wire_gate $ar_top_gate NOR2 [list $ar_compared(4) $ar_valid_n] $ar_top
-set ar_match [new_net issued_ar_low_high]
-wire_gate $ar_match_gate NOR2 [list $ar_low $ar_high] $ar_match
-set ar_waiting_n [new_net issued_ar_waiting_n]
-wire_gate $ar_gate NAND2 [list $ar_match $ar_top] $ar_waiting_n
-set second_low [new_net issued_second_low]
-wire_gate $second_low_gate NOR2 [list $second_compared(0) $second_compared(1)] $second_low
-set second_high [new_net issued_second_high]
-wire_gate $second_high_gate NOR2 [list $second_compared(2) $second_compared(3)] $second_high
-set second_id_n [new_net issued_second_id_n]
-wire_gate $second_id_gate NAND2 [list $second_low $second_high] $second_id_n
-set second_top_n [new_net issued_second_top_n]
-wire_gate $second_top_gate NAND2 [list $second_compared(4) $second_valid] $second_top_n
-set id_waiting [new_net issued_id_waiting]
-wire_gate $final_gate OAI21 [list $second_id_n $second_top_n $ar_waiting_n] $id_waiting
+# Only the new cells move: every other cell is locked around the
+# legalisation and given its own status back after it
+array set status_before {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} continue
+  set status_before([$inst getName]) [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[info exists status_before([$inst getName])]} { $inst setPlacementStatus $status_before([$inst getName]) }
+}
+array unset status_before
 
-# The flop, on its leaf of the R input register's gated clock
+# Each new cell lies near its target
+set worst_move 0.0
+dict for {name inst} $new_cells {
+  lassign [dict get $planned $name] master_name tx ty
+  lassign [centre_of $name] cx cy
+  set move [expr {abs($cx - $tx) + abs($cy - $ty)}]
+  if {$move > $worst_move} { set worst_move $move }
+  if {$move > 2 * ($window_x + $window_y)} { fail "$name lies [format %.1f $move] um from its target" }
+  note "cell added" $name $master_name [format %.3f $cx] [format %.3f $cy] [$inst getOrient] "moved [format %.2f $move] um"
+}
+puts "issued: [dict size $new_cells] cells added, at most [format %.1f $worst_move] um from their targets"
+
+# Fill and decap cells that no new cell overlaps come back as they were
+set boxes [lmap inst [dict values $new_cells] {$inst getBBox}]
+set fill_back 0
+dict for {name entry} $removed_fill {
+  lassign $entry master x y orient status
+  set x_end [expr {$x + [$master getWidth]}]
+  set y_end [expr {$y + [$master getHeight]}]
+  set clear 1
+  foreach box $boxes {
+    if {$x < [$box xMax] && $x_end > [$box xMin] && $y < [$box yMax] && $y_end > [$box yMin]} { set clear 0 ; break }
+  }
+  if {!$clear} {
+    note "fill removed" $name [$master getName]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  foreach iterm [$inst getITerms] {
+    switch -- [$iterm getSigType] {
+      POWER  { $iterm connect $power_net }
+      GROUND { $iterm connect $ground_net }
+    }
+  }
+  incr fill_back
+}
+set fill_removed [expr {[dict size $removed_fill] - $fill_back}]
+puts "issued: $fill_removed fill and decap cells removed under the new cells, $fill_back put back"
+
+# ---------------------------------------------------------------------------
+# Wiring
+# ---------------------------------------------------------------------------
+
+# Taps of axi_rid beside the port buffers, inverting
+foreach bit $bits {
+  set rid_n($bit) [new_net issued_rid_n_$bit]
+  wire_gate issued_rid_tap_$bit INV [list $rid($bit)] $rid_n($bit)
+}
+
+# AR register: each ID flop's QN through a BUFx2 beside it and a BUFx4f
+# half way, so the candidate arrives inverted like axi_rid's tap
+foreach bit $bits {
+  set near [new_net issued_ar_id_n_$bit]
+  wire_gate issued_ar_tap_$bit BUF [list [net_of $ar_flop($bit) QN]] $near
+  set ar_id_n($bit) [new_net issued_ar_far_n_$bit]
+  wire_gate issued_ar_haul_$bit BUF [list $near] $ar_id_n($bit)
+}
+set near [new_net issued_ar_valid]
+wire_gate issued_ar_valid_tap INV [list [net_of $ar_valid_flop QN]] $near
+set ar_valid [new_net issued_ar_valid_far]
+wire_gate issued_ar_valid_haul BUF [list $near] $ar_valid
+
+# Second candidate, merged beside the accept term:
+# second_n = AOI22(skid_valid, skid_id, skid_valid_n, accept_id) and
+# second_valid = NAND2(skid_valid_n, accept_n)
+set skid_valid_n [new_net issued_skid_valid_n]
+wire_gate issued_skid_valid_n_tap BUF [list [net_of $skid_valid_flop QN]] $skid_valid_n
+set skid_valid [new_net issued_skid_valid]
+wire_gate issued_skid_valid_tap INV [list $skid_valid_n] $skid_valid
+set accept_n_tap [new_net issued_accept_n]
+wire_gate issued_accept_n_tap BUF [list $accept_n] $accept_n_tap
+foreach bit $bits {
+  set skid_id [new_net issued_skid_id_$bit]
+  wire_gate issued_skid_tap_$bit INV [list [net_of $skid_flop($bit) QN]] $skid_id
+  set near [new_net issued_second_n_$bit]
+  wire_gate issued_second_$bit AOI22 [list $skid_valid $skid_id $skid_valid_n $accept_id($bit)] $near
+  set second_n($bit) [new_net issued_second_far_n_$bit]
+  wire_gate issued_second_haul_$bit BUF [list $near] $second_n($bit)
+}
+set near [new_net issued_second_valid]
+wire_gate issued_second_valid NAND2 [list $skid_valid_n $accept_n_tap] $near
+set second_valid [new_net issued_second_valid_far]
+wire_gate issued_second_valid_haul BUF [list $near] $second_valid
+
+# Equality of each bit: both inputs inverted, so an XNOR2 with axi_rid on A
+foreach bit $bits {
+  set ar_equal($bit) [new_net issued_ar_equal_$bit]
+  wire_gate issued_ar_equal_$bit XNOR2 [list $rid_n($bit) $ar_id_n($bit)] $ar_equal($bit)
+  set second_equal($bit) [new_net issued_second_equal_$bit]
+  wire_gate issued_second_equal_$bit XNOR2 [list $rid_n($bit) $second_n($bit)] $second_equal($bit)
+}
+
+# Reduction: two NAND3s a candidate, the valid on the last one, and one OAI22
+set ar_low_n [new_net issued_ar_low_n]
+wire_gate issued_ar_low NAND3 [list $ar_equal(0) $ar_equal(1) $ar_equal(2)] $ar_low_n
+set ar_high_n [new_net issued_ar_high_n]
+wire_gate issued_ar_high NAND3 [list $ar_equal(3) $ar_equal(4) $ar_valid] $ar_high_n
+set second_low_n [new_net issued_second_low_n]
+wire_gate issued_second_low NAND3 [list $second_equal(0) $second_equal(1) $second_equal(2)] $second_low_n
+set second_high_n [new_net issued_second_high_n]
+wire_gate issued_second_high NAND3 [list $second_equal(3) $second_equal(4) $second_valid] $second_high_n
+set id_waiting [new_net issued_id_waiting]
+wire_gate issued_id_waiting OAI22 [list $ar_low_n $ar_high_n $second_low_n $second_high_n] $id_waiting
+set id_waiting_far [new_net issued_id_waiting_far]
+wire_gate issued_id_drive BUF [list $id_waiting] $id_waiting_far
+set id_waiting_held [new_net issued_id_waiting_held]
+wire_gate issued_id_hold BUF [list $id_waiting_far] $id_waiting_held
+
+# The flop, on its leaf of the R input register's gated clock, between
+# its predecessor and successor in their chain
 set waiting_n [new_net issued_beat_waiting_n]
-wire_pin $waiting_flop D $id_waiting
+wire_pin $waiting_flop D $id_waiting_held
 wire_pin $waiting_flop CLK $waiting_clock
 wire_pin $waiting_flop SE [net_of $predecessor SE]
 wire_pin $waiting_flop SI [net_of $predecessor QN]
 wire_pin $waiting_flop QN $waiting_n
 wire_pin $successor SI $waiting_n
+note "chain hop" $predecessor $waiting_flop $successor
+set waiting_far [new_net issued_beat_waiting_far_n]
+wire_gate issued_waiting_tap BUF [list $waiting_n] $waiting_far
 
 # A beat is outstanding only when its ID is outstanding and was not
 # waiting. The lanes' R valid NOR2 keeps the mux's term, which is their
 # critical input, and takes the flop on its beat valid input instead:
-# NAND2(beat valid, waiting_n) beside the beat valid driver. The response
-# events read the mux's term ORed with the flop from an OAI21 beside the
-# old NOR2.
-set valid_nand [place_gate NAND2 {*}[centre_of [driver_of $beat_valid]]]
+# NAND2(beat valid, waiting_n). The response events read the mux's term
+# ORed with the flop from an OAI21 beside the old NOR2.
 set beat_valid_n [new_net issued_beat_valid_n]
-wire_gate $valid_nand NAND2 [list $beat_valid $waiting_n] $beat_valid_n
+wire_gate issued_beat_valid_n NAND2 [list $beat_valid $waiting_far] $beat_valid_n
 wire_pin $valid_gate $valid_pin $beat_valid_n
-
-set outstanding_oai [pick_spare {OAI21x1 0} {*}[centre_of $outstanding_gate]]
 set stray [new_net issued_not_outstanding]
-wire_gate $outstanding_oai OAI21 [list $mux_low $mux_high $waiting_n] $stray
+wire_gate issued_not_outstanding OAI21 [list $mux_low $mux_high $waiting_far] $stray
 foreach load $other_loads {
   wire_pin {*}$load $stray
 }
@@ -793,15 +858,7 @@ foreach load $other_loads {
 foreach key [array names guarded] {
   $guarded($key) setDoNotTouch 1
 }
-set used [lsort [array names taken]]
-foreach name $used {
-  set output ""
-  foreach iterm [[inst_of $name] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [[$iterm getNet] getName] }
-  }
-  note "spare used" $name [master_of $name] {*}[centre_of $name] $output
-}
-puts "issued: [llength $used] spares used, [dict size $touched] nets touched"
+puts "issued: [dict size $new_cells] cells added, [dict size $touched] nets touched"
 
 # ---------------------------------------------------------------------------
 # Scan chain report
@@ -844,7 +901,7 @@ proc chain_end {flop} {
 set grown_chain [chain_end $waiting_flop]
 set input [open $::env(HGE_ISSUED_CHAINS_IN)]
 set output [open $::env(HGE_ISSUED_CHAINS).partial w]
-puts $output "# Generated by issued/spare_eco.tcl from release 2.1's chain report"
+puts $output "# Generated by issued/functional_eco.tcl from release 2.1's chain report"
 set seen_chains 0
 foreach line [split [string trimright [read $input] "\n"] "\n"] {
   if {[regexp {^chain (\d+) length (\d+) first (\S+) last (\S+)$} $line -> chain length first last]} {
@@ -864,46 +921,160 @@ close $output
 if {!$seen_chains} { fail "no chain in $::env(HGE_ISSUED_CHAINS_IN)" }
 file rename -force $::env(HGE_ISSUED_CHAINS).partial $::env(HGE_ISSUED_CHAINS)
 
+
 # ---------------------------------------------------------------------------
 # New paths on placement parasitics
 # ---------------------------------------------------------------------------
 
-# Setup at SS and hold at FF of the new flop's D and its chain hops, the
-# not-outstanding term, and each existing net that the change reads
-# against its slack before; a report only, which routing and sign-off
-# supersede
+# Setup at SS and hold at FF through every new cell's output, each
+# existing endpoint's loss through the nets that the change reads or
+# rewires and around the clock leaf, and the full paths of the new flop;
+# a report only, which routing and sign-off supersede
 estimate_parasitics -placement
+set slacks_after [measure]
 set report $::env(HGE_ISSUED_TIMING)
 file delete -force $report
 set handle [open $report w]
-puts $handle "Generated by issued/spare_eco.tcl on placement parasitics"
-foreach net $read_nets {
-  set name [$net getName]
-  puts $handle [format "through %-40s setup slow before %8s after %8s" $name $slack_before($name) [worst_through $net]]
+puts $handle "Generated by issued/functional_eco.tcl on placement parasitics, slacks in ps"
+puts $handle ""
+puts $handle "New nets: worst setup slack at SS and hold slack at FF of the paths through each"
+set worst_new_setup ""
+set worst_new_hold ""
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict values $touched]] {
+  if {![string match issued_* [$net getName]]} continue
+  set object [sta_net $net]
+  set setup [worst_of [endpoint_slacks -through $object max slow 1]]
+  set hold  [worst_of [endpoint_slacks -through $object min fast 1]]
+  puts $handle [format "  %-32s setup %8s  hold %8s" [$net getName] $setup $hold]
+  if {$setup ne "none" && ($worst_new_setup eq "" || $setup < $worst_new_setup)} { set worst_new_setup $setup }
+  if {$hold ne "none" && ($worst_new_hold eq "" || $hold < $worst_new_hold)} { set worst_new_hold $hold }
 }
+puts $handle ""
+puts $handle "Existing endpoints: worst slack before and after, and the largest loss of one endpoint"
+set losses {}
+dict for {key pair} $slacks_before {
+  lassign $pair setup_before hold_before
+  lassign [dict get $slacks_after $key] setup_after hold_after
+  set line [format "  %-40s" $key]
+  foreach check {setup hold} before [list $setup_before $hold_before] after [list $setup_after $hold_after] {
+    set loss 0.0
+    set lost ""
+    dict for {endpoint slack} $before {
+      if {![dict exists $after $endpoint]} continue
+      set change [expr {$slack - [dict get $after $endpoint]}]
+      if {$change > $loss} {
+        set loss $change
+        set lost $endpoint
+      }
+      lappend losses [list $change $check $endpoint $slack [dict get $after $endpoint]]
+    }
+    append line [format "  %s %8s %8s loss %5.1f" $check [worst_of $before] [worst_of $after] $loss]
+  }
+  puts $handle $line
+}
+puts $handle ""
+puts $handle "Largest losses of existing endpoints (check, endpoint, before, after)"
+set seen [dict create]
+set listed 0
+foreach entry [lsort -real -decreasing -index 0 $losses] {
+  lassign $entry change check endpoint before after
+  if {[dict exists $seen $check:$endpoint]} continue
+  dict set seen $check:$endpoint 1
+  puts $handle [format "  %5.1f  %-5s %-60s %8.1f %8.1f" $change $check $endpoint $before $after]
+  if {[incr listed] == 15} break
+}
+puts $handle ""
 close $handle
 foreach {delay scene} {max slow min fast} {
   foreach pins [list "$waiting_flop/D" "$waiting_flop/SI" "$successor/SI"] {
     report_checks -path_delay $delay -scenes $scene -to [get_pins $pins] \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   }
-  report_checks -path_delay $delay -scenes $scene -through [sta_net $not_outstanding] \
+  report_checks -path_delay $delay -scenes $scene -through [sta_net $stray] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay $delay -scenes $scene -through [sta_net $beat_valid_n] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay $delay -scenes $scene -from [get_pins $waiting_flop/CLK] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 }
-# A search frees the paths of the one before, so each slack is read at once
 set paths [find_timing_paths -path_delay max -scenes slow -to [get_pins $waiting_flop/D]]
 set setup_slack [expr {[get_property [lindex $paths 0] slack] * 1.0}]
 set paths [find_timing_paths -path_delay min -scenes fast -to [get_pins "$waiting_flop/D $waiting_flop/SI $successor/SI"]]
 set hold_slack [expr {[get_property [lindex $paths 0] slack] * 1.0}]
-note "estimate" "setup slow [format %.1f $setup_slack]" "hold fast [format %.1f $hold_slack]"
+note "estimate" "setup slow [format %.1f $setup_slack]" "hold fast [format %.1f $hold_slack]" \
+  "new nets setup $worst_new_setup hold $worst_new_hold"
 puts "issued: new flop's D at SS [format %.1f $setup_slack] ps, its hops at FF [format %.1f $hold_slack] ps, on placement parasitics"
+puts "issued: new nets worst setup at SS $worst_new_setup ps, hold at FF $worst_new_hold ps"
+
+
+# ---------------------------------------------------------------------------
+# Nets over the new cells
+# ---------------------------------------------------------------------------
+
+# A held wire on M1 or M2, or a V1 or V2 via, over a new cell or within a
+# track of its outline would block the router's access to the new pins,
+# so such nets lose their wires too. A net that also has wires on M6 and
+# above keeps its wire, since the router stays below M6; the stage then
+# reports it. Nets are screened first by their pins' box, widened by
+# 10 um for the router's detours.
+proc crossing_nets {boxes halo {reach 10000}} {
+  global touched
+  set crossing {}
+  set blocked {}
+  set near [lmap box $boxes {list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net getWire] eq "NULL"} continue
+    set box [$net getTermBBox]
+    set hit 0
+    foreach area $near {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] - $reach <= $x1 && [$box xMax] + $reach >= $x0 && [$box yMin] - $reach <= $y1 && [$box yMax] + $reach >= $y0} { set hit 1 ; break }
+    }
+    if {!$hit} continue
+    set hit 0
+    dict for {key items} [wire_shapes $net] {
+      set is_wire [expr {$key in {M1 M2}}]
+      if {!$is_wire && ![regexp {^VIA(12|23)} $key]} continue
+      foreach item $items {
+        if {$is_wire && [llength [lindex $item 1]] != 4} {
+          lassign [lindex $item 0] xa ya
+          lassign [lindex $item 1] xb yb
+        } elseif {$is_wire} {
+          lassign [lindex $item 0] xa ya
+          lassign [lindex $item 0] xb yb
+        } else {
+          lassign $item xa ya
+          lassign $item xb yb
+        }
+        foreach area $near {
+          lassign $area x0 y0 x1 y1
+          if {min($xa, $xb) <= $x1 && max($xa, $xb) >= $x0 && min($ya, $yb) <= $y1 && max($ya, $yb) >= $y0} { set hit 1 ; break }
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    if {[high_layers $net]} { lappend blocked $net } else { lappend crossing $net }
+  }
+  return [list $crossing $blocked]
+}
+lassign [crossing_nets [lmap inst [dict values $new_cells] {$inst getBBox}] 100] crossing blocked
+foreach net $crossing {
+  note "net released" [$net getName] "crosses a new cell"
+}
+foreach net $blocked {
+  note "net kept" [$net getName] "crosses a new cell, wires on M6 and above"
+}
+puts "issued: [llength $crossing] nets cross the new cells and are routed again, [llength $blocked] kept for their wires on M6 and above"
+
+# The wired netlist, for the cone check
+write_verilog $::env(HGE_ISSUED_NETLIST)
 
 if {$stop_before_route} {
   close $changes
   file rename -force $::env(HGE_ISSUED_CHANGES).partial $::env(HGE_ISSUED_CHANGES)
-  if {[info exists ::env(HGE_ISSUED_NETLIST)]} { write_verilog $::env(HGE_ISSUED_NETLIST) }
   write_db $::env(HGE_ISSUED_WIRED)
   puts "issued: STOPPED before routing"
   exit 0
@@ -913,6 +1084,20 @@ if {$stop_before_route} {
 # Routing
 # ---------------------------------------------------------------------------
 
+# A released net keeps its pins, so one of its pins is joined again for
+# the global router to take the net as changed and give it new guides
+foreach net $crossing {
+  touch $net
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  unguard $net net
+  unguard [$iterm getInst] cell
+  $iterm disconnect
+  $iterm connect $net
+}
+foreach key [array names guarded] {
+  $guarded($key) setDoNotTouch 1
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -1016,10 +1201,12 @@ foreach net $held {
 # Checks
 # ---------------------------------------------------------------------------
 
-# Every start cell keeps master, place and orientation
+# Every start cell keeps master, place and orientation; the new cells are
+# the only cells added and fill and decaps under them the only cells removed
 set cells_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $new_cells $name]} continue
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![info exists cell_before($name)]} {
     puts "issued: cell $name is new"
@@ -1029,8 +1216,14 @@ foreach inst [$block getInsts] {
     incr cells_changed
   }
 }
-if {[llength [$block getInsts]] != [array size cell_before]} { incr cells_changed }
-if {$cells_changed} { fail "$cells_changed cells added, removed, moved or resized" }
+foreach name [array names cell_before] {
+  if {[$block findInst $name] eq "NULL" && !([dict exists $removed_fill $name] && [regexp {^(FILLER|DECAP)} [lindex $cell_before($name) 0]])} {
+    puts "issued: cell $name is gone"
+    incr cells_changed
+  }
+}
+if {[llength [$block getInsts]] != [array size cell_before] + [dict size $new_cells] - $fill_removed} { incr cells_changed }
+if {$cells_changed} { fail "$cells_changed cells added, removed, moved or resized beyond the change" }
 
 # Nets whose wires changed, the touched ones first, and the layers on
 # which their shapes changed. Shapes are compared as segments, vias and
@@ -1065,7 +1258,7 @@ foreach net [$block getNets] {
 dict for {layer count} $changed_layers {
   note "layer changed" $layer "nets $count"
 }
-note "summary" "spares [llength $used]" "nets touched [dict size $touched]" "nets rerouted $rerouted" "neighbours $neighbours"
+note "summary" "cells added [dict size $new_cells]" "fill removed $fill_removed" "nets touched [dict size $touched]" "nets rerouted $rerouted" "neighbours $neighbours"
 puts "issued: $rerouted nets rerouted, $neighbours of them untouched neighbours"
 puts "issued: wires changed on [lsort [dict keys $changed_layers]]"
 foreach layer [dict keys $changed_layers] {

@@ -1280,9 +1280,10 @@ $(ISSUED_FAST_FINAL_STAMP): | $(ISSUED_FAST_LAYOUT_STAMP)
 
 # Own checks of release 2.2 on its final database: release 2.1's, with the
 # scan chain report that the stage wrote, the spare check against both
-# releases' change lists (release 2.2 uses no spare), the masks against release 2.1's GDS, and every
-# setup endpoint at SS and hold endpoint at FF of both modes against
-# release 2.1's final database with the new flop's paths
+# releases' change lists (release 2.2 uses no spare), the masks against
+# release 2.1's GDS, and every setup endpoint at SS and hold endpoint at
+# FF of both modes against release 2.1's final database with the new
+# flop's paths
 ISSUED_FAST_CHECKS   := $(ROOT)/build/own_checks_issued_fast
 ISSUED_FAST_POWER    := $(ROOT)/build/power_issued_fast
 ISSUED_FAST_DATABASE := $(ISSUED_FAST_RESULTS)/6_final.odb

@@ -57,6 +57,12 @@ ifeq ($(GRADE),issued)
 BUILD           := $(ROOT)/build/issued/base/flow
 RTL_DIR         := $(ISSUED_BASE_SOURCE)/rtl
 ORFS_ARGS       += HGE_RTL=$(ISSUED_BASE_SOURCE)/rtl
+CTS_EXTRA       := $(ROOT)/flow/scan_tree.tcl
+# The scan enable network rebuilt as one balanced tree once the clock
+# tree stage has made the gate clones and their own enable tree
+SCAN_TREE_STEP   = HGE_INPUT=$(RESULTS)/4_cts.odb HGE_OUTPUT=$(RESULTS)/4_cts.odb \
+                   HGE_SCAN_TREE_REPORT=$(REPORTS)/4_2_scan_tree.txt \
+                   $(call run,flow/scan_tree.tcl,4_2_scan_tree)
 endif
 # The routed ECO's script; release 2.0 has its own (fast/eco.tcl)
 ECO_SCRIPT ?= $(ROOT)/flow/eco.tcl
@@ -240,6 +246,7 @@ cts: $(CTS_STAMP)
 
 $(CTS_STAMP): | $(REPAIR_STAMP)
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-4_1_cts do-4_cts
+	$(SCAN_TREE_STEP)
 	$(call stamp,cts,$(CTS_HASH))
 
 .PHONY: grt

@@ -1219,6 +1219,13 @@ meco-scan-enable:
 	$(MAKE) --no-print-directory GRADE=fast scan-enable SCAN_ENABLE_DATABASE=$(MECO_DATABASE) \
 	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_meco
 
+# Release 2.2's final database, whose network is release 2.0's
+.PHONY: issued-fast-scan-enable
+issued-fast-scan-enable:
+	$(MAKE) --no-print-directory GRADE=fast scan-enable \
+	  SCAN_ENABLE_DATABASE=$(ROOT)/build/issued/fast/flow/results/asap7/hge/base/6_final.odb \
+	  SCAN_ENABLE_FOLDER=$(ROOT)/build/scan_enable_issued_fast
+
 # ---------------------------------------------------------------------------
 # Release 1.4: sign-off and own checks
 # ---------------------------------------------------------------------------

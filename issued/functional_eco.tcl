@@ -381,9 +381,13 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
-proc new_net {name} {
+# A netlist holds cells and nets in one name space, so a new net, named
+# by its function like the cell that drives it, takes the suffix _net
+proc new_net {function} {
   set block [ord::get_db_block]
+  set name ${function}_net
   if {[$block findNet $name] ne "NULL"} { fail "net $name already exists" }
+  if {[$block findInst $name] ne "NULL"} { fail "net $name would share a cell's name" }
   set net [odb::dbNet_create $block $name]
   note "net made" $name
   touch $net
@@ -1090,17 +1094,36 @@ if {$stop_before_route} {
 # Routing
 # ---------------------------------------------------------------------------
 
-# A released net keeps its pins, so one of its pins is joined again for
-# the global router to take the net as changed and give it new guides
-foreach net $crossing {
-  touch $net
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  unguard $net net
-  unguard [$iterm getInst] cell
-  $iterm disconnect
-  $iterm connect $net
+# A released net keeps its pins, which the global router takes as no
+# change: it gives such a net no guides, and the detailed router leaves it
+# open. Each released net is therefore made again under its own name, with
+# its pins, type and rule, and the global router routes it as a new net.
+proc remake_net {net} {
+  global touched guarded
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set sig_type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set held [expr {[$net isDoNotTouch] || [info exists guarded(net:$name)]}]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  $net setDoNotTouch 0
+  foreach iterm $iterms {
+    unguard [$iterm getInst] cell
+    $iterm disconnect
+  }
+  foreach bterm $bterms { $bterm disconnect }
+  odb::dbNet_destroy $net
+  set new [odb::dbNet_create $block $name]
+  $new setSigType $sig_type
+  if {$rule ne "NULL"} { $new setNonDefaultRule $rule }
+  foreach iterm $iterms { $iterm connect $new }
+  foreach bterm $bterms { $bterm connect $new }
+  if {$held} { set guarded(net:$name) $new }
+  dict set touched $name $new
+  return $new
 }
+set crossing [lmap net $crossing {remake_net $net}]
 foreach key [array names guarded] {
   $guarded($key) setDoNotTouch 1
 }
@@ -1112,8 +1135,22 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "issued: $destroyed wires removed"
+puts "issued: $destroyed wires removed, [llength $crossing] released nets made again"
 global_route -end_incremental -allow_congestion
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  fail "[llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
+}
+puts "issued: every touched net has a global route"
+if {[info exists ::env(HGE_ISSUED_STOP_AFTER_GLOBAL_ROUTE)] && $::env(HGE_ISSUED_STOP_AFTER_GLOBAL_ROUTE) eq "1"} {
+  puts "issued: STOPPED after global routing"
+  exit 0
+}
 
 # Every untouched net is held fixed while the router runs, without its
 # guides, since the detailed router checks every guide against the layer

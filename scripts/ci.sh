@@ -32,8 +32,13 @@ step() {
 step eco-source make --no-print-directory eco-source
 step fast-source make --no-print-directory fast-source
 step meco-source make --no-print-directory meco-source
+# Releases 1.4 and 2.2: release 1.2's and 2.1's copies with the patches
+# of issued/
+step issued-source make --no-print-directory issued-source
+step issued-fast-source make --no-print-directory issued-fast-source
 
-# Function checks of the three RTLs beside the flows, four jobs each
+# Function checks of the five RTLs beside the flows, four jobs each for
+# releases 1.2, 2.0 and 2.1 and three for releases 1.4 and 2.2
 signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
@@ -43,6 +48,12 @@ function_fast_job=$!
 signoff run signoff/hge_meco.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out "$out/function_meco" > "$out/function_meco.log" 2>&1 &
 function_meco_job=$!
+signoff run signoff/hge_issued.toml --only lock,design,bench,coverage,mutants -j 3 \
+  --out "$out/function_issued" > "$out/function_issued.log" 2>&1 &
+function_issued_job=$!
+signoff run signoff/hge_issued_fast.toml --only lock,design,bench,coverage,mutants -j 3 \
+  --out "$out/function_issued_fast" > "$out/function_issued_fast.log" 2>&1 &
+function_issued_fast_job=$!
 
 step model-selftest python3 build/eco/source/model/hge_model.py --selftest
 step refill-digit-proof make --no-print-directory refill-digit-proof
@@ -86,6 +97,8 @@ step meco-checks bash tests/meco_checks.sh "$fast_results/3_3_place_gp.odb" \
 finish function "$function_job" "$out/function.log"
 finish function-fast "$function_fast_job" "$out/function_fast.log"
 finish function-meco "$function_meco_job" "$out/function_meco.log"
+finish function-issued "$function_issued_job" "$out/function_issued.log"
+finish function-issued-fast "$function_issued_fast_job" "$out/function_issued_fast.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

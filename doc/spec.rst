@@ -561,7 +561,8 @@ is built.
 3. The gates' test enables are taken off the register scan enable network and
    given a tree of their own from the ``scan_en`` port buffer: one BUFx4 per
    cluster of at most 16 gates within 30 um, and one BUFx12f per cluster of
-   at most 16 of those within 100 um.
+   at most 16 of those within 100 um. Release 1.4 then joins both
+   networks into one tree (section 9.2).
 
 A gate therefore leads its registers by its own delay, 20 to 60 ps at SS,
 instead of by a subtree, and the balancing delay lies in the trunk ahead of
@@ -791,7 +792,15 @@ Every port in ``shift``     either    10,000       3,000 (30%)       6,973 or 6,
 ``scan_en`` reaches every clock gate's test enable, and its tree must fit the
 595 ps of a ``clk`` scan port in mode ``func``. Sign-off holds ``scan_en``
 constant in both modes, so ``make scan-enable`` times the tree, with the
-functional constraints and ``scan_en`` free, at SS and at FF. The port
+functional constraints and ``scan_en`` free, at SS and at FF.
+
+In release 1.4 a step after the clock tree stage rebuilds the whole network,
+register and gate enables alike, as one balanced tree below the port buffer:
+a BUFx6f leaf for about 32 pins, then BUFx12f levels of 16 and 6 leaves,
+five levels in all, with the leaves at most 25 um from their pins. Releases
+1.1 to 1.3 and 2.x keep the string of repair buffers that placement left on
+the register enables, which misses the budget (2,041 ps at SS in release
+2.1, run record R25). The port
 registers stand within 30 ps of the mean clock arrival.
 
 9.3 Internal paths

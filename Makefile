@@ -58,6 +58,10 @@ BUILD           := $(ROOT)/build/issued/base/flow
 RTL_DIR         := $(ISSUED_BASE_SOURCE)/rtl
 ORFS_ARGS       += HGE_RTL=$(ISSUED_BASE_SOURCE)/rtl
 CTS_EXTRA       := $(ROOT)/flow/scan_tree.tcl
+# One repair round: the second stopped on RSZ-0074 in all four attempts of
+# R26, buffering or not, as release 1.3's did in R16; the touch-up stage
+# takes the last setup endpoints
+ECO_ROUNDS      := 5_3_fillcell
 # The scan enable network rebuilt as one balanced tree once the clock
 # tree stage has made the gate clones and their own enable tree
 SCAN_TREE_STEP   = HGE_INPUT=$(RESULTS)/4_cts.odb HGE_OUTPUT=$(RESULTS)/4_cts.odb \

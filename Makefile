@@ -1140,6 +1140,13 @@ define issued_source
 	  --from-folder $(patsubst $(ROOT)/%,%,$(1))/ --to-folder $(patsubst $(ROOT)/%,%,$(2))/
 endef
 
+# The same copy as one shell line
+issued_source_line = test -s $(1)/design.json && rm -rf $(2) && mkdir -p $(2) && \
+  cp -r $(1)/rtl $(1)/tb $(1)/model $(2)/ && \
+  $(foreach patch,$(3),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(2) < $(patch) &&) \
+  python3 $(ROOT)/issued/design_json.py $(1)/design.json $(2)/design.json \
+    --from-folder $(patsubst $(ROOT)/%,%,$(1))/ --to-folder $(patsubst $(ROOT)/%,%,$(2))/
+
 # Release 1.4's copy is stamped by the content of release 1.2's copy and
 # the patches, so that its stages, each a make call of its own with
 # GRADE = issued, hash the copy once it exists
@@ -1160,9 +1167,25 @@ $(ISSUED_BASE_SOURCE_STAMP): | $(ECO_SOURCE_STAMP)
 $(addprefix issued-,$(ISSUED_STAGES)): issued-%: $(ISSUED_BASE_SOURCE_STAMP)
 	$(MAKE) --no-print-directory GRADE=issued $*
 
+# Release 2.2's copy is stamped by the content of release 2.1's copy and
+# the patches, so that a later call, such as the own checks' beside the
+# sign-off run, leaves the copy in place
+ISSUED_FAST_SOURCE_HASH  = $(call hash,$(ISSUED_FAST_PATCHES) $(ROOT)/issued/design_json.py \
+                             $(sort $(wildcard $(MECO_SOURCE)/rtl/* $(MECO_SOURCE)/tb/* $(MECO_SOURCE)/model/*)) \
+                             $(wildcard $(MECO_SOURCE)/design.json),)
+ISSUED_FAST_SOURCE_STAMP = $(ROOT)/build/issued/fast/source_stamps/source-$(ISSUED_FAST_SOURCE_HASH)
+
 issued-fast-source:
 	$(MAKE) --no-print-directory GRADE=base meco-source
-	$(call issued_source,$(MECO_SOURCE),$(ISSUED_FAST_SOURCE),$(ISSUED_FAST_PATCHES))
+	$(MAKE) --no-print-directory issued-fast-source-copy
+
+.PHONY: issued-fast-source-copy
+issued-fast-source-copy:
+	if [ ! -e $(ISSUED_FAST_SOURCE_STAMP) ] || [ ! -s $(ISSUED_FAST_SOURCE)/design.json ]; then \
+	  $(call issued_source_line,$(MECO_SOURCE),$(ISSUED_FAST_SOURCE),$(ISSUED_FAST_PATCHES)) && \
+	  rm -rf $(ROOT)/build/issued/fast/source_stamps && mkdir -p $(ROOT)/build/issued/fast/source_stamps && \
+	  touch $(ISSUED_FAST_SOURCE_STAMP); \
+	fi
 
 # The AXI read unit of each copy proved against the reads issued on the
 # port, and the unit of the copy before the change shown to fail

@@ -19,14 +19,12 @@ gds   = "build/issued/fast/flow/results/asap7/hge/base/6_final.gds"
 # Release 2.1's final database is the start. Every existing cell stays in
 # place with its master, pins and pin order, and the metal and via layers
 # above the change's routing (M2 to M5) stay as drawn. The change adds 58
-# cells (issued_*), the new flop among them, and removes only the fill
-# and decap cells on their sites.
+# cells (issued_*), the new flop among them. The fill and decap cells on
+# their sites give way, and the comparison counts no physical-only cell.
 [frozen]
 start  = "build/meco/flow/results/asap7/hge/base/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["FILLER*", "DECAP*"]
-reason = "fill and decap cells on the added cells' sites give way, and the finish stage fills the gaps again"
 
 [[goal]]
 figure = "cells_added"

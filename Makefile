@@ -157,7 +157,9 @@ FLAVOR_HASH    := $(call hash,$(ROOT)/flow/flavor_swap.tcl,$(ECO_HASH))
 # Release 2.0 adds a flavour recovery stage ahead of the final one
 RECOVER_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_flavour.tcl $(ROOT)/scripts/power_extract.tcl,$(FLAVOR_HASH) $(RECOVER_MARGINS) $(RECOVER_CORES))
 TOUCHUP_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/eco/power_touchup.tcl $(ROOT)/scripts/power_extract.tcl,$(RECOVER_HASH) $(ROUTE_CORES) $(TOUCHUP_MARGINS))
-FINAL_AFTER    := $(if $(filter fast issued,$(GRADE)),$(TOUCHUP_HASH),$(FLAVOR_HASH))
+# Release 1.4 adds a closing stage after the touch-up stage
+CLOSING_HASH   := $(call hash,$(ROOT)/eco/power_common.tcl $(ROOT)/issued/closing_eco.tcl $(ROOT)/scripts/power_extract.tcl,$(TOUCHUP_HASH) $(ROUTE_CORES) $(TOUCHUP_MARGINS))
+FINAL_AFTER    := $(if $(filter fast,$(GRADE)),$(TOUCHUP_HASH),$(if $(filter issued,$(GRADE)),$(CLOSING_HASH),$(FLAVOR_HASH)))
 FINAL_HASH     := $(call hash,$(addprefix $(ROOT)/flow/,pre_final_report.tcl post_final_report.tcl) $(FINAL_EXTRA),$(FINAL_AFTER))
 
 SYNTH_STAMP     := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -172,6 +174,7 @@ ECO_STAMP       := $(STAMPS)/eco-$(ECO_HASH)
 FLAVOR_STAMP    := $(STAMPS)/flavor-$(FLAVOR_HASH)
 RECOVER_STAMP   := $(STAMPS)/recover-$(RECOVER_HASH)
 TOUCHUP_STAMP   := $(STAMPS)/touchup-$(TOUCHUP_HASH)
+CLOSING_STAMP   := $(STAMPS)/closing-$(CLOSING_HASH)
 FINAL_STAMP     := $(STAMPS)/final-$(FINAL_HASH)
 
 define stamp
@@ -345,7 +348,31 @@ $(TOUCHUP_STAMP): | $(RECOVER_STAMP)
 	cp $(RESULTS)/5_7_touchup.odb $(RESULTS)/5_route.odb
 	$(call stamp,touchup,$(TOUCHUP_HASH))
 
-$(FINAL_STAMP): | $(if $(filter fast issued,$(GRADE)),$(TOUCHUP_STAMP),$(FLAVOR_STAMP))
+# Release 1.4: the cells on the worst paths of endpoints still below the
+# touch-up stage's setup margin go one drive up, and the scan enables of
+# cfg_clk get a branch of their own from the port buffer (closing_eco.tcl).
+# The stage is routed, so it may stop on pins without access point and is
+# run again.
+closing_step = $(TOUCHUP_MARGINS) HGE_PWR_INPUT=5_7_touchup.odb \
+  HGE_PWR_SPEF=$(RESULTS)/5_8_closing_start.spef HGE_PWR_OUTPUT=5_8_closing.odb HGE_PWR_LOG=5_8_closing \
+  HGE_PWR_REPORT=$(REPORTS)/5_8_closing.txt HGE_PWR_CHANGES=$(REPORTS)/5_8_closing_changes.txt \
+  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/issued/closing_eco.tcl RUN_LOG_NAME_STEM=5_8_closing
+
+.PHONY: closing
+closing: $(CLOSING_STAMP)
+
+$(CLOSING_STAMP): | $(TOUCHUP_STAMP)
+	HGE_DATABASE=$(RESULTS)/5_7_touchup.odb HGE_SPEF=$(RESULTS)/5_8_closing_start.spef.partial \
+	HGE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 3600 openroad -exit -no_splash -threads 4 $(ROOT)/scripts/power_extract.tcl \
+	  > $(LOGS)/5_8_closing_extract.log 2>&1
+	mv $(RESULTS)/5_8_closing_start.spef.partial $(RESULTS)/5_8_closing_start.spef
+	rm -f $(RESULTS)/8_6_closing_access.txt
+	$(closing_step) || $(closing_step) || $(closing_step) || $(closing_step)
+	cp $(RESULTS)/5_8_closing.odb $(RESULTS)/5_route.odb
+	$(call stamp,closing,$(CLOSING_HASH))
+
+$(FINAL_STAMP): | $(if $(filter fast,$(GRADE)),$(TOUCHUP_STAMP),$(if $(filter issued,$(GRADE)),$(CLOSING_STAMP),$(FLAVOR_STAMP)))
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) POST_FINAL_REPORT_TCL=$(ROOT)/flow/post_final_report.tcl do-finish do-gds
 	$(call stamp,final,$(FINAL_HASH))
 
@@ -1153,7 +1180,7 @@ issued_source_line = test -s $(1)/design.json && rm -rf $(2) && mkdir -p $(2) &&
 ISSUED_BASE_STAMPS      := $(ROOT)/build/issued/base/stamps
 ISSUED_BASE_SOURCE_HASH := $(call hash,$(ISSUED_BASE_PATCHES) $(ROOT)/issued/design_json.py,$(ECO_SOURCE_HASH))
 ISSUED_BASE_SOURCE_STAMP := $(ISSUED_BASE_STAMPS)/source-$(ISSUED_BASE_SOURCE_HASH)
-ISSUED_STAGES := synth floorplan global-place place place-repair cts grt route eco flavor recover touchup final ci-place
+ISSUED_STAGES := synth floorplan global-place place place-repair cts grt route eco flavor recover touchup closing final ci-place
 
 .PHONY: issued-source issued-fast-source issued-proof $(addprefix issued-,$(ISSUED_STAGES))
 issued-source: $(ISSUED_BASE_SOURCE_STAMP)

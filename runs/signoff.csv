@@ -54,6 +54,25 @@ hge_fast,standard_cell_power_mw,42.1472
 hge_fast,synth_cells,100532
 hge_fast,timed_endpoints,73280
 hge_fast,wire_length_um,552154
+hge_issued_fast,bench_burst_cycles_per_sample,8
+hge_issued_fast,bench_hit_cycles_per_sample,8
+hge_issued_fast,bench_hit_latency_cycles,15
+hge_issued_fast,bench_window_end_ns,10638
+hge_issued_fast,bench_window_start_ns,5927.6
+hge_issued_fast,cell_area_um2,15016.7
+hge_issued_fast,core_area_um2,36976.7
+hge_issued_fast,die_area_um2,38757.1
+hge_issued_fast,excepted_endpoints,318
+hge_issued_fast,exceptions,16
+hge_issued_fast,hold_slack_ns,0.005656
+hge_issued_fast,max_delays_ns,10.8
+hge_issued_fast,period_ns,0.8
+hge_issued_fast,power_mw,68.1696
+hge_issued_fast,setup_slack_ns,0.004872
+hge_issued_fast,standard_cell_power_mw,42.168
+hge_issued_fast,synth_cells,100855
+hge_issued_fast,timed_endpoints,73292
+hge_issued_fast,wire_length_um,555162
 hge_meco,bench_burst_cycles_per_sample,8
 hge_meco,bench_hit_cycles_per_sample,8
 hge_meco,bench_hit_latency_cycles,15

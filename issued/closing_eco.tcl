@@ -8,11 +8,12 @@
 # report and HGE_PWR_CHANGES the list of changed cells.
 #
 # Setup: the touch-up stage leaves endpoints that no faster flavour
-# mends. The cells on their worst paths at SS go one drive up, in their
-# family and flavour, under the rule of the recovery stages (an endpoint
-# below a margin must not get worse, and no pin may come near its slew
-# limit), round after round until no endpoint is below the setup margin or
-# no cell on those paths has a larger drive.
+# mends. The cells on their worst paths at SS are tried one drive up, in
+# their family and flavour, one at a time, and a change stays where it
+# lowers the setup debt at SS under the rule of the recovery stages (an
+# endpoint below a margin must not get worse, and no pin may come near
+# its slew limit), round after round until no endpoint is below the setup
+# margin or a round keeps nothing.
 #
 # Scan enable: the functional constraints bound every path from clk into
 # cfg_clk to one clk period, and scan_en is an input timed on clk, so its
@@ -102,48 +103,94 @@ proc larger_masters {} {
 }
 set larger [larger_masters]
 
-# Rounds of one drive up on the worst paths of the endpoints below the
-# setup margin at SS; the rule is judged against the timing before each
-# round. Returns the kept changes.
+# Setup debt at SS: the sum of each endpoint's shortfall below the setup
+# margin, in ps
+proc setup_debt {} {
+  set debt 0.0
+  dict for {key slack} [endpoints_below $::setup_margin -1e30] {
+    lassign $key scene check pin
+    if {$scene eq "slow" && $check eq "setup"} { set debt [expr {$debt + $::setup_margin - $slack}] }
+  }
+  return $debt
+}
+
+# Cells on the worst paths at SS of the endpoints below the setup margin,
+# from the capture end back, each with its next larger drive. A scan
+# flop keeps its kind and takes the next drive of its own family, which
+# the flow's list of cells not to use otherwise bars.
+proc size_candidates {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $::setup_margin] {
+    foreach point [lreverse [get_property $path points]] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port]} continue
+      lappend names [get_full_name [get_cells -of_objects $point_pin]]
+    }
+  }
+  set candidates {}
+  set seen [dict create]
+  foreach name $names {
+    if {[dict exists $seen $name] || ![info exists ::timing_of($name)]} continue
+    dict set seen $name 1
+    set cell $::timing_of($name)
+    set inst [sta::sta_to_db_inst $cell]
+    if {[info exists ::clock_cell([$inst getName])] || [[$inst getMaster] isBlock]} continue
+    set master [get_property $cell ref_name]
+    set kind [master_kind $master]
+    if {$kind eq "gate"} continue
+    if {$kind eq "flop"} {
+      if {![regexp {^SDFHx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour] || $drive >= 4} continue
+      set new "SDFHx[expr {$drive + 1}]_ASAP7_75t_$flavour"
+      if {[[ord::get_db] findMaster $new] eq "NULL" || [get_lib_cells -quiet */$new] eq ""} continue
+    } elseif {[dict exists $::larger $master]} {
+      set new [dict get $::larger $master]
+    } else {
+      continue
+    }
+    lappend candidates [list $cell $master $new]
+  }
+  return $candidates
+}
+
+# One change at a time: a change stays where the setup debt at SS falls
+# by more than the noise, no endpoint breaks the rule and no pin comes
+# near its slew limit or breaks a slew or capacitance limit. Rounds run
+# until the debt is gone or a round keeps nothing. Returns the kept
+# changes.
 proc size_rounds {} {
   set kept_changes {}
   for {set round 1} {$round <= 6} {incr round} {
-    set low 0
-    set names {}
-    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
-                    -endpoint_path_count 1 -slack_max $::setup_margin] {
-      incr low
-      foreach point [get_property $path points] {
-        set point_pin [get_property $point pin]
-        if {[get_property $point_pin is_port]} continue
-        lappend names [get_full_name [get_cells -of_objects $point_pin]]
+    set debt [setup_debt]
+    if {$debt <= 0.0} break
+    set candidates [size_candidates]
+    note [format "size round %d: setup debt %.2f ps at SS, %d cells on the worst paths with a larger drive" \
+            $round $debt [llength $candidates]]
+    set kept 0
+    foreach item $candidates {
+      lassign $item cell old new
+      set before [endpoints_below $::setup_margin $::hold_margin]
+      set violators_before [electrical_violators]
+      replace_cell $cell $new
+      set now [setup_debt]
+      set breaks [rule_breaks $before]
+      set slews [new_slew_pins $::allowed]
+      set violators {}
+      foreach name [electrical_violators] {
+        if {$name ni $violators_before} { lappend violators $name }
+      }
+      if {$now < $debt - 0.05 && ![llength $breaks] && ![llength $slews] && ![llength $violators]} {
+        note [format "  %s %s to %s kept, debt %.2f to %.2f ps" [get_full_name $cell] $old $new $debt $now]
+        lappend kept_changes $item
+        set debt $now
+        incr kept
+        if {$debt <= 0.0} break
+      } else {
+        replace_cell $cell $old
       }
     }
-    if {!$low} break
-    set changes {}
-    set seen [dict create]
-    foreach name $names {
-      if {[dict exists $seen $name] || ![info exists ::timing_of($name)]} continue
-      dict set seen $name 1
-      set cell $::timing_of($name)
-      set inst [sta::sta_to_db_inst $cell]
-      if {[info exists ::clock_cell([$inst getName])] || [[$inst getMaster] isBlock]} continue
-      set master [get_property $cell ref_name]
-      if {[master_kind $master] in {flop gate}} continue
-      if {![dict exists $::larger $master]} continue
-      lappend changes [list $cell $master [dict get $::larger $master]]
-    }
-    note "size round $round: $low endpoints below $::setup_margin ps at SS, [llength $changes] cells on their paths with a larger drive"
-    if {![llength $changes]} break
-    set before [endpoints_below $::setup_margin $::hold_margin]
-    set kept [apply_batch $changes $before $::allowed "size round $round"]
-    lappend kept_changes {*}$kept
-    note "size round $round: [llength $changes] tried, [llength $kept] kept"
-    foreach item $kept {
-      lassign $item cell old new
-      note "  [get_full_name $cell] $old to $new"
-    }
-    if {![llength $kept]} break
+    note [format "size round %d: %d kept, setup debt %.2f ps" $round $kept $debt]
+    if {!$kept} break
   }
   return $kept_changes
 }
@@ -277,6 +324,13 @@ note "scan enable: [llength $config_pins] enables of cfg_clk on $group_count bra
 # ---------------------------------------------------------------------------
 # Legalize and route
 # ---------------------------------------------------------------------------
+
+# HGE_CLOSING_DRY = 1 stops here, before legalization, and writes nothing
+if {[env_var_equals HGE_CLOSING_DRY 1]} {
+  note "dry run: stopped before legalization, nothing written"
+  close $report
+  exit
+}
 
 legalize_changed $start
 set nets [route_changed $start $::env(RESULTS_DIR)/8_6_closing_access.txt \

@@ -797,10 +797,14 @@ functional constraints and ``scan_en`` free, at SS and at FF.
 In release 1.4 a step after the clock tree stage rebuilds the whole network,
 register and gate enables alike, as one balanced tree below the port buffer:
 a BUFx6f leaf for about 32 pins, then BUFx12f levels of 16 and 6 leaves,
-five levels in all, with the leaves at most 25 um from their pins. Releases
-1.1 to 1.3 and 2.x keep the string of repair buffers that placement left on
-the register enables, which misses the budget (2,041 ps at SS in release
-2.1, run record R25). The port
+five levels in all, with the leaves at most 25 um from their pins. The
+93 enables of the ``cfg_clk`` domain then move to a branch of their own,
+two BUFx12f from the port buffer along the south edge, since the
+functional constraints bound every path from ``clk`` into ``cfg_clk`` to
+one ``clk`` period and ``scan_en`` is an input on ``clk``. Releases 1.1 to
+1.3 and 2.x keep the string of repair buffers that placement left on the
+register enables, which misses the budget (2,041 ps at SS in releases 2.1
+and 2.2, run records R25 and R27). The port
 registers stand within 30 ps of the mean clock arrival.
 
 9.3 Internal paths

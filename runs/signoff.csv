@@ -54,6 +54,24 @@ hge_fast,standard_cell_power_mw,42.1472
 hge_fast,synth_cells,100532
 hge_fast,timed_endpoints,73280
 hge_fast,wire_length_um,552154
+hge_issued,bench_burst_cycles_per_sample,8
+hge_issued,bench_hit_cycles_per_sample,8
+hge_issued,bench_hit_latency_cycles,15
+hge_issued,bench_window_end_ns,11525.4
+hge_issued,bench_window_start_ns,6291.01
+hge_issued,cell_area_um2,15587.8
+hge_issued,core_area_um2,36976.7
+hge_issued,die_area_um2,38757.1
+hge_issued,excepted_endpoints,318
+hge_issued,exceptions,16
+hge_issued,hold_slack_ns,0.005103
+hge_issued,max_delays_ns,10.889
+hge_issued,period_ns,0.889
+hge_issued,power_mw,66.0292
+hge_issued,setup_slack_ns,4.7e-05
+hge_issued,synth_cells,108938
+hge_issued,timed_endpoints,71158
+hge_issued,wire_length_um,597089
 hge_issued_fast,bench_burst_cycles_per_sample,8
 hge_issued_fast,bench_hit_cycles_per_sample,8
 hge_issued_fast,bench_hit_latency_cycles,15

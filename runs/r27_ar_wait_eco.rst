@@ -88,9 +88,17 @@ matched nothing. With it removed at ``365ccc3``, the whole run with
    SIGNOFF PASS hge_issued_fast: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 ``record`` wrote the run's 19 figures, which ``runs/signoff.csv`` holds
-under ``hge_issued_fast``. ``frozen`` passed with no change of
-placement, pins, pin order, outline or layers V5 to V9, and the goals
-read 58 cells added (at most 58), none removed, moved or resized, and
+under ``hge_issued_fast``. The release run ``signoff run
+signoff/hge_issued_fast.toml -j 4 --release`` at ``7544029`` on the same
+build (16:33 to 17:15) ended in the following line, ``record`` comparing
+its 21 items with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_issued_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+In the whole run ``frozen`` passed with no change of placement, pins,
+pin order, outline or layers V5 to V9, and the goals read 58 cells added (at most 58), none removed, moved or resized, and
 213 nets rerouted (at most 300). ``drc`` passed with no violation in the
 84 windows of its draw.
 
@@ -160,8 +168,8 @@ their names).
 7. Failed or unchecked
 ======================
 
-- No ``--release`` run was made on R27's build, and DRC judged only the
-  84 windows of the whole run's draw.
+- DRC judged only the 84 windows of each run's draw; no further draw
+  was made.
 - The hand-off views of release 2.2 were not built.
 - The scan enable network misses its budget, as section 5 gives.
 - The stage's cone check compares the new cells with the RTL's

@@ -14,8 +14,9 @@ set_placement_padding -global \
 # analysis the earlier repair left it one unbuffered net; from here on the
 # flow times it, and the shift paths, as signals.
 unset_case_analysis [get_ports scan_en]
-# scan_en changes only in scan shift, whose 10 ns period sign-off times in
-# its shift mode; at the 889 ps clock its paths are kept for hold alone
+# scan_en changes only in scan shift. Both sign-off modes hold it
+# constant; make scan-enable times its network on the routed database
+# against the port budget. Here its paths are kept for hold alone.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper

@@ -15,8 +15,9 @@ source $::env(HGE_SDC)
 # The flow times shift paths beside functional ones, so that hold repair
 # covers every chain hop; sign-off holds scan_en in each of its modes
 unset_case_analysis [get_ports scan_en]
-# scan_en changes only in scan shift, whose 10 ns period sign-off times in
-# its shift mode; at the 889 ps clock its paths are kept for hold alone
+# scan_en changes only in scan shift. Both sign-off modes hold it
+# constant; make scan-enable times its network on the routed database
+# against the port budget. Here its paths are left out of repair.
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

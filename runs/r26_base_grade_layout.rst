@@ -170,3 +170,55 @@ worked on; its dry run had read +2.22 ps before routing. Mode shift
 reads +6,522.8 ps of setup at SS and the same hold as mode func. Slew
 peaks at 310.4 ps (limit 320), IR drop at 1.29%, and mutants stand at
 27 of 30 and 18 of 20, line coverage at 99.2%.
+
+The release run ``signoff run signoff/hge_issued.toml -j 8 --release``
+at ``4c1b10d`` on the same build (17:20 to 17:45) ended in SIGNOFF PASS
+with 28 passed, ``record`` comparing its 20 items with
+``runs/signoff.csv``.
+
+5. R28 own checks
+=================
+
+The call's own checks lost their power step: the netlist simulator's
+compiler was ended by the out-of-memory killer while R27's release run
+ran beside the sign-off run. ``make issued-own-checks`` alone on the
+same build then passed. The following lines are its results.
+
+.. code-block:: text
+
+   scan_shift: 18 passed, 0 failed
+   reset_x: 8 passed, 0 failed
+   power_loads: workload standard cells    42.013 mW, SRAMs  18.932 mW, total    60.946 mW, 100.00% of pins annotated
+   power_loads: idle / full load 13.78%, limit 15%, pass
+   power_loads: quarter / full load 34.13%, limit 40%, pass
+   shares: cells 109999, SLVT 5753 (5.2%, at most 32%)
+   shares: flops 16721, behind clock gates 16666 (99.7%, at least 85%)
+   routed_nets: 0 of 110637 signal nets without wires
+   scan_enable: PASS slow insertion 105.4 to 354.8 ps of 595.0 ps, 18193 pins, setup 46.7 ps, hold 154.4 ps
+   scan_enable: PASS fast insertion 56.9 to 226.1 ps of 595.0 ps, 18193 pins, setup 280.2 ps, hold 84.9 ps
+
+The own slack report reads slew at 310.4 ps at worst (one pin at or
+above 310 ps) and gate clone delays at SS of 20.3 to 54.7 ps, none
+outside 20 to 60 ps.
+
+6. Picture
+==========
+
+``layout_r28.png`` is drawn by ``make picture GRADE=issued
+PICTURE_STAGE=6_final`` from R28's final database, with the closing
+stage's two branch buffers and eight resized cells ringed in red
+(``HGE_MARKED``).
+
+7. Failed or unchecked
+======================
+
+- Setup at SS is met by 0.047 ps.
+- The ECO stage's report step and stamp of R26 were made by hand after
+  its first round, as section 1 gives.
+- The closing stage resizes scan flops within their family, which the
+  flow's list of cells not to use bars elsewhere.
+- The hand-off views of release 1.4 were not built, and DRC judged only
+  the 84 windows of each sign-off run's draw.
+- The flow's comment change at ``4c293fc`` changes the hashes of the
+  placement repair stage and the stages after it, so R28's build is not
+  up to date at that commit or later.

@@ -9,11 +9,13 @@ Each run that decided something is listed in the following table, failed
 ones too. Timing is at SS with ideal clocks until the clock tree is built;
 R08's figures are at global route, R09's are extracted from the routed
 database, R10's are at the tree before repair, with placement
-parasitics, R11's and R13's to R23's are the whole sign-off run's (for R11
-hold in mode shift; mode func meets hold), R13a's are at the tree after
-repair, and R19a's and R19b's at global routing before its repair. Overflow is the global router's, DRC the detailed router's count
-(for R08 after its first iteration). R15 to R17, R22 and R23 routed
-incrementally, so they have no overflow figure.
+parasitics, R11's, R13's to R23's and R25's to R28's are the whole
+sign-off run's (for R11 hold in mode shift; mode func meets hold), R13a's
+are at the tree after repair, and R19a's and R19b's at global routing
+before its repair. Overflow is the global router's, DRC the detailed
+router's count (for R08 after its first iteration). R15 to R17, R22,
+R23, R25, R27 and R28 ended in incremental routing, so they have no
+overflow figure.
 
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 Run    What                                      Stage reached       WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Standard-cell area
@@ -61,6 +63,12 @@ R23    release 2.1: held routing, chain hop and  sign-off, FAIL      -0.89      
        read gates beside the read buffer
 R25    release 2.1: write gates beside their     sign-off, PASS      +2.77      0            +5.66    n/a       0       as R20
        drivers, one make call from empty
+R26    release 1.4: base grade laid out anew     sign-off, FAIL      -3.67      -4.3         +4.82    0         0       15,588 um^2 cells
+       from empty, balanced scan enable tree
+R27    release 2.2: 58 new cells on release      sign-off, PASS      +4.87      0            +5.66    n/a       0       15,017 um^2 cells
+       2.1's database, beats held on AR
+R28    release 1.4: closing stage on R26's       sign-off, PASS      +0.047     0            +5.10    n/a       0       15,588 um^2 cells
+       build, sizes and cfg_clk enable branch
 =====  ========================================  ==================  =========  ===========  =======  ========  ======  ======================
 
 2. Records
@@ -82,8 +90,10 @@ the gate delay range", "R18 Release 2.0: the 1.25 GHz speed grade" and
 also holds R19a and R19b, "R20 Release 2.0: input capture registers
 and release 2.0's routed ECO", which also holds R21, and "R22 Release
 2.1: STATUS.AXI_STRAY on release 2.0's spare cells" and "R23 Release
-2.1: held routing, the stray flop's chain hop, read path", and "R25
-Release 2.1: one make call from empty, signed off".
+2.1: held routing, the stray flop's chain hop, read path", "R25
+Release 2.1: one make call from empty, signed off", "R26 Release 1.4:
+the base grade laid out anew", which also holds R28, and "R27 Release
+2.2: beats of reads still on AR, signed off".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``
@@ -97,11 +107,17 @@ PICTURE_FILE=runs/layout_r20.png`` and ``GRADE=fast`` from that of R20.
 MECO_PICTURE=runs/layout_r22.png`` from release 2.1's final database of
 R22, with the spare cells that the change uses ringed in red, and
 ``layout_r23.png`` and ``layout_r25.png`` by the same target from those
-of R23 and R25.
+of R23 and R25. ``layout_r27.png`` is drawn by ``make picture`` from
+release 2.2's final database of R27 with the 58 new cells ringed
+(``HGE_MARKED``), and ``layout_r28.png`` by ``make picture GRADE=issued
+PICTURE_STAGE=6_final`` from release 1.4's of R28 with the closing
+stage's cells ringed.
 ``signoff.csv`` is generated: the whole sign-off runs of R15 wrote
 the figures of ``hge`` and ``hge_eco`` (``make signoff
 SIGNOFF_ARGS=--record``) and R17's whole run of ``signoff/hge_pwr.toml
 --record`` those of ``hge_pwr`` (replacing R16's), and R20's whole run
 of ``signoff/hge_fast.toml --record`` those of ``hge_fast``, and R25's
-whole run of ``signoff/hge_meco.toml --record`` those of ``hge_meco``; later runs
+whole run of ``signoff/hge_meco.toml --record`` those of ``hge_meco``,
+R27's of ``signoff/hge_issued_fast.toml`` those of ``hge_issued_fast``
+and R28's of ``signoff/hge_issued.toml`` those of ``hge_issued``; later runs
 compare their main figures with it.

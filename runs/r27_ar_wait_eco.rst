@@ -168,8 +168,9 @@ their names).
 7. Failed or unchecked
 ======================
 
-- DRC judged only the 84 windows of each run's draw; no further draw
-  was made.
+- DRC judged 190 of the die's 420 windows: the whole run's draw and
+  ``signoff run --only drc --seed 2`` and ``--seed 3`` at ``47742c5``,
+  all without a violation (``scripts/drc_windows.py`` counted them).
 - The hand-off views of release 2.2 were not built.
 - The scan enable network misses its budget, as section 5 gives.
 - The stage's cone check compares the new cells with the RTL's

@@ -219,7 +219,7 @@ stage's two branch buffers and eight resized cells ringed in red
   flow's list of cells not to use bars elsewhere.
 - The hand-off views of release 1.4 were not built. DRC passed in the
   whole run's draw and in ``signoff run --only drc --seed 2`` and
-  ``--seed 3`` at ``47742c5``, 84 windows each; ``scripts/drc_windows.py``
+  ``--seed 3`` at ``4c1b10d``, 84 windows each; ``scripts/drc_windows.py``
   stopped on two windows of seed 2's draw that its naming gives one
   name, so the number of distinct windows is not known.
 - The flow's comment change at ``4c293fc`` changes the hashes of the

@@ -169,7 +169,7 @@ their names).
 ======================
 
 - DRC judged 190 of the die's 420 windows: the whole run's draw and
-  ``signoff run --only drc --seed 2`` and ``--seed 3`` at ``47742c5``,
+  ``signoff run --only drc --seed 2`` and ``--seed 3`` at ``7544029``,
   all without a violation (``scripts/drc_windows.py`` counted them).
 - The hand-off views of release 2.2 were not built.
 - The scan enable network misses its budget, as section 5 gives.

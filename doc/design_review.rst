@@ -1801,7 +1801,7 @@ violation. The mapped logic was compared with the RTL's next-state
 functions over every input combination. Timing was read with OpenSTA on
 both final netlists with the flow's extracted parasitics and the kit's
 SS and FF Liberty, in mode func. On release 2.0's database this gives
-its signed-off figures (+8.1 ps setup at SS, +5.7 ps hold at FF), but it
+the figures of its sign-off run (+8.1 ps setup at SS, +5.7 ps hold at FF), but it
 is not sign-off's own extraction. The bench of release 2.1 was run on
 its RTL with ``signoff run signoff/hge_meco.toml --only bench`` in a
 clone at ``5b3b48a`` holding R22's source copy, where it passed its

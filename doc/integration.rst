@@ -41,7 +41,8 @@ Hit latency             15 ``clk`` cycles (limit 16), also on the final      R15
                         netlist
 Signal pins             395, on M4 (west, east) and M5 (north, south)        R14 (LEF)
 Supply pins             VDD and VSS straps on M8 and M9                      R14 (LEF)
-Status                  signed off, SIGNOFF PASS of release 1.2 and 1.1      R15
+Status                  release 1.4 signed off; 1.1 to 1.3 and 2.0 to 2.2    R28; Section 12
+                        not signed off (``scan_en``)
 ======================  ===================================================  ===================
 
 2. Outline and pins
@@ -541,8 +542,9 @@ Quarter  14.641 mW       10.885 mW      34.79%         40%
 Idle     6.181 mW        7.498 mW       14.69%         15%
 =======  ==============  =============  =============  =====
 
-Release 2.0 is signed off on run R20's layout (run record R20). Its
-views come from R20's final database; those of R18, whose layout missed
+Release 2.0 passed the sign-off command on run R20's layout (run record
+R20) but is not signed off (Section 12). Its views come from R20's final
+database; those of R18, whose layout missed
 setup, are not to be used. Its 960 spare cells are listed in
 ``doc/spare_cells.rst``, with their location and master, for metal-only
 changes.
@@ -564,8 +566,9 @@ from release 2.1's chain report.
 
 ``make meco-views`` writes release 2.1's views into ``build/views_meco``
 from its final database, as ``make fast-views`` does for release 2.0,
-and reads each back. Release 2.1 is not signed off (run record R22), so
-no view of it is for use yet.
+and reads each back. Release 2.1 passed the sign-off command on run R25
+but is not signed off (Section 12), and its views were not written from
+R25's database.
 
 10.5 Releases 1.4 and 2.2
 -------------------------
@@ -586,8 +589,10 @@ Release 1.4 is a new layout of the base grade in the same outline. Its
 floorplan, macro places and pins come from the same scripts as those of
 releases 1.1 to 1.3, so the pin list, the pin order and each pin's place
 are those of Section 2.2. Its scan chains are stitched anew, so tester
-patterns must be generated from release 1.4's chain report. Neither
-release is signed off yet, so no view of either is for use.
+patterns must be generated from release 1.4's chain report. Release 1.4
+is signed off on run R28's build. Release 2.2 passed the sign-off
+command on run R27 but is not signed off (Section 12). No views of
+either release have been written.
 
 11. Typical-only SRAM models
 ============================
@@ -610,10 +615,14 @@ layout. The following rest on them:
 12. Open items
 ==============
 
-The block is signed off. In the whole sign-off runs of release 1.2 and of
-release 1.1 (R15) every check passes, with nothing pending, and the
-project's own checks all pass on both final databases. The following items
-are open for the chip.
+Release 1.4 is signed off: its whole sign-off run (R28) passed and the
+project's own checks passed on its final database, ``scan_en`` included.
+The other releases passed the sign-off command on their runs (1.1 on R14
+and R15, 1.2 on R15, 1.3 on R17, 2.0 on R20, 2.1 on R25, 2.2 on R27) but are not
+signed off, since the ``scan_en`` network is not shown within its budget
+(specification, section 9.2). In releases 2.0 to 2.2 it misses the
+533 ps budget: 2,041.3 ps at SS on releases 2.1 and 2.2. In releases 1.1
+to 1.3 it was not measured. The following items are open for the chip.
 
 1. The DRC deck judges sampled windows of the die. Thirteen draws on
    R15's GDS (the whole run's and seeds 2 to 13) judged 331 distinct

@@ -801,11 +801,14 @@ five levels in all, with the leaves at most 25 um from their pins. The
 93 enables of the ``cfg_clk`` domain then move to a branch of their own,
 two BUFx12f from the port buffer along the south edge, since the
 functional constraints bound every path from ``clk`` into ``cfg_clk`` to
-one ``clk`` period and ``scan_en`` is an input on ``clk``. Releases 1.1 to
-1.3 and 2.x keep the string of repair buffers that placement left on the
-register enables, which misses the budget (2,041 ps at SS in releases 2.1
-and 2.2, run records R25 and R27). The port
-registers stand within 30 ps of the mean clock arrival.
+one ``clk`` period and ``scan_en`` is an input on ``clk``. Releases 2.0
+to 2.2 keep the string of repair buffers that placement left on the
+register enables, which misses the 533 ps budget of section 11.1
+(2,041.3 ps at SS in releases 2.1 and 2.2, run records R25 and R27).
+Releases 1.1 to 1.3 keep the same kind of string; it was not measured
+against the budget, since their databases were not built again on this
+machine. The port registers stand within 30 ps of the mean clock
+arrival.
 
 9.3 Internal paths
 ------------------

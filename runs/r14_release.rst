@@ -5,7 +5,7 @@ R14 Release 1.1: second ECO round and flavour swaps
 1. Run
 ======
 
-Run R14 is release 1.1, the first signed-off build of ``hge``. It is R13's
+Run R14 is release 1.1, the first build of ``hge`` to pass the sign-off command. It is R13's
 clone and build folder, made empty at commit ``15e7a32``, fast-forwarded
 to ``56c5964``, ``438dde4`` and ``e9ed88f``. Only the stages whose input
 content changed were built again:

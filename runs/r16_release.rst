@@ -6,8 +6,8 @@ R16 Release 1.3: power recovery on release 1.2
 ======
 
 Run R16 is release 1.3. It recovers standard-cell power from release 1.2's
-signed-off routed database (run R15) by threshold flavour, size and clock
-network changes, and gives away no signed-off margin. The RTL, the ECO
+routed database of run R15 by threshold flavour, size and clock
+network changes, and gives away no margin of R15's sign-off run. The RTL, the ECO
 patch of release 1.2 and the bench are unchanged, so every function
 figure of release 1.2 stands.
 

@@ -31,7 +31,7 @@ committed files (sha256 ``a298fd301ae4bcfb`` for the database,
 ``6080ea8ab9dbdec1`` for its GDS). Sign-off's placement, routing and
 slack checks on it (``signoff run signoff/hge_fast.toml --only
 placement,routing,slack``) gave R20's figures, shown in the following
-table, so it is the signed-off database.
+table, so it is the database of R20's sign-off run.
 
 ==================  ==============  ==============
 Figure              R20 (record)    R22's start

@@ -1,5 +1,5 @@
 =====================================================================
-R25 Release 2.1: one make call from empty, signed off
+R25 Release 2.1: one make call from empty, sign-off passed
 =====================================================================
 
 1. Run

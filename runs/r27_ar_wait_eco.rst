@@ -1,5 +1,5 @@
 =====================================================================
-R27 Release 2.2: beats of reads still on AR, signed off
+R27 Release 2.2: beats of reads still on AR, sign-off passed
 =====================================================================
 
 1. Run

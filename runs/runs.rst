@@ -91,9 +91,9 @@ also holds R19a and R19b, "R20 Release 2.0: input capture registers
 and release 2.0's routed ECO", which also holds R21, and "R22 Release
 2.1: STATUS.AXI_STRAY on release 2.0's spare cells" and "R23 Release
 2.1: held routing, the stray flop's chain hop, read path", "R25
-Release 2.1: one make call from empty, signed off", "R26 Release 1.4:
+Release 2.1: one make call from empty, sign-off passed", "R26 Release 1.4:
 the base grade laid out anew", which also holds R28, and "R27 Release
-2.2: beats of reads still on AR, signed off".
+2.2: beats of reads still on AR, sign-off passed".
 
 The layout picture ``layout.png`` is drawn by ``make picture
 PICTURE_DATABASE=build/pwr/flow/results/asap7/hge/base/6_final.odb``

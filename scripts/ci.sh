@@ -39,19 +39,19 @@ step issued-fast-source make --no-print-directory issued-fast-source
 
 # Function checks of the five RTLs beside the flows, four jobs each for
 # releases 1.2, 2.0 and 2.1 and three for releases 1.4 and 2.2
-signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/hge_eco.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_job=$!
-signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/hge_fast.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
   --out "$out/function_fast" > "$out/function_fast.log" 2>&1 &
 function_fast_job=$!
-signoff run signoff/hge_meco.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/hge_meco.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
   --out "$out/function_meco" > "$out/function_meco.log" 2>&1 &
 function_meco_job=$!
-signoff run signoff/hge_issued.toml --only lock,design,bench,coverage,mutants -j 3 \
+signoff run signoff/hge_issued.toml --only lock,design,bench,coverage,mutants,faults -j 3 \
   --out "$out/function_issued" > "$out/function_issued.log" 2>&1 &
 function_issued_job=$!
-signoff run signoff/hge_issued_fast.toml --only lock,design,bench,coverage,mutants -j 3 \
+signoff run signoff/hge_issued_fast.toml --only lock,design,bench,coverage,mutants,faults -j 3 \
   --out "$out/function_issued_fast" > "$out/function_issued_fast.log" 2>&1 &
 function_issued_fast_job=$!
 

@@ -3,6 +3,16 @@
 # Sign-off settings shared by both releases of hge
 # ============================================================================
 
+# ---------------------------------------------------------------- testbenches
+
+# Directed runs beside the main testbench: a stray beat while a sample
+# waits in the binner, and core resets around a lone sample's sort read.
+# A stray beat sets STATUS.AXI_ERROR (bit 1).
+[[extra_bench]]
+top      = "hge_edge_tb"
+files    = ["tests/hge_edge_tb.sv"]
+plusargs = ["+test=stray_waiting +stray_bit=1", "+test=reset_sort_read +stray_bit=1"]
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

@@ -35,3 +35,20 @@ max    = 40
 [[goal]]
 figure = "nets_rerouted"
 max    = 2000
+
+# ---------------------------------------------------------------- faults
+
+# Each fault is planted in the RTL, and the directed testbench catches it
+[[fault]]
+name    = "response_active"
+patch   = "tests/faults/response_active.patch"
+build   = "make --no-print-directory eco-source"
+command = "bash tests/edge_bench.sh build/eco/source 1 stray_waiting"
+says    = "edge_bench: stray_waiting failed"
+
+[[fault]]
+name    = "sample_valid_reset"
+patch   = "tests/faults/sample_valid_reset.patch"
+build   = "make --no-print-directory eco-source"
+command = "bash tests/edge_bench.sh build/eco/source 1 reset_sort_read"
+says    = "edge_bench: reset_sort_read failed"

@@ -72,6 +72,16 @@ value  = "power_mw - macro_power_mw"
 max    = 47.3
 
 
+# ---------------------------------------------------------------- testbenches
+
+# Directed runs beside the main testbench: a stray beat while a sample
+# waits in the binner, and core resets around a lone sample's sort read.
+# A stray beat sets STATUS.AXI_STRAY (bit 2).
+[[extra_bench]]
+top      = "hge_edge_tb"
+files    = ["tests/hge_edge_tb.sv"]
+plusargs = ["+test=stray_waiting +stray_bit=2", "+test=reset_sort_read +stray_bit=2"]
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]
@@ -174,3 +184,20 @@ mode     = "func"
 workload = "test=workload,period_ns=0.800"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ---------------------------------------------------------------- faults
+
+# Each fault is planted in the RTL, and the directed testbench catches it
+[[fault]]
+name    = "response_active"
+patch   = "tests/faults/response_active.patch"
+build   = "make --no-print-directory issued-fast-source"
+command = "bash tests/edge_bench.sh build/issued/fast/source 2 stray_waiting"
+says    = "edge_bench: stray_waiting failed"
+
+[[fault]]
+name    = "sample_valid_reset"
+patch   = "tests/faults/sample_valid_reset.patch"
+build   = "make --no-print-directory issued-fast-source"
+command = "bash tests/edge_bench.sh build/issued/fast/source 2 reset_sort_read"
+says    = "edge_bench: reset_sort_read failed"

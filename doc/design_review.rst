@@ -102,7 +102,9 @@ the following table.
      - Handshake outputs are cleared from the synchronizer output, by the third
        edge. The fabric port is reset with ``rst_n``. A beat whose ID is not
        outstanding is dropped and flagged.
-     - test=resets (stray R beat after reset), murphi/messages.m
+     - test=resets (stray R beat after reset), ``hge_edge_tb``
+       test=stray_waiting (stray R beat with the register clock gated),
+       murphi/messages.m
    * - DR-10
      - A 35 um back-end channel would hold about 2,270 um\ :sup:`2` of cells at
        67% of its rows before repair and the clock tree.

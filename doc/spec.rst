@@ -902,6 +902,32 @@ Run                     Content
                         after reset.
 ======================  ======================================================================
 
+The main testbench is frozen. A second testbench, ``hge_edge_tb``, drives
+the ports directly for two cases that need exact edges. Every level stays
+disabled, so no read leaves and each sample gives eight zero beats. Its
+runs are given in the following table.
+
+==========================  ==================================================================
+Run                         Content
+==========================  ==================================================================
+``test=stray_waiting``      A sample waits in the binner (``BATCH_TIMEOUT`` 3,000) when a
+                            stray R beat arrives. The lanes are idle and ``STATUS.IDLE`` is
+                            already 0, so only the response event opens the register unit's
+                            clock. ``STATUS`` must show the stray flag (``AXI_ERROR``, or
+                            ``AXI_STRAY`` from release 2.1) until a write of 1 clears it,
+                            and disabling then releases the sample.
+``test=reset_sort_read``    A lone sample (``BATCH_TIMEOUT`` 20) leaves undisturbed. Then the
+                            core reset falls at each edge from eight before to two after a
+                            lone sample's sort read, and no beat may leave after the reset.
+==========================  ==================================================================
+
+Sign-off runs the second testbench in its coverage and mutants checks,
+but not at a release run. Its faults check plants two faults in the RTL
+(``tests/faults``), and each must make one of these runs fail: the
+response event taken out of the register clock's enable, and the sort
+read's valid bit left without its reset. The main testbench passes with
+either fault.
+
 10.3 Surviving mutants
 ----------------------
 

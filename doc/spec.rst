@@ -925,8 +925,8 @@ Sign-off runs the second testbench in its coverage and mutants checks,
 but not at a release run. Its faults check plants two faults in the RTL
 (``tests/faults``), and each must make one of these runs fail: the
 response event taken out of the register clock's enable, and the sort
-read's valid bit left without its reset. The main testbench passes with
-either fault.
+read's valid bit left without its reset. The main testbench passes all
+twelve runs on release 1.2's copy with either fault.
 
 10.3 Surviving mutants
 ----------------------
